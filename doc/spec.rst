@@ -1,0 +1,403 @@
+Rila-TCU design specification
+=============================
+
+Rila-TCU is the microcode breakpoint and trace capture unit of the 64-core server processor, one per core,
+placed between the core's reorder buffer (north) and its L2 controller (south). Every core cycle it takes a
+retirement group of six slots, tests each slot against a bank of masked comparators, walks an eight-state
+trigger sequencer over the slots in retirement order and can raise a breakpoint request to the microcode
+sequencer. Captured micro-ops are compressed, packed into 256-bit lines and written round-robin into a 64 KB
+trace buffer of 32 SRAM macros. A 32-bit valid/ready debug link on its own clock sets every register and
+reads back trace and status. What is seen at the ports and registers is specified in *Rila-TCU interface*.
+
+The block is hardened flat as one level, ``tcu``, in ASAP7. The comparator count ``NUM_COMPARATORS`` sets its
+size (planned 24, accepted 8 to 28). Throughput does not depend on it.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock
+     - 1.05 GHz (952 ps), setup uncertainty 28 ps, hold 10 ps
+   * - Debug clock
+     - 350 MHz (2.857 ns), asynchronous, setup uncertainty 85 ps, hold 10 ps
+   * - Scan shift
+     - 100 MHz on both clock ports
+   * - Corners
+     - SS 0.63 V 100 C with 5% OCV for setup and hold, hold also at FF
+   * - North ports
+     - ``ret_*`` input delay 430 ps, ``bp_*`` output delay 475 ps
+   * - South ports
+     - ``link_*`` 1.14 ns input and output delay
+   * - Breakpoint
+     - reaches the microcode sequencer within six core cycles of its group
+   * - Throughput
+     - one 256-bit line a cycle, no loss at 42 bits a record on average
+   * - Outline
+     - aspect about 3.5, long edges north and south, 55% starting utilization
+   * - Layers
+     - signals M1 to M7, power M8 and M9
+   * - Static IR drop
+     - 2% per rail, 1.5 mW per macro
+   * - Threshold voltage
+     - SLVT at most 25% of cells
+   * - Test
+     - full scan, chains of at most 800 flops, clock gating on comparators and trace banks
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - core_clk
+     - 952 ps
+     - everything except the link interface
+   * - dbg_clk
+     - 2.857 ns
+     - the link interface and the debug halves of both FIFOs
+
+In mode ``func`` both clocks run at these periods with ``scan_en`` and ``test_mode`` at 0. In mode ``shift``
+the tester drives both clock ports at 10 ns with ``scan_en`` and ``test_mode`` at 1. Capture is not timed at
+speed. The scan data ports have a budget of 3.0 ns (30% of the shift period) for the tester's pads and
+board, and are not timed in ``func``.
+
+Port budgets count from the mean clock arrival at the registers, so the latency of the clock trunk from the
+west edge cancels. Registers on port paths stay near that mean and get no clock branch of their own.
+
+Resets
+------
+
+ASAP7 has no scan flop with an asynchronous reset, so every functional register resets synchronously. Each
+reset pin passes through a two-flop synchronizer (``tcu_sync``) in its own domain and then through a
+registered tree, one stage per floorplan region, so the reset net is an ordinary timed path. In
+``test_mode`` the synchronizer is bypassed.
+
+The two domains learn of each other's resets only through synchronizers, so resets of the link are ordered
+across the crossing by a request and acknowledge pair:
+
+1. The core reset reaches the core domain. Everything there resets except the logic behind the link (the
+   packet decoder, the read engine and the core halves of both FIFOs) and the link reset controller, which
+   raises ``close_request`` towards the debug side.
+2. The debug side drops ``link_in_ready``, stops fetching response words, keeps any offered word on
+   ``link_out`` until the host takes it or not, holds the debug halves of both FIFOs in reset and raises
+   ``close_ack``. It does not wait for the host.
+3. On ``close_ack`` the core side resets the logic behind the link.
+4. On release the core side releases that logic first and drops ``close_request``. The debug side then
+   releases its FIFO halves, completes a cut response with filler, discards the rest of a cut request,
+   sends the reset notice and drops ``close_ack``. The link then reopens.
+
+The debug side keeps the offered word and both packet positions (words left in the current request and in
+the current response) through all of this, so no packet is cut on the link. The minimum core reset length
+(48 core and 16 debug cycles) covers the core synchronizer and tree (4 core cycles), the request crossing
+(4 debug cycles) and the acknowledge crossing and tree (5 core cycles), about 21 ns, with a margin of two.
+
+A debug reset resets the link interface and the debug halves of both FIFOs at once. Through a synchronizer
+the core side then clears its packet decoder (after finishing a WRITE that is executing), pending reads,
+queued responses and its FIFO halves, and acknowledges. The debug side opens the link after the
+acknowledge. Configuration, counters, the sequencer and capture are not touched.
+
+Pipeline
+--------
+
+A group sampled at core edge n moves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Edge
+     - Stage
+     - Registered result
+   * - n
+     - ingress
+     - R0, the group as it arrived, under the north pins
+   * - n+1
+     - distribute
+     - four copies of the group, one per comparator quadrant, and the first stage of the capture delay line
+   * - n+2
+     - match
+     - each comparator's six match bits, in its own column
+   * - n+3
+     - decide
+     - at the sequencer, for each slot, state and arc, the arc's comparator term and valid bit
+   * - n+4
+     - walk
+     - state, capture flags, ``bp_req`` and ``bp_slot``, counter counts and events
+   * - n+5
+     - compress
+     - each captured record's item and length
+   * - n+6 on
+     - pack
+     - item placement, backlog, one line write a cycle
+
+``bp_req`` is driven from the walk register and sampled at edge n+5, five cycles after its group.
+
+The walk loop
+~~~~~~~~~~~~~
+
+Counter events caused by group g are seen by the walk of group g+1, so the walk cycle is a loop: event
+register, the event term of each arc (the same for all six slots), each slot's first true arc, six chained
+8-way selections of the next state, each slot's count flags, each counter's increment (0 to 6) against its
+registered distance to the threshold, and back to the event register. Slots 1 to 5 resolve their arcs for
+all eight states while the chain runs, so only slot 0's resolution is in series. This loop is the block's
+critical path, and SLVT is spent on it first. Its gate-level budget and measured slack are in
+`Timing budget of the walk loop`_.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Unit
+     - Job
+     - Place
+   * - tcu_ingress
+     - R0 under the north pins, four registered quadrant copies, the capture delay line to the walk stage
+     - north strip
+   * - tcu_comparator
+     - value, mask and range registers, six masked matchers, clock-gated config and match registers
+     - north strip, in columns
+   * - tcu_sequencer
+     - decide registers, the six-slot walk, state, capture flags, ``bp_req``, ``bp_slot``
+     - centre of the north strip
+   * - tcu_counter (x 8)
+     - 32-bit count, threshold, distance, source select, event
+     - beside the sequencer
+   * - tcu_compressor
+     - sequential micro-PC drop, field deltas, item codes and lengths
+     - centre
+   * - tcu_packer
+     - item placement, backlog, overflow items, sync pointers, flush, one line a cycle
+     - centre, between the macro groups
+   * - tcu_trace_buffer
+     - 8 banks of 4 ``tcu_sram``, bank clock gates, write rotation, read port
+     - south, two macro rows
+   * - tcu_config
+     - packet decoder, register bus, control and status registers, trace read engine
+     - centre south
+   * - tcu_link
+     - link handshakes, packet positions, reset notice, two ``tcu_async_fifo``, link reset controller
+     - south centre, under the link pins
+   * - tcu_reset
+     - reset synchronizer with test bypass and the registered reset tree of one domain
+     - west
+   * - wrappers
+     - ``tcu_sram`` (fakeram_256x64), ``tcu_clock_gate`` (ICG), ``tcu_sync`` (two flops)
+     -
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Signals are active high and registered at the source unless marked combinational. Every unit of the core
+domain takes ``clk`` (core_clk) and a synchronous reset ``rst`` from the core reset tree, and units with
+clock gates take ``scan_en`` as the gates' test enable.
+
+Register bus (from ``tcu_config`` to every unit with registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bus_valid``
+     - 1
+     - a register access this cycle
+   * - ``bus_write``
+     - 1
+     - 1 write, 0 read
+   * - ``bus_address``
+     - 16
+     - word address
+   * - ``bus_wdata``
+     - 32
+     - write data
+   * - ``bus_rdata``
+     - 32
+     - from each unit, registered, one cycle after ``bus_valid``, 0 unless it reads one of its registers
+   * - ``bus_hit``
+     - 1
+     - from each unit, registered with ``bus_rdata``, 1 if the address is one of its registers
+
+``tcu_config`` ORs every unit's ``bus_rdata`` and ``bus_hit``. It may put pipeline registers on the bus in
+both directions, as long as every unit sees the same order of accesses.
+
+Trigger path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Signal
+     - Width
+     - From, to and meaning
+   * - ``quad_valid[q]``, ``quad_record[q]``
+     - 6, 384
+     - ingress to the comparators of quadrant q, edge n+1
+   * - ``match[c]``
+     - 6
+     - comparator c to sequencer and counters, edge n+2, valid included
+   * - ``match_valid``
+     - 6
+     - ingress to sequencer, the group's valid bits at edge n+2
+   * - ``counter_event[k]``
+     - 1
+     - counter k to sequencer, the event level
+   * - ``counter_source[k]``, ``counter_comparator[k]``, ``counter_enable[k]``
+     - 1, 5, 1
+     - counter k's configuration, to the sequencer
+   * - ``count_slots[k]``
+     - 6
+     - sequencer to counter k, combinational in the walk cycle: the slots that increment it
+   * - ``seq_enable``, ``cmd_restart``, ``cmd_arm``, ``cmd_stop``
+     - 1 each
+     - config to sequencer, level and one-cycle commands
+   * - ``capture``, ``capture_on``
+     - 6, 1
+     - sequencer to compressor, edge n+4: captured slots, and capture state after the group
+   * - ``walk_record``
+     - 384
+     - ingress to compressor, the records aligned with ``capture``
+   * - ``bp_req``, ``bp_slot``
+     - 1, 3
+     - sequencer to the ports, edge n+4
+   * - ``seq_state``
+     - 3
+     - sequencer to config, for STATUS
+
+Capture path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Signal
+     - Width
+     - From, to and meaning
+   * - ``item_valid[i]``
+     - 1
+     - compressor to packer, edge n+5: slot i holds a captured record
+   * - ``item_data[i]``
+     - 68
+     - the coded record, most significant nibble first, left aligned
+   * - ``item_length[i]``
+     - 5
+     - its length in nibbles, 1 to 17
+   * - ``item_record[i]``
+     - 64
+     - the record itself, for the full form
+   * - ``item_capture_on``
+     - 1
+     - capture state after the group
+   * - ``line_valid``, ``line_number``, ``line_data``
+     - 1, 11, 256
+     - packer to trace buffer, one line write
+   * - ``trace_clear``
+     - 1
+     - config to packer, the TRACE_CONTROL.CLEAR command
+   * - ``read_request``, ``read_line``, ``read_accept``
+     - 1, 11, 1
+     - config to trace buffer and back, a line read, taken when ``read_accept`` is 1
+   * - ``read_valid``, ``read_data``
+     - 1, 256
+     - trace buffer to config, the line read, a fixed number of cycles after it was taken
+   * - packer status
+     - 11, 1, 32, 32, 1, 1
+     - next line, wrapped, lost and stored counts, loss flag, flush waiting, to config
+
+Link (between ``tcu_link`` and ``tcu_config``, core side of the FIFOs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``request_data``, ``request_valid``, ``request_pop``
+     - 32, 1, 1
+     - the request FIFO's head word
+   * - ``request_level``
+     - 6
+     - the number of words in the request FIFO, so that a WRITE runs only when whole
+   * - ``response_data``, ``response_push``, ``response_full``
+     - 32, 1, 1
+     - the response FIFO's tail
+   * - ``link_behind_reset``
+     - 1
+     - from the link reset controller: hold the decoder, read engine and core FIFO halves in reset
+
+The request FIFO holds 32 words, enough for a whole WRITE of 17 words, and the response FIFO 16 words.
+
+Trace format and packer
+-----------------------
+
+Records are coded as nibble items against the previous stored record (see *Rila-TCU interface*, Trace
+capture). The compressor codes each captured slot against the previous captured slot of the same group, and
+the group's first captured record against the last captured record of the latest group that captured one.
+The packer stores the first record of a group full when the group after it would otherwise refer to a
+record that was dropped, after a sync line started, and after reset or a clear.
+
+Line budget at the planned load: six records of 42 bits make 252 bits, which leaves 4 bits a line. The sync
+point (two pointer nibbles and a full record of 68 bits in place of a 42-bit one every 16 lines) costs 34
+bits per 16 lines, 2.1 bits a line, and the overflow item costs nothing without loss, so the load fits with
+1.9 bits a line to spare. The backlog of three lines absorbs the longest group (six full records, 102
+nibbles) on top of a partial line.
+
+Lines go to bank (line mod 8) at address (line / 8) mod 256, and the buffer wraps. A trace read of bank b
+waits for a cycle in which b is not written, at most one cycle, so reads never stall capture.
+
+Trace buffer organization
+-------------------------
+
+Slice s (bits 64s+63:64s) of the eight banks forms one group of eight macros. Each group has two pin
+channels, one for banks 0 to 3 and one for banks 4 to 7, and each slice selects the bank that it reads
+inside its own group: a 4:1 selection in each channel and a 2:1 at the channel tops. Only the 256 read
+wires of the selected line reach the centre, and each 64-bit quarter of the write bus travels only to its
+own group. Every bank has a clock gate, opened for the cycle of a write or read of that bank.
+
+Floorplan
+---------
+
+The floorplan is derived in ``flow/floorplan.tcl`` from the synthesized area. The sizes are recorded in
+*Floorplan and flow* with the run that made them.
+
+Power, clock and test
+---------------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, and an
+M8 and M9 mesh that carries no signals. The block is fed at both ends of every M9 strap, on the north and
+south edges, where the core's grid continues from the neighbours. The static drop is held to 2% per rail with
+every macro at 1.5 mW, which bounds the written bank at any position.
+
+Both clock pins enter at the west edge. core_clk runs a trunk to the centre of the strip and a balanced tree
+from there. The SRAM clock pins, behind their bank gates, are balanced with the registers that launch the
+SRAM inputs. Clock gates stand on each comparator's configuration and match registers, on each trace bank,
+and wherever a wide register has a natural enable. Their test enable is ``scan_en``.
+
+Full scan uses 24 chains of at most 800 flops. Chains stay inside one clock domain, so no lockup latches are
+needed, and no chain ends on a synchronizer's first stage.
+
+Late changes
+------------
+
+ECO 1 (a breakpoint stops later slots of its group from advancing the state, counting and being captured)
+touches the walk loop. The walk therefore exposes its six intermediate states and per-slot breakpoint flags,
+so ECO 1 is a priority select at the end of the chain and a prefix mask on the per-slot count and capture
+flags. Every endpoint that ECO 1 touches keeps at least 95 ps (10% of the period) of setup slack. ECO 2 (a
+packet-writable bit makes counters hold instead of wrapping) uses the reserved bit 7 of ``CTR_CONTROL``.
+
+Timing budget of the walk loop
+------------------------------
+
+To be measured on the placed design.
