@@ -1,0 +1,320 @@
+// Trigger sequencer. The decide stage registers, for every slot and arc, whether the arc's comparator term
+// holds on a valid enabled arc. The walk stage then takes the six slots in order with the counter events
+// as they stood before the group: each slot's first true arc moves the state and fires its actions.
+// Every slot resolves its arcs for all eight states at once, so only one-hot selections by the state
+// before a slot run in series, and composing the later slots ahead of time leaves three of them.
+module tcu_sequencer
+    import tcu_pkg::*;
+#(
+    parameter int NUM_COMPARATORS = 24
+) (
+    input  logic                                    clk,
+    input  logic                                    rst,
+    input  logic                                    scan_en,
+
+    input  logic                                    bus_valid,
+    input  logic                                    bus_write,
+    input  logic [15:0]                             bus_address,
+    input  logic [31:0]                             bus_wdata,
+    output logic [31:0]                             bus_rdata,
+    output logic                                    bus_hit,
+
+    input  logic [NUM_COMPARATORS-1:0][SLOTS-1:0]   match,
+    input  logic [SLOTS-1:0]                        match_valid,
+    input  logic [COUNTERS-1:0]                     counter_event,
+    input  logic [COUNTERS-1:0]                     counter_source,
+    input  logic [COUNTERS-1:0][4:0]                counter_comparator,
+    input  logic [COUNTERS-1:0]                     counter_enable,
+    input  logic                                    seq_enable,
+    input  logic                                    cmd_restart,
+    input  logic                                    cmd_arm,
+    input  logic                                    cmd_stop,
+
+    output logic [COUNTERS-1:0][SLOTS-1:0]          count_slots,
+    output logic                                    walk_valid,
+    output logic [SLOTS-1:0]                        capture,
+    output logic                                    capture_on,
+    output logic                                    bp_req,
+    output logic [2:0]                              bp_slot,
+    output logic [2:0]                              seq_state
+);
+
+    localparam int ARC_COUNT = STATES * ARCS;
+    localparam int ARC_BITS = 21;
+
+    typedef struct packed {
+        logic [2:0] count_counter;
+        logic       breakpoint;
+        logic       count;
+        logic       stop;
+        logic       arm;
+        logic [2:0] next_state;
+        logic [2:0] event_counter;
+        logic       use_event;
+        logic [4:0] comparator;
+        logic       use_comparator;
+        logic       enable;
+    } arc_t;
+
+    // What the first true arc of a slot does
+    typedef struct packed {
+        logic [STATES-1:0]   next_state;
+        logic [2:0]          next_number;
+        logic                arm;
+        logic                stop;
+        logic                breakpoint;
+        logic [COUNTERS-1:0] count;
+    } step_t;
+
+    // Takes the first arc whose condition holds, or keeps the state when none does.
+    function automatic step_t resolve(
+        input logic [ARCS-1:0]         condition,
+        input arc_t [ARCS-1:0]         state_arcs,
+        input logic [2:0]              hold_number,
+        input logic [COUNTERS-1:0]     action_counters
+    );
+        step_t step;
+        logic  taken;
+
+        step = '0;
+        step.next_state = STATES'(1) << hold_number;
+        step.next_number = hold_number;
+        taken = 1'b0;
+        for (int a = 0; a < ARCS; a++) begin
+            if (condition[a] && !taken) begin
+                taken = 1'b1;
+                step.next_state = STATES'(1) << state_arcs[a].next_state;
+                step.next_number = state_arcs[a].next_state;
+                step.arm = state_arcs[a].arm;
+                step.stop = state_arcs[a].stop;
+                step.breakpoint = state_arcs[a].breakpoint;
+                if (state_arcs[a].count) begin
+                    step.count = action_counters & (COUNTERS'(1) << state_arcs[a].count_counter);
+                end
+            end
+        end
+        return step;
+    endfunction
+
+    // One-hot selection by the state before a slot
+    function automatic step_t select_step(input logic [STATES-1:0] state_before, input step_t [STATES-1:0] steps);
+        step_t step;
+
+        step = '0;
+        for (int q = 0; q < STATES; q++) begin
+            step |= steps[q] & {$bits(step_t){state_before[q]}};
+        end
+        return step;
+    endfunction
+
+    // Address decode
+    logic selected;
+
+    assign selected = bus_valid && bus_address[15:5] == ARC_BASE[15:5];
+
+    // Arc registers
+    arc_t [ARC_COUNT-1:0] arcs;
+    logic                 arc_clk;
+
+    tcu_clock_gate u_arc_gate (
+        .clk         (clk),
+        .enable      (rst || selected || bus_hit),
+        .test_enable (scan_en),
+        .gated_clk   (arc_clk)
+    );
+
+    always_ff @(posedge arc_clk) begin
+        if (rst) begin
+            arcs <= '0;
+            bus_hit <= 1'b0;
+            bus_rdata <= '0;
+        end else begin
+            if (selected && bus_write) begin
+                arcs[bus_address[4:0]] <= bus_wdata[ARC_BITS-1:0];
+            end
+            bus_hit <= selected;
+            bus_rdata <= (selected && !bus_write) ? 32'(arcs[bus_address[4:0]]) : '0;
+        end
+    end
+
+    // Decide stage, edge n+3
+    // Comparator indexes at or above NUM_COMPARATORS select the zero padding.
+    logic [SLOTS-1:0][31:0]              slot_match;
+    logic [SLOTS-1:0][ARC_COUNT-1:0]     arc_term;
+    logic [COUNTERS-1:0][SLOTS-1:0]      counter_match;
+    logic [SLOTS-1:0]                    slot_valid;
+
+    always_comb begin
+        slot_match = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int c = 0; c < NUM_COMPARATORS; c++) begin
+                slot_match[s][c] = match[c][s];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            arc_term <= '0;
+            counter_match <= '0;
+            slot_valid <= '0;
+            walk_valid <= 1'b0;
+        end else begin
+            for (int s = 0; s < SLOTS; s++) begin
+                for (int i = 0; i < ARC_COUNT; i++) begin
+                    arc_term[s][i] <= match_valid[s] && arcs[i].enable
+                        && (!arcs[i].use_comparator || slot_match[s][arcs[i].comparator]);
+                end
+                for (int k = 0; k < COUNTERS; k++) begin
+                    counter_match[k][s] <= slot_match[s][counter_comparator[k]];
+                end
+            end
+            slot_valid <= match_valid;
+            walk_valid <= match_valid != '0;
+        end
+    end
+
+    // Host commands, applied before slot 0 of the next group walked
+    logic walk_enable;
+    logic restart_pending;
+    logic arm_pending;
+    logic stop_pending;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            walk_enable <= 1'b0;
+            restart_pending <= 1'b0;
+            arm_pending <= 1'b0;
+            stop_pending <= 1'b0;
+        end else begin
+            walk_enable <= seq_enable;
+            restart_pending <= cmd_restart;
+            arm_pending <= cmd_arm;
+            stop_pending <= cmd_stop;
+        end
+    end
+
+    // Walk stage, edge n+4
+    logic [STATES-1:0]                    state;
+    logic [STATES-1:0]                    state_start;
+    logic                                 capture_start;
+    logic [COUNTERS-1:0]                  action_counters;
+    logic [ARC_COUNT-1:0]                 event_term;
+    step_t [SLOTS-1:0][STATES-1:0]        state_step;
+    step_t [SLOTS-1:0][STATES-1:0]        relative_step;
+    step_t [SLOTS-1:0]                    slot_step;
+    logic [STATES-1:0]                    state_after [SLOTS];
+    logic [SLOTS-1:0]                     slot_breakpoint;
+    logic [SLOTS:0]                       capture_before;
+    logic [SLOTS-1:0]                     capture_next;
+    logic [2:0]                           bp_slot_next;
+
+    assign state_start = restart_pending ? STATES'(1) : state;
+    assign capture_start = !stop_pending && (arm_pending || (capture_on && !restart_pending));
+    assign action_counters = counter_enable & counter_source;
+
+    // Event terms, shared by all slots
+    // The arc enable is taken again here, so that a group decided before an arc was disabled cannot fire
+    // it with the fields written since.
+    always_comb begin
+        for (int i = 0; i < ARC_COUNT; i++) begin
+            event_term[i] = walk_enable && arcs[i].enable
+                && (!arcs[i].use_event || counter_event[arcs[i].event_counter]);
+        end
+    end
+
+    // Every slot in every state
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int q = 0; q < STATES; q++) begin
+                logic [ARCS-1:0] condition;
+
+                for (int a = 0; a < ARCS; a++) begin
+                    condition[a] = arc_term[s][q*ARCS+a] && event_term[q*ARCS+a];
+                end
+                state_step[s][q] = resolve(condition, arcs[q*ARCS +: ARCS], 3'(q), action_counters);
+            end
+        end
+    end
+
+    // Slots relative to the start of their part of the chain
+    // Slots 1 and 2 are resolved against the state before slot 1, and slots 3 to 5 against the state before
+    // slot 3, while slot 0 resolves. The chain then takes three selections instead of six.
+    always_comb begin
+        step_t [SLOTS-1:0][STATES-1:0] relative;
+
+        relative = state_step;
+        for (int q = 0; q < STATES; q++) begin
+            relative[2][q] = select_step(relative[1][q].next_state, state_step[2]);
+            relative[4][q] = select_step(relative[3][q].next_state, state_step[4]);
+            relative[5][q] = select_step(relative[4][q].next_state, state_step[5]);
+        end
+        relative_step = relative;
+    end
+
+    always_comb begin
+        step_t [SLOTS-1:0] step;
+
+        step[0] = select_step(state_start, state_step[0]);
+        step[1] = select_step(step[0].next_state, relative_step[1]);
+        step[2] = select_step(step[0].next_state, relative_step[2]);
+        for (int s = 3; s < SLOTS; s++) begin
+            step[s] = select_step(step[2].next_state, relative_step[s]);
+        end
+        slot_step = step;
+    end
+
+    // Intermediate states and breakpoints, as ECO 1 uses them
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        assign state_after[s] = slot_step[s].next_state;
+        assign slot_breakpoint[s] = slot_step[s].breakpoint;
+    end
+
+    // Capture
+    assign capture_before[0] = capture_start;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_capture
+        assign capture_next[s] = slot_valid[s] && (capture_before[s] || slot_step[s].arm);
+        assign capture_before[s+1] = (capture_before[s] || slot_step[s].arm) && !slot_step[s].stop;
+    end
+
+    // Counter increments
+    always_comb begin
+        for (int k = 0; k < COUNTERS; k++) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                count_slots[k][s] = slot_step[s].count[k]
+                    || (counter_enable[k] && !counter_source[k] && counter_match[k][s]);
+            end
+        end
+    end
+
+    // Lowest breakpoint slot
+    always_comb begin
+        bp_slot_next = '0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            if (slot_breakpoint[s]) begin
+                bp_slot_next = 3'(s);
+            end
+        end
+    end
+
+    // Walk registers
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state <= STATES'(1);
+            seq_state <= '0;
+            capture <= '0;
+            capture_on <= 1'b0;
+            bp_req <= 1'b0;
+            bp_slot <= '0;
+        end else begin
+            state <= state_after[SLOTS-1];
+            seq_state <= slot_step[SLOTS-1].next_number;
+            capture <= capture_next;
+            capture_on <= capture_before[SLOTS];
+            bp_req <= slot_breakpoint != '0;
+            bp_slot <= bp_slot_next;
+        end
+    end
+
+endmodule

@@ -1,0 +1,143 @@
+// Trace buffer
+// Line L goes to bank L mod 8 at address L / 8, one 64-bit slice in each of four macros. Writes and
+// reads are registered once beside each slice's macros, and a read is taken only when the line write of
+// the same cycle goes to another bank, so the two never meet in a macro. Each slice selects its read
+// word in its own macro group and registers it in the cycle after the macro read.
+module tcu_trace_buffer
+    import tcu_pkg::*;
+(
+    input  logic                            clk,
+    input  logic                            rst,
+    input  logic                            scan_en,
+
+    input  logic                            line_valid,
+    input  logic [LINE_NUMBER_BITS-1:0]     line_number,
+    input  logic [LINE_BITS-1:0]            line_data,
+
+    input  logic                            read_request,
+    input  logic [LINE_NUMBER_BITS-1:0]     read_line,
+    output logic                            read_accept,
+
+    output logic                            read_valid,
+    output logic [LINE_BITS-1:0]            read_data
+);
+
+    localparam int SLICE_BITS = LINE_BITS / SLICES;
+    localparam int BANK_BITS = $clog2(BANKS);
+    localparam int ADDRESS_BITS = $clog2(BANK_WORDS);
+
+    // The line on line_valid reaches its macros in the next cycle, together with a read taken now.
+    assign read_accept = read_request & ~(line_valid & (line_number[BANK_BITS-1:0] == read_line[BANK_BITS-1:0]));
+
+    // Access registers beside each slice
+    logic [SLICES-1:0] write_valid;
+    logic [SLICES-1:0][BANK_BITS-1:0] write_bank;
+    logic [SLICES-1:0][ADDRESS_BITS-1:0] write_address;
+    logic [SLICES-1:0][SLICE_BITS-1:0] write_data;
+    logic [SLICES-1:0] access_read;
+    logic [SLICES-1:0][BANK_BITS-1:0] read_bank;
+    logic [SLICES-1:0][ADDRESS_BITS-1:0] read_address;
+    logic [SLICES-1:0][BANK_BITS-1:0] read_select;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_valid <= '0;
+            access_read <= '0;
+        end else begin
+            write_valid <= {SLICES{line_valid}};
+            access_read <= {SLICES{read_accept}};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+            write_bank[slice] <= line_number[BANK_BITS-1:0];
+            write_address[slice] <= line_number[LINE_NUMBER_BITS-1:BANK_BITS];
+            read_bank[slice] <= read_line[BANK_BITS-1:0];
+            read_address[slice] <= read_line[LINE_NUMBER_BITS-1:BANK_BITS];
+            read_select[slice] <= read_bank[slice];
+            if (line_valid) begin
+                write_data[slice] <= line_data[slice*SLICE_BITS +: SLICE_BITS];
+            end
+        end
+    end
+
+    // Bank clock enables
+    logic [BANKS-1:0] bank_active;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            bank_active <= '0;
+        end else begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bank_active[bank] <= (line_valid & (line_number[BANK_BITS-1:0] == BANK_BITS'(bank)))
+                                   | (read_accept & (read_line[BANK_BITS-1:0] == BANK_BITS'(bank)));
+            end
+        end
+    end
+
+    // Banks
+    logic [BANKS-1:0][SLICES-1:0][SLICE_BITS-1:0] bank_read;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        logic bank_clock;
+
+        tcu_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (bank_active[bank]),
+            .test_enable (scan_en),
+            .gated_clk   (bank_clock)
+        );
+
+        for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+            logic write_hit;
+            logic read_hit;
+
+            assign write_hit = write_valid[slice] & (write_bank[slice] == BANK_BITS'(bank));
+            assign read_hit = access_read[slice] & (read_bank[slice] == BANK_BITS'(bank));
+
+            tcu_sram u_sram (
+                .clk        (bank_clock),
+                .enable     (write_hit | read_hit),
+                .write      (write_hit),
+                .address    (write_hit ? write_address[slice] : read_address[slice]),
+                .write_data (write_data[slice]),
+                .read_data  (bank_read[bank][slice])
+            );
+        end
+    end
+
+    // Read selection
+    // Banks 0 to 3 and banks 4 to 7 share the two pin channels of a slice's group, so each channel
+    // selects its own bank and the channel tops choose between them.
+    logic read_return;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_return <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            read_return <= access_read[0];
+            read_valid <= read_return;
+        end
+    end
+
+    logic [SLICES-1:0][SLICE_BITS-1:0] channel_low;
+    logic [SLICES-1:0][SLICE_BITS-1:0] channel_high;
+
+    always_comb begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+            channel_low[slice] = bank_read[{1'b0, read_select[slice][1:0]}][slice];
+            channel_high[slice] = bank_read[{1'b1, read_select[slice][1:0]}][slice];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+            if (read_return) begin
+                read_data[slice*SLICE_BITS +: SLICE_BITS] <= read_select[slice][2] ? channel_high[slice] : channel_low[slice];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,8 @@
+rtl/tcu_pkg.sv
+tests/unit/tb_sync_random.sv
+rtl/tcu_reset.sv
+rtl/tcu_async_fifo.sv
+rtl/tcu_link.sv
+rtl/tcu_config.sv
+tests/unit/tb_register_unit.sv
+tests/unit/tb_link.sv
