@@ -1,0 +1,43 @@
+# gatesyn script for the tcu level at the ASAP7 slow corner
+# Arguments: netlist, report folder, then the RTL files in order.
+
+set netlist [lindex $argv 0]
+set report_dir [lindex $argv 1]
+set rtl_files [lrange $argv 2 end]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+set_thread_count 8
+
+# Libraries
+# The first library sets the time unit (ps), so the SRAM's view (ns) is read last.
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# Cells kept out of the netlist
+# DFFHQx4 and the asynchronous-reset flop have no scan twin, and scan flops enter only by the
+# scan scripts.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Register policy
+# Registers keep their names and polarity, so equivalence and the scan scripts find every
+# RTL register; constant and equal ones stay as well.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_flatten_separator /
+
+read_rtl -top tcu {*}$rtl_files
+read_sdc -read_dir /opt/signoff constraints/tcu_func.sdc
+
+synthesize
+
+file mkdir $report_dir
+report_results > $report_dir/results.rpt
+report_cell_usage > $report_dir/cells.rpt
+report_checks -path_count 20 > $report_dir/paths.rpt
+report_estimate > $report_dir/estimate.rpt
+write_netlist $netlist
