@@ -1,0 +1,123 @@
+# Rila-TCU build
+
+BUILD := build/tcu
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/tcu/base
+REPORTS := $(BUILD)/reports/asap7/tcu/base
+NETLIST := $(BUILD)/synth/tcu.v
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# RTL files in the order that design.json gives, else packages first and then every file in rtl/
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Stages are redone when the content of their inputs changes. Each stamp holds a hash of its
+# inputs and is rewritten only when that hash changes, so dates alone never start a stage.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(1)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest versions FORCE
+all: place
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $@.tmp $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log || true
+
+synth: $(NETLIST)
+
+# Floorplan: die, pins, scan swap, macros, taps and power grid
+FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc tools/tools.mk
+
+$(STAMPS)/floorplan: FORCE | $(NETLIST)
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/tcu_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement: first placement and scan stitch, timing-driven placement, repair, detailed placement
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl
+
+$(STAMPS)/place: FORCE | $(RESULTS)/2_floorplan.odb
+	$(call stamp,$(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(FLOW) do-place
+
+place: $(RESULTS)/3_place.odb
+
+# Global route of the placed design, for overflow
+$(STAMPS)/grt: FORCE | $(RESULTS)/3_place.odb
+	$(call stamp,$(RESULTS)/3_place.odb flow/route_check.tcl flow/config.mk)
+
+ROUTING_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk))
+
+$(REPORTS)/route_check.rpt: $(STAMPS)/grt
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(ROUTING_LAYERS) $(LAYOUT) flow/route_check.tcl > $(BUILD)/route_check.log 2>&1 \
+	    || { tail -20 $(BUILD)/route_check.log; exit 1; }
+	@grep -A12 "GRT-0096" $(BUILD)/route_check.log | grep "^Total" | sed 's/^/final congestion (resource, demand, usage, overflow H \/ V \/ total): /' >> $@
+	@grep -h "GRT-9011" $(BUILD)/route_check.log >> $@
+	@cat $@
+
+grt: $(REPORTS)/route_check.rpt
+
+# Placed DEF for the early sign-off and the floorplan check
+$(BUILD)/placed.def: $(STAMPS)/place | $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) DEF=$@ $(LAYOUT) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1 || { tail -20 $(BUILD)/write_def.log; exit 1; }
+
+placed-def: $(BUILD)/placed.def
+
+$(STAMPS)/picture: FORCE | $(BUILD)/placed.def
+	$(call stamp,$(BUILD)/placed.def flow/picture.tcl flow/congestion_picture.tcl)
+
+$(BUILD)/placed.png: $(STAMPS)/picture
+	DEF=$(BUILD)/placed.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+picture: $(BUILD)/placed.png
+
+$(BUILD)/congestion.png: $(STAMPS)/picture
+	DEF=$(BUILD)/placed.def IMAGE=$@ $(ROUTING_LAYERS) $(PICTURE) flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1
+
+congestion-picture: $(BUILD)/congestion.png
+
+# Grid feed points for the [power] table of the sign-off configuration
+$(BUILD)/power_sources.toml: $(STAMPS)/place | $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) SOURCES=$@ $(LAYOUT) flow/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 \
+	    || { tail -20 $(BUILD)/power_sources.log; exit 1; }
+
+power-sources: $(BUILD)/power_sources.toml
+
+early: $(BUILD)/placed.def
+	signoff run signoff/tcu.toml --early $(BUILD)/placed.def
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan --def $(BUILD)/placed.def --netlist $(NETLIST) --settings flow/config.mk
+
+check-floorplan-selftest:
+	$(PYTHON) scripts/check_floorplan --selftest tests/cases/floorplan_bad
+
+versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:

@@ -1,0 +1,19 @@
+# tcu constraints for placement and routing (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period 952 [get_ports core_clk]
+create_clock -name dbg_clk -period 2857 [get_ports dbg_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup 85 [get_clocks dbg_clk]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk dbg_clk}]
+
+# scan_en and test_mode get no case analysis here, so the flow also times and repairs the shift
+# paths (hold above all) at the functional clocks. Sign-off holds them by case analysis per mode.
+
+source constraints/tcu_interface.sdc
+
+# Scan data
+# Only hold is timed at the scan ports in the flow; shift mode checks setup at its 10 ns period.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# The same for the chain outputs.
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -1,0 +1,53 @@
+# Die and core of tcu, sized from the synthesized netlist before the flow initializes the floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Synthesized area, cells and macros apart
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Core at the starting utilization and aspect ratio (width over height), on whole rows and sites
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $::env(PLACE_SITE)]
+    if {$found ne "NULL"} {
+        set site $found
+    }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
+set rows [expr {round(sqrt($core_area / $::env(FLOORPLAN_ASPECT_RATIO)) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+
+# The two macro rows and their pin channels must fit with room for the central gap and the logic strip.
+set macro_master [[ord::get_db] findMaster fakeram_256x64]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set macro_span [expr {8 * (2 * $macro_width + $::env(MACRO_CHANNEL))}]
+set central_gap [expr {$core_width - $macro_span}]
+set strip_height [expr {$core_height - 2 * $macro_height}]
+if {$central_gap < $::env(MACRO_CHANNEL) || $strip_height < 2 * $macro_height / 3} {
+    error "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um leaves a central gap of [format %.2f $central_gap] um and a strip of [format %.2f $strip_height] um"
+}
+
+set margin $::env(FLOORPLAN_MARGIN)
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $rows \
+    [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+puts [format "Floorplan: starting utilization %.1f%%, aspect ratio %.2f, central gap %.2f um, logic strip %.2f um" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {$core_width / $core_height}] $central_gap $strip_height]
