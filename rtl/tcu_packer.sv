@@ -147,6 +147,7 @@ module tcu_packer
     logic capture_before;
 
     logic clear_now;
+    logic clear_pending;
     logic line_full;
     logic flush;
     logic line_write;
@@ -185,7 +186,16 @@ module tcu_packer
     // A clear acts only in a cycle in which the backlog is empty, no line is on its way out and the
     // group captured nothing with capture off before and after it. Nothing is placed or written then,
     // so the clear only resets the state and stays out of this cycle's decisions.
-    assign clear_now = trace_clear & ~capture_before & ~sum_capture_on & ~sum_any & ~flush_waiting;
+    // A clear that comes while capture runs or a flush waits is held until such a cycle.
+    assign clear_now = (trace_clear | clear_pending) & ~capture_before & ~sum_capture_on & ~sum_any & ~flush_waiting;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            clear_pending <= 1'b0;
+        end else begin
+            clear_pending <= (trace_clear | clear_pending) & ~clear_now;
+        end
+    end
 
     // Line write
     assign line_full = fill >= 8'(LINE_NIBBLES);
