@@ -246,7 +246,7 @@ stream, even when capture was off in between:
 * k = 0 when its control word equals the previous one, else k = 1,
 * d = 0 when its data equals the previous data, d = 1 when the difference (data minus previous data,
   modulo 2\ :sup:`16`) lies in -8 to 7 and is not 0, written as a 4-bit two's complement nibble, and
-  d = 2 otherwise.
+  d = 2 otherwise, when the four nibbles hold the data value itself.
 
 A full record (code 0xE, 17 nibbles) holds every field and needs no previous record. A record is stored
 full when it is:
@@ -274,28 +274,42 @@ before the first wrap.
 Acceptance, loss and flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The packer keeps a backlog of up to 192 nibbles (three lines) and writes at most one line per cycle. A
-group with captured records is accepted only if all of its items fit in the free backlog: its records, the
-overflow item if a loss count is waiting, and two nibbles for a sync pointer. Otherwise the whole group is
-dropped and its captured records are added to the loss count. Groups are never split.
+The packer keeps a backlog of up to 192 nibbles (three lines) and writes at most one line per cycle. The
+backlog counts every nibble placed in a line that is not yet written, a sync line's two pointer nibbles
+included. In each cycle the line written in that cycle is freed first. Then a waiting loss count is placed
+as an overflow item if the backlog has room for it and two more nibbles. Then a group with captured records
+is accepted only if its records, the overflow item if it still waits, and two nibbles kept for a sync
+pointer fit in the rest (held + group + 5 if waiting + 2 <= 192). Otherwise the whole group is dropped and its
+captured records are added to the loss count. Groups are never split.
 
-A waiting loss count is written as an overflow item in the first cycle in which the backlog has room for
-it, whether or not capture goes on, and always before the items of any later group. It then clears.
+The overflow item is therefore written in the first cycle in which the backlog has room for it, whether or not
+capture goes on, and always before the items of any later group. The loss count then clears, and the next
+stored record is full.
+
+A sync line starts when a placement crosses or ends exactly at the start of a line whose number is a multiple
+of 16. The first group accepted after that stores its first record full. The pointer gives the nibble at which
+the first item that starts in the sync line begins. Where only the tail of an item and then pad fall in the
+line, it points at the first pad nibble.
 
 A stop does not write the partial line at once. The partial line is padded and written (a flush) in a
 cycle in which the group reaching the packer captured nothing and left capture off, no overflow item
 waits and no full line waits. While groups with captured records keep arriving, for example when every
 group arms and stops again, their records continue the same line and nothing is padded. Flushes therefore
-never cost a line of throughput. An empty partial line is never written.
+never cost a line of throughput. An empty partial line is never written. ``STATUS`` bit 6 (flush waiting)
+is 1 while the backlog holds nibbles, a loss count waits, or a line is still on its way to the buffer.
 
-``TRACE_CONTROL.CLEAR`` sets the line number to 0, clears the wrapped flag, the loss count and the counts
-in ``LOST_RECORDS`` and ``STORED_RECORDS``, and drops a partial line. It is ignored while capture is on or
-a flush waits.
+``TRACE_CONTROL.CLEAR`` sets the line number to 0 and clears the wrapped flag and the counts in
+``LOST_RECORDS`` and ``STORED_RECORDS``. It takes effect in the first cycle in which capture is off before and
+after the group at the packer, that group captured nothing, and no flush waits. Until then it is held, so a
+clear never drops a partial line. The first record stored after it is full.
 
-Throughput: with every slot valid and captured and records of 42 bits on average, no record is lost. Every
-16 lines the sync point costs the two pointer nibbles and a full record in place of a coded one, which at
-this load is 8 + 26 bits, or 2.1 bits a line. The four spare bits of each line carry it, and the backlog
-absorbs the single long group.
+Throughput: no record is lost while every group's captured records take at most 252 bits (six records of 42
+bits on average within each group). Every 16 lines the sync point costs the two pointer nibbles and a full
+record in place of a coded one, which at this load is 8 + 26 bits, or 2.1 bits a line. The four spare bits of
+each line carry it, and the backlog absorbs the single long group. The bound is per group because a backlog of
+any finite size loses records now and then when group sizes vary around a mean this close to a line's
+capacity: with per-record lengths drawn at random around a 42-bit mean, the unit tests lose about 0.05% of
+records.
 
 Trace buffer
 ~~~~~~~~~~~~
@@ -392,7 +406,8 @@ Responses
      - 0 OK, or 1 if address bits 15:11 are not 0 (the lines are still read, modulo 2048).
    * - other opcode
      - none
-     - 2
+     - 2. A request with opcode 0xF is answered with opcode 0xF and status 2, which tells it from a reset
+       notice.
    * - reset notice
      - none
      - 4, or 5 if the response just before it was cut and completed with filler.
@@ -587,11 +602,17 @@ The debug side tracks both packet positions, so a reset never cuts a packet on t
   cut one included. Those requests are lost, and the host matches them to its oldest outstanding requests.
 * Then the link reopens. ``STATUS.CORE_RESET`` reads 1.
 
+The lost count includes requests taken after the core reset began but before the link closed. Two core
+resets inside one closure share one notice. A core reset that arrives while the debug side is still
+completing the previous one gets a notice of its own (lost count 0 if nothing new was lost).
+
 Debug reset alone
 ~~~~~~~~~~~~~~~~~
 
-While ``dbg_rst_n`` is low, ``link_in_ready`` and ``link_out_valid`` are 0. Every request received before it
-has been executed whole or not at all, and no response to it is sent. A WRITE that is being executed
+``link_in_ready`` and ``link_out_valid`` fall within four dbg_clk edges of the pin falling, because the reset
+is synchronized, and stay 0 until the link opens again. A word taken in that window counts as received
+before the reset. Every request received before the reset has been executed whole or not at all, and no
+response to it is sent. A WRITE that is being executed
 finishes before the core side clears its decoder. After release the link opens once the core side has
 cleared its part, within 16 dbg_clk cycles. No register changes, and capture and counters go on.
 
@@ -599,6 +620,7 @@ Both resets
 ~~~~~~~~~~~
 
 Both domains reset, the link opens after both are released, and no reset notice is sent. Release may come in
-either order. A debug reset that starts while a core reset is in progress also cancels the notice.
+either order. A debug reset that starts while a core reset is in progress also cancels the notice, and a core
+reset during the recovery from a debug reset sends none.
 
 In ``test_mode`` the reset synchronizers are bypassed and the pins drive the reset trees directly.
