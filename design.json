@@ -53,17 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=armstop",
-      "+test=overload",
-      "+test=comparators",
-      "+test=counters",
-      "+test=sequencer",
-      "+test=config",
-      "+test=link",
-      "+test=core_reset",
-      "+test=debug_reset",
-      "+test=both_resets"
+      "+test=workload +seed=1",
+      "+test=armstop +seed=2",
+      "+test=overload +seed=3",
+      "+test=comparators +seed=4",
+      "+test=counters +seed=5",
+      "+test=sequencer +seed=6",
+      "+test=config +seed=7",
+      "+test=link +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=debug_reset +seed=10",
+      "+test=both_resets +seed=11",
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
