@@ -18,7 +18,6 @@ package tcu_pkg;
     localparam int SLICES = 4;
     localparam int BANK_WORDS = 256;
     localparam int LINE_NUMBER_BITS = 11;
-    localparam int SYNC_INTERVAL = 16;
     localparam int BACKLOG_NIBBLES = 192;
 
     // Link packets
