@@ -324,7 +324,8 @@ Debug link
 Each direction is a valid/ready link on ``dbg_clk``. A word moves on a rising edge where valid and ready
 are both 1. Once the sender raises valid it holds valid and data until the word moves. The unit follows
 this rule on ``link_out`` in every case, resets of the core domain included. The unit may hold
-``link_in_ready`` low for any number of cycles, and never depends on ``link_out_ready`` to accept a word.
+``link_in_ready`` low for any number of cycles. With no response taken it still accepts at least 32 request
+words (a whole WRITE among them), and beyond that it waits for the host to take responses.
 
 Requests
 ~~~~~~~~
@@ -620,7 +621,8 @@ Both resets
 ~~~~~~~~~~~
 
 Both domains reset, the link opens after both are released, and no reset notice is sent. Release may come in
-either order. A debug reset that starts while a core reset is in progress also cancels the notice, and a core
-reset during the recovery from a debug reset sends none.
+either order. A debug reset that starts while a core reset is in progress also cancels the notice. A core reset that
+begins while the link is still recovering from a debug reset sends either no notice or one with lost
+count 0.
 
 In ``test_mode`` the reset synchronizers are bypassed and the pins drive the reset trees directly.

@@ -132,10 +132,28 @@ A group sampled at core edge n moves as follows.
      - state, capture flags, ``bp_req`` and ``bp_slot``, counter counts and events
    * - n+5
      - compress
-     - each captured record's item and length
-   * - n+6 on
-     - pack
-     - item placement, backlog, one line write a cycle
+     - each captured record's item, length and record, and the capture state after the group
+   * - n+6
+     - sum
+     - the group's first item, its later items joined in pairs, their start positions and the group's
+       length with the first record coded and full
+   * - n+7
+     - decide
+     - acceptance or drop, a waiting overflow item, backlog fill, line number, sync line, flush and the
+       placement of the group
+   * - n+8
+     - assemble
+     - overflow item, first record in its chosen form and later items in one vector, and the sync pointer
+   * - n+9
+     - merge
+     - the vector shifted into place and merged into the backlog of three lines
+   * - n+10
+     - line out
+     - ``line_valid`` and the line, with its pad and sync pointer, for a line that the group completes,
+       unless an earlier full line still waits
+   * - n+12
+     - write
+     - the line in the four macros of bank (line mod 8), from the access registers loaded at n+11
 
 ``bp_req`` is driven from the walk register and sampled at edge n+5, five cycles after its group.
 
@@ -198,10 +216,12 @@ Unit interfaces
 ~~~~~~~~~~~~~~~
 
 Signals are active high and registered at the source unless marked combinational. Every unit of the core
-domain takes ``clk`` (core_clk) and a synchronous reset ``rst`` from the core reset tree, and units with
-clock gates take ``scan_en`` as the gates' test enable.
+domain takes ``clk`` (core_clk) and a synchronous reset ``rst`` from its region of the core reset tree. The
+units with clock gates (``tcu_ingress``, ``tcu_comparator``, ``tcu_sequencer``, ``tcu_counter`` and
+``tcu_trace_buffer``) also take ``scan_en`` as the gates' test enable. ``tcu_link`` takes both clocks and both
+resets (``dbg_clk``, ``dbg_rst``, ``core_clk`` and ``core_rst``).
 
-Register bus (from ``tcu_config`` to every unit with registers):
+Register bus (from ``tcu_config`` to every comparator, the sequencer and every counter):
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +247,12 @@ Register bus (from ``tcu_config`` to every unit with registers):
      - from each unit, registered, one cycle after ``bus_valid``, 0 unless it reads one of its registers
    * - ``bus_hit``
      - 1
-     - from each unit, registered with ``bus_rdata``, 1 if the address is one of its registers
+     - from each unit, registered with ``bus_rdata``, 1 if the address is one of its registers, for reads and
+       writes alike
 
-``tcu_config`` ORs every unit's ``bus_rdata`` and ``bus_hit``. It may put pipeline registers on the bus in
-both directions, as long as every unit sees the same order of accesses.
+``tcu_config`` drives the bus from registers. It ORs every unit's ``bus_rdata`` and ``bus_hit`` with its own
+answer for addresses 0x000 to 0x006 and registers the result, so an access returns two cycles after it
+leaves the bus registers. A ``bus_hit`` of 0 gives the request status 1.
 
 Trigger path:
 
@@ -246,25 +268,32 @@ Trigger path:
      - ingress to the comparators of quadrant q, edge n+1
    * - ``match[c]``
      - 6
-     - comparator c to sequencer and counters, edge n+2, valid included
+     - comparator c to sequencer, edge n+2, valid included
    * - ``match_valid``
      - 6
      - ingress to sequencer, the group's valid bits at edge n+2
+   * - ``walk_valid``
+     - 1
+     - sequencer to every counter, edge n+3: the group in the walk has a valid slot, which releases a held
+       wrap event
    * - ``counter_event[k]``
      - 1
      - counter k to sequencer, the event level
    * - ``counter_source[k]``, ``counter_comparator[k]``, ``counter_enable[k]``
      - 1, 5, 1
-     - counter k's configuration, to the sequencer
+     - counter k's configuration, to the sequencer, which takes the counter's comparator match in the decide
+       stage
    * - ``count_slots[k]``
      - 6
-     - sequencer to counter k, combinational in the walk cycle: the slots that increment it
+     - sequencer to counter k, combinational in the walk cycle: the slots that increment it, for either
+       source
    * - ``seq_enable``, ``cmd_restart``, ``cmd_arm``, ``cmd_stop``
      - 1 each
      - config to sequencer, level and one-cycle commands
    * - ``capture``, ``capture_on``
      - 6, 1
-     - sequencer to compressor, edge n+4: captured slots, and capture state after the group
+     - sequencer to compressor, edge n+4: captured slots, and capture state after the group, which also goes
+       to config for ``STATUS``
    * - ``walk_record``
      - 384
      - ingress to compressor, the records aligned with ``capture``
@@ -273,7 +302,7 @@ Trigger path:
      - sequencer to the ports, edge n+4
    * - ``seq_state``
      - 3
-     - sequencer to config, for STATUS
+     - sequencer to config, for ``STATUS``
 
 Capture path:
 
@@ -284,15 +313,15 @@ Capture path:
    * - Signal
      - Width
      - From, to and meaning
-   * - ``item_valid[i]``
-     - 1
-     - compressor to packer, edge n+5: slot i holds a captured record
+   * - ``item_valid``
+     - 6
+     - compressor to packer, edge n+5: bit i is 1 when slot i holds a captured record
    * - ``item_data[i]``
      - 68
-     - the coded record, most significant nibble first, left aligned
+     - the coded record, most significant nibble first, left aligned, 0 for a slot not captured
    * - ``item_length[i]``
      - 5
-     - its length in nibbles, 1 to 17
+     - its length in nibbles, 1 to 17, or 0 for a slot not captured
    * - ``item_record[i]``
      - 64
      - the record itself, for the full form
@@ -301,19 +330,33 @@ Capture path:
      - capture state after the group
    * - ``line_valid``, ``line_number``, ``line_data``
      - 1, 11, 256
-     - packer to trace buffer, one line write
+     - packer to trace buffer, one line write, at edge n+10 for a line that the group completes (see
+       `Pipeline`_)
    * - ``trace_clear``
      - 1
-     - config to packer, the TRACE_CONTROL.CLEAR command
-   * - ``read_request``, ``read_line``, ``read_accept``
-     - 1, 11, 1
-     - config to trace buffer and back, a line read, taken when ``read_accept`` is 1
+     - config to packer, one cycle for a write of 1 to ``TRACE_CONTROL.CLEAR``
+   * - ``loss_clear``
+     - 1
+     - config to packer, one cycle for a write of 1 to ``STATUS`` bit 5
+   * - ``next_line``, ``trace_wrapped``
+     - 11, 1
+     - packer to config, for ``TRACE_STATUS``
+   * - ``lost_records``, ``stored_records``
+     - 32, 32
+     - packer to config, for ``LOST_RECORDS`` and ``STORED_RECORDS``
+   * - ``loss_flag``, ``flush_waiting``
+     - 1, 1
+     - packer to config, for ``STATUS`` bits 5 and 6
+   * - ``read_request``, ``read_line``
+     - 1, 11
+     - config to trace buffer, a line read, held until it is taken
+   * - ``read_accept``
+     - 1
+     - trace buffer to config, combinational: 0 when ``line_valid`` writes the same bank in this cycle. A
+       read is taken in a cycle in which ``read_request`` and ``read_accept`` are both 1.
    * - ``read_valid``, ``read_data``
      - 1, 256
-     - trace buffer to config, the line read, a fixed number of cycles after it was taken
-   * - packer status
-     - 11, 1, 32, 32, 1, 1
-     - next line, wrapped, lost and stored counts, loss flag, flush waiting, to config
+     - trace buffer to config, the line read, three cycles after the cycle in which it was taken
 
 Link (between ``tcu_link`` and ``tcu_config``, core side of the FIFOs):
 
@@ -326,13 +369,26 @@ Link (between ``tcu_link`` and ``tcu_config``, core side of the FIFOs):
      - Meaning
    * - ``request_data``, ``request_valid``, ``request_pop``
      - 32, 1, 1
-     - the request FIFO's head word
+     - the request FIFO's head word, combinational from the FIFO, and its pop, combinational from the
+       decoder
    * - ``request_level``
      - 6
-     - the number of words in the request FIFO, so that a WRITE runs only when whole
-   * - ``response_data``, ``response_push``, ``response_full``
-     - 32, 1, 1
-     - the response FIFO's tail
+     - combinational, the number of words in the request FIFO, so that a WRITE runs only when whole
+   * - ``response_data``, ``response_push``
+     - 32, 1
+     - combinational from the decoder, a word for the response FIFO's tail
+   * - ``response_level``
+     - 5
+     - combinational, the number of words in the response FIFO. The decoder counts the register reads in
+       flight with it, so it never pushes into a full FIFO.
+   * - ``write_active``
+     - 1
+     - config to link, combinational: a WRITE is still issuing its accesses. The link reset controller waits
+       for it before it resets the logic behind the link.
+   * - ``link_hold``
+     - 1
+     - from the link reset controller: the decoder starts no request and pushes no response word, while a
+       WRITE under way finishes its accesses
    * - ``link_behind_reset``
      - 1
      - from the link reset controller: hold the decoder, read engine and core FIFO halves in reset

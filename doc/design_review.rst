@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through
+it by hand. The timing and routing figures in the cases are estimates from the kit's tables. Each row
+gives the failing case, its severity, the change to the plan or the reason for none, and the test or run
+that covers it. Bench runs are named by their ``+test`` argument (see *Verification*). A second reading of
+the plan added rows 13 to 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Counter events could not feed a decision made a cycle ahead. With decide for group g+1 in the cycle of
+       g's walk, an event caused by g first acted on g+2: counter 0 one below its threshold, comparator 3
+       matching in g and an arc "counter 0 event, breakpoint" gave ``bp_req`` for g+2.
+     - serious
+     - Decide registers only the comparator terms. The walk resolves the event terms from the event
+       register, so the walk cycle is a loop through the counters, budgeted and given SLVT first.
+     - ``+test=counters`` (match-sourced and action-sourced counter); placed timing of the walk loop
+   * - 2
+     - A loss just before a stop was never marked. The overflow packet waited for the next accepted group, so
+       a dropped group followed by a stop ended the trace without a loss mark, and the stale count landed in
+       the next capture.
+     - serious
+     - The overflow item is an item of its own, written in the first cycle with room, before any later
+       group's items.
+     - ``+test=overload`` (burst then stop; a drop followed by six records)
+   * - 3
+     - The trace could not be decoded after a wrap or a drop. The oldest surviving line started mid-record,
+       and a group after a drop was coded against a record that was never stored.
+     - serious
+     - The first record after a drop is stored full. Every 16th line carries a pointer to its first item,
+       and the first group after it starts with a full record. The overhead is 2.1 bits a line at 42 bits a
+       record.
+     - ``+test=workload`` (decode from the oldest sync line after the wrap), ``+test=overload`` (decode
+       across every overflow item)
+   * - 4
+     - A counter event was lost behind an empty group when it was a one-group pulse.
+     - serious
+     - The event is the level "count at or above threshold" after each update.
+     - ``+test=counters`` (empty group after the threshold)
+   * - 5
+     - A debug reset alone left the core side mid-packet, so the host's next word was taken as data of a
+       cut WRITE, and a cut trace read pushed stale words after the reset.
+     - serious
+     - A debug reset also clears the core side's decoder, pending reads and queued responses. A WRITE runs
+       only when whole. Configuration is kept.
+     - ``+test=debug_reset`` (at every word of a write and of a read response, access right after release)
+   * - 6
+     - The link accepted words while the core side was in reset, because the debug side learned of the reset
+       about 6 ns after the core side had entered it.
+     - serious
+     - The link is closed and acknowledged before the logic behind it resets, and released in the reverse
+       order. The minimum core reset length covers the round trip.
+     - ``+test=core_reset`` (at every debug clock phase of a streaming write)
+   * - 7
+     - The ECO 1 reserve was kept on the walk only, while ECO 1 also lengthens the counter loop, which had less
+       slack.
+     - serious
+     - The walk exposes its intermediate states and per-slot breakpoint flags, and every endpoint that ECO 1
+       touches keeps 95 ps of setup slack.
+     - Trial synthesis and placement of the ECO 1 patch, recorded in runs/
+   * - 8
+     - A read mux in the central gap drew 2,048 read wires across the macro rows, where M6 is the only
+       horizontal signal layer.
+     - serious
+     - Each slice selects its bank inside its own group, so only 256 read wires reach the centre.
+     - Global route after placement, overflow over the macro rows, recorded in runs/
+   * - 9
+     - ``bp_req`` at 475 ps output delay did not seem to fit the latency of a trunk from the west edge.
+     - rejected
+     - Port budgets count from the mean clock arrival, so the trunk's latency cancels. Port registers stay
+       near the mean.
+     - Timing of ``bp_*`` after the clock tree; ``+test=sequencer`` measures the breakpoint latency
+   * - 10
+     - SRAM clocks hung on after the tree arrive late at FF, so write data and address miss the macro's hold.
+     - minor
+     - The SRAM clock pins are balanced with the registers that launch their inputs.
+     - FF hold at the SRAM pins in the routed run's record
+   * - 11
+     - With match and decide in one cycle, paths from the far quadrants to the sequencer missed by up to
+       115 ps.
+     - minor
+     - Match is registered in each comparator's column, and decide is a cycle of its own.
+     - Placed timing of the match and decide registers, recorded in runs/
+   * - 12
+     - The IR bound puts 1.5 mW on every macro, more than the stated case of one written bank.
+     - kept
+     - The bound is no easier than the stated case for any bank position, and the extra current rides the
+       M8 and M9 mesh, which carries no signals.
+     - Static IR drop at sign-off
+   * - 13
+     - Flushing the partial line at every stop needs up to three lines a cycle when every group arms and
+       stops, so 42-bit records are lost.
+     - serious
+     - A stop never pads at once. The partial line is written only in a cycle in which the group reaching
+       the packer captured nothing and left capture off, so re-armed records continue the same line.
+     - ``+test=armstop``
+   * - 14
+     - A core reset in mid-packet either withdraws ``link_out_valid`` or waits on the host without bound, and a
+       decoder reset between a header and its data takes the data word for a header.
+     - serious
+     - The debug side keeps the offered word and both packet positions through the reset and acknowledges at
+       once. Afterwards it completes a cut response with filler, discards the rest of a cut request and sends
+       a reset notice with the lost count.
+     - ``+test=core_reset`` (host holding ``link_out_ready`` low)
+   * - 15
+     - A counter that passes its threshold and wraps in the same group raised no event under the level rule.
+     - serious
+     - An update that wraps also raises the event, which holds until a group with a valid slot has been
+       walked with it. Model and RTL follow the same rule.
+     - ``+test=counters`` (count 0xFFFFFFFE, threshold 0xFFFFFFFF, six matches)
