@@ -126,7 +126,9 @@ module tcu
     // Sequencer and counters
     logic [COUNTERS-1:0][SLOTS-1:0] count_slots;
     logic                           walk_valid;
-    logic [COUNTERS-1:0]            counter_event;
+    logic [COUNTERS-1:0][2:0]       counter_need;
+    logic [COUNTERS-1:0]            counter_write;
+    logic [COUNTERS-1:0]            counter_written_event;
     logic [COUNTERS-1:0]            counter_source;
     logic [COUNTERS-1:0][4:0]       counter_comparator;
     logic [COUNTERS-1:0]            counter_enable;
@@ -152,7 +154,9 @@ module tcu
         .bus_hit            (bus_hit[SEQUENCER_UNIT]),
         .match              (match),
         .match_valid        (match_valid),
-        .counter_event      (counter_event),
+        .counter_need       (counter_need),
+        .counter_write      (counter_write),
+        .counter_written_event (counter_written_event),
         .counter_source     (counter_source),
         .counter_comparator (counter_comparator),
         .counter_enable     (counter_enable),
@@ -184,7 +188,9 @@ module tcu
             .bus_hit            (bus_hit[COUNTER_UNIT + k]),
             .count_slots        (count_slots[k]),
             .walk_valid         (walk_valid),
-            .counter_event      (counter_event[k]),
+            .counter_need       (counter_need[k]),
+            .counter_write      (counter_write[k]),
+            .counter_written_event (counter_written_event[k]),
             .counter_source     (counter_source[k]),
             .counter_comparator (counter_comparator[k]),
             .counter_enable     (counter_enable[k])

@@ -1,7 +1,8 @@
 // Event counter. Besides the count we keep its distance to the threshold (threshold minus count, 33 bits,
 // signed), so the event after an increment of 0 to 6 depends on the slot flags only through a few small
-// tests. The flags come from the walk in slot order with the last one latest, and every sum and test on
-// them is a ripple in that order. A host write to COUNT or THRESHOLD replaces the update of its cycle.
+// tests. Every register that follows the walk has its next value for each increment worked out from
+// registers, and the slot flags, which come from the walk last, only select among these. A host write
+// to COUNT or THRESHOLD replaces the update of its cycle.
 module tcu_counter
     import tcu_pkg::*;
 #(
@@ -20,7 +21,9 @@ module tcu_counter
 
     input  logic [SLOTS-1:0]    count_slots,
     input  logic                walk_valid,
-    output logic                counter_event,
+    output logic [2:0]          counter_need,
+    output logic                counter_write,
+    output logic                counter_written_event,
     output logic                counter_source,
     output logic [4:0]          counter_comparator,
     output logic                counter_enable
@@ -32,21 +35,6 @@ module tcu_counter
     localparam logic [1:0] OFFSET_COUNT = 2'd1;
     localparam logic [1:0] OFFSET_THRESHOLD = 2'd2;
     localparam logic [1:0] OFFSET_STATUS = 2'd3;
-
-    // True when at least need of the flags are set, taken in slot order.
-    function automatic logic at_least(input logic [3:0] need, input logic [SLOTS-1:0] flags);
-        logic [7:0] reached;
-
-        for (int m = 0; m < 8; m++) begin
-            reached[m] = need <= 4'(m);
-        end
-        for (int s = 0; s < SLOTS; s++) begin
-            for (int m = 0; m < 7; m++) begin
-                reached[m] = reached[m] || (flags[s] && reached[m+1]);
-            end
-        end
-        return reached[0];
-    endfunction
 
     // Address decode
     logic [1:0] offset;
@@ -63,6 +51,7 @@ module tcu_counter
     logic        config_clk;
     logic [31:0] threshold;
     logic [31:0] count_true;
+    logic        counter_event;
     logic [31:0] read_value;
 
     tcu_clock_gate u_config_gate (
@@ -130,59 +119,113 @@ module tcu_counter
     assign distance_upper_true = (distance_upper - 30'(distance_borrow)) ^ {distance_wrap, 29'd0};
     assign count_true = {count_upper_true, count_low};
 
-    // Needs of the walk, from the registers directly
+    // Needs of the walk
     // The threshold needs the true distance clamped to 0 to 7. The wrap needs 2^32 minus the true count,
-    // or 8 for never.
+    // or 8 for never. The wide tests of the true upper count and distance are registers, worked out a
+    // cycle ahead: the upper count bits are all ones or one below, and the distance is negative, at 8 or
+    // more, or from 8 to 15.
+    logic       count_full;
+    logic       count_almost_full;
     logic       distance_negative;
     logic       distance_large;
-    logic       count_full;
+    logic       distance_one;
     logic [2:0] threshold_need;
     logic [3:0] wrap_need;
-    logic [3:0] event_need;
+    logic [2:0] event_need;
     logic       wrap_hold;
 
-    assign distance_negative = distance_upper[29] ^ (distance_borrow && distance_upper[28:0] == '0) ^ distance_wrap;
-    assign distance_large = distance_borrow ? distance_upper[28:0] != 29'd1 : distance_upper[28:0] != '0;
-    assign count_full = count_carry ? &count_upper[28:1] && !count_upper[0] : &count_upper;
     assign threshold_need = distance_negative ? 3'd0 : (distance_large ? 3'd7 : distance_low);
     assign wrap_need = count_full ? 4'd8 - 4'(count_low) : 4'd8;
-    assign event_need = 4'(threshold_need) < wrap_need ? 4'(threshold_need) : wrap_need;
+    assign event_need = 4'(threshold_need) < wrap_need ? threshold_need : 3'(wrap_need);
     assign wrap_hold = wrap_pending && !(walk_valid && counter_enable);
 
-    // Update from the slot flags
-    logic       update_event;
-    logic       update_wrap;
-    logic       update_carry;
-    logic       update_borrow;
-    logic [2:0] update_count_low;
-    logic [2:0] update_distance_low;
-
-    always_comb begin
-        update_event = wrap_hold || at_least(event_need, count_slots);
-        update_wrap = at_least(wrap_need, count_slots);
-        update_carry = at_least(4'd8 - 4'(count_low), count_slots);
-        update_borrow = at_least(4'(distance_low) + 4'd1, count_slots);
-
-        update_count_low = count_low;
-        update_distance_low = distance_low;
-        for (int s = 0; s < SLOTS; s++) begin
-            if (count_slots[s]) begin
-                update_count_low = update_count_low + 3'd1;
-                update_distance_low = update_distance_low - 3'd1;
-            end
-        end
-    end
+    // The count flags that set the event after this walk, 0 for always and 7 for never. The sequencer
+    // keeps its own copy of the event from the same need and flags.
+    assign counter_need = wrap_hold ? 3'd0 : event_need;
 
     // Host writes
     logic [32:0] count_written_distance;
     logic [32:0] threshold_written_distance;
     logic [32:0] written_distance;
-    logic        written_event;
 
+    assign counter_write = write_count || write_threshold;
     assign count_written_distance = {1'b0, threshold} - {1'b0, bus_wdata};
     assign threshold_written_distance = {1'b0, bus_wdata} - {1'b0, count_true};
     assign written_distance = write_count ? count_written_distance : threshold_written_distance;
-    assign written_event = write_count ? bus_wdata >= threshold : count_true >= bus_wdata || wrap_hold;
+    assign counter_written_event = write_count ? bus_wdata >= threshold : count_true >= bus_wdata || wrap_hold;
+
+    // Update for each increment
+    // Every register that follows the walk gets its next value for an increment of 0 to 6 from the
+    // registers alone. The slot flags then select in three steps, each a gate or two deep, by the time
+    // they come from the walk: slot 0, slots 1 and 2, and slots 3 to 5 last.
+    typedef struct packed {
+        logic [2:0] count_low;
+        logic       count_carry;
+        logic       count_full;
+        logic [2:0] distance_low;
+        logic       distance_borrow;
+        logic       distance_wrap;
+        logic       distance_negative;
+        logic       distance_large;
+        logic       wrap_pending;
+        logic       counter_event;
+    } update_t;
+
+    logic    upper_two_below_full;
+    logic    upper_distance_two;
+    update_t update_by [7];
+    update_t update;
+
+    // The next step of the wide tests, for a carry or borrow
+    assign upper_two_below_full = count_carry ? count_upper == 29'h1FFF_FFFC : count_upper == 29'h1FFF_FFFD;
+    assign upper_distance_two = distance_borrow ? distance_upper[28:0] == 29'd3 : distance_upper[28:0] == 29'd2;
+
+    always_comb begin
+        for (int n = 0; n < 7; n++) begin
+            logic [3:0] low_sum;
+            logic       borrow;
+            logic       wrap;
+
+            low_sum = 4'(count_low) + 4'(n);
+            borrow = 3'(n) > distance_low;
+            wrap = 4'(n) >= wrap_need;
+            update_by[n].count_low = low_sum[2:0];
+            update_by[n].count_carry = low_sum[3];
+            update_by[n].count_full = low_sum[3] ? count_almost_full : count_full;
+            update_by[n].distance_low = distance_low - 3'(n);
+            update_by[n].distance_borrow = borrow;
+            update_by[n].distance_wrap = wrap;
+            update_by[n].distance_negative = distance_negative ^ (borrow && !distance_large) ^ wrap;
+            update_by[n].distance_large = borrow ? !distance_one : distance_large;
+            update_by[n].wrap_pending = wrap_hold || wrap;
+            update_by[n].counter_event = 3'(n) >= counter_need;
+        end
+    end
+
+    always_comb begin
+        update_t    after_first [6];
+        update_t    after_middle [4];
+        logic [2:0] middle_count;
+        logic [3:0] late_count;
+
+        for (int n = 0; n < 6; n++) begin
+            after_first[n] = count_slots[0] ? update_by[n+1] : update_by[n];
+        end
+
+        middle_count = 3'(1) << (2'(count_slots[1]) + 2'(count_slots[2]));
+        for (int n = 0; n < 4; n++) begin
+            after_middle[n] = '0;
+            for (int j = 0; j < 3; j++) begin
+                after_middle[n] |= after_first[n+j] & {$bits(update_t){middle_count[j]}};
+            end
+        end
+
+        late_count = 4'(1) << (2'(count_slots[3]) + 2'(count_slots[4]) + 2'(count_slots[5]));
+        update = '0;
+        for (int j = 0; j < 4; j++) begin
+            update |= after_middle[j] & {$bits(update_t){late_count[j]}};
+        end
+    end
 
     // The event resets to 1, since the count and threshold both reset to 0.
     always_ff @(posedge clk) begin
@@ -190,32 +233,47 @@ module tcu_counter
             count_upper <= '0;
             count_low <= '0;
             count_carry <= 1'b0;
+            count_full <= 1'b0;
+            count_almost_full <= 1'b0;
             distance_upper <= '0;
             distance_low <= '0;
             distance_borrow <= 1'b0;
             distance_wrap <= 1'b0;
+            distance_negative <= 1'b0;
+            distance_large <= 1'b0;
+            distance_one <= 1'b0;
             wrap_pending <= 1'b0;
             counter_event <= 1'b1;
-        end else if (write_count || write_threshold) begin
+        end else if (counter_write) begin
             count_upper <= write_count ? bus_wdata[31:3] : count_upper_true;
             count_low <= write_count ? bus_wdata[2:0] : count_low;
             count_carry <= 1'b0;
+            count_full <= write_count ? &bus_wdata[31:3] : count_full;
+            count_almost_full <= write_count ? bus_wdata[31:3] == 29'h1FFF_FFFE : count_almost_full;
             distance_upper <= written_distance[32:3];
             distance_low <= written_distance[2:0];
             distance_borrow <= 1'b0;
             distance_wrap <= 1'b0;
+            distance_negative <= written_distance[32];
+            distance_large <= written_distance[31:3] != '0;
+            distance_one <= written_distance[31:3] == 29'd1;
             wrap_pending <= !write_count && wrap_hold;
-            counter_event <= written_event;
+            counter_event <= counter_written_event;
         end else begin
             count_upper <= count_upper_true;
-            count_low <= update_count_low;
-            count_carry <= update_carry;
+            count_low <= update.count_low;
+            count_carry <= update.count_carry;
+            count_full <= update.count_full;
+            count_almost_full <= update.count_carry ? upper_two_below_full : count_almost_full;
             distance_upper <= distance_upper_true;
-            distance_low <= update_distance_low;
-            distance_borrow <= update_borrow;
-            distance_wrap <= update_wrap;
-            wrap_pending <= wrap_hold || update_wrap;
-            counter_event <= update_event;
+            distance_low <= update.distance_low;
+            distance_borrow <= update.distance_borrow;
+            distance_wrap <= update.distance_wrap;
+            distance_negative <= update.distance_negative;
+            distance_large <= update.distance_large;
+            distance_one <= update.distance_borrow ? upper_distance_two : distance_one;
+            wrap_pending <= update.wrap_pending;
+            counter_event <= update.counter_event;
         end
     end
 

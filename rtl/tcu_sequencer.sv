@@ -1,8 +1,9 @@
-// Trigger sequencer. The decide stage registers, for every slot and arc, whether the arc's comparator term
-// holds on a valid enabled arc. The walk stage then takes the six slots in order with the counter events
-// as they stood before the group: each slot's first true arc moves the state and fires its actions.
-// Every slot resolves its arcs for all eight states at once, so only one-hot selections by the state
-// before a slot run in series, and composing the later slots ahead of time leaves three of them.
+// Trigger sequencer. The decide stage registers, for every slot and arc, whether the arc's condition
+// holds: its comparator term on a valid enabled arc, and its event term from the counter events that the
+// walk in the same cycle leaves behind. The walk stage then takes the six slots in order: each slot's
+// first true arc moves the state and fires its actions. Every slot resolves its arcs for all eight states
+// at once, so only one-hot selections by the state before a slot run in series, and composing the later
+// slots ahead of time leaves three of them.
 module tcu_sequencer
     import tcu_pkg::*;
 #(
@@ -21,7 +22,9 @@ module tcu_sequencer
 
     input  logic [NUM_COMPARATORS-1:0][SLOTS-1:0]   match,
     input  logic [SLOTS-1:0]                        match_valid,
-    input  logic [COUNTERS-1:0]                     counter_event,
+    input  logic [COUNTERS-1:0][2:0]                counter_need,
+    input  logic [COUNTERS-1:0]                     counter_write,
+    input  logic [COUNTERS-1:0]                     counter_written_event,
     input  logic [COUNTERS-1:0]                     counter_source,
     input  logic [COUNTERS-1:0][4:0]                counter_comparator,
     input  logic [COUNTERS-1:0]                     counter_enable,
@@ -56,10 +59,10 @@ module tcu_sequencer
         logic       enable;
     } arc_t;
 
-    // What the first true arc of a slot does
+    // What the first true arc of a slot does. The count goes to the arc's counter whatever its source,
+    // and the counter's source and enable select it at the end of the walk.
     typedef struct packed {
         logic [STATES-1:0]   next_state;
-        logic [2:0]          next_number;
         logic                arm;
         logic                stop;
         logic                breakpoint;
@@ -68,32 +71,52 @@ module tcu_sequencer
 
     // Takes the first arc whose condition holds, or keeps the state when none does.
     function automatic step_t resolve(
-        input logic [ARCS-1:0]         condition,
-        input arc_t [ARCS-1:0]         state_arcs,
-        input logic [2:0]              hold_number,
-        input logic [COUNTERS-1:0]     action_counters
+        input logic [ARCS-1:0] condition,
+        input arc_t [ARCS-1:0] state_arcs,
+        input logic [2:0]      hold_number
     );
         step_t step;
         logic  taken;
 
         step = '0;
         step.next_state = STATES'(1) << hold_number;
-        step.next_number = hold_number;
         taken = 1'b0;
         for (int a = 0; a < ARCS; a++) begin
             if (condition[a] && !taken) begin
                 taken = 1'b1;
                 step.next_state = STATES'(1) << state_arcs[a].next_state;
-                step.next_number = state_arcs[a].next_state;
                 step.arm = state_arcs[a].arm;
                 step.stop = state_arcs[a].stop;
                 step.breakpoint = state_arcs[a].breakpoint;
                 if (state_arcs[a].count) begin
-                    step.count = action_counters & (COUNTERS'(1) << state_arcs[a].count_counter);
+                    step.count = COUNTERS'(1) << state_arcs[a].count_counter;
                 end
             end
         end
         return step;
+    endfunction
+
+    // True when at least need of the flags are set. The flags select in three steps by the time they
+    // come from the walk, as in the counters: slot 0, slots 1 and 2, and slots 3 to 5 last.
+    function automatic logic at_least(input logic [2:0] need, input logic [SLOTS-1:0] flags);
+        logic [6:0] reached;
+        logic [5:0] after_first;
+        logic [3:0] after_middle;
+        logic [2:0] middle_count;
+        logic [3:0] late_count;
+
+        for (int n = 0; n < 7; n++) begin
+            reached[n] = 3'(n) >= need;
+        end
+        for (int n = 0; n < 6; n++) begin
+            after_first[n] = flags[0] ? reached[n+1] : reached[n];
+        end
+        middle_count = 3'(1) << (2'(flags[1]) + 2'(flags[2]));
+        for (int n = 0; n < 4; n++) begin
+            after_middle[n] = (after_first[n +: 3] & middle_count) != '0;
+        end
+        late_count = 4'(1) << (2'(flags[3]) + 2'(flags[4]) + 2'(flags[5]));
+        return (after_middle & late_count) != '0;
     endfunction
 
     // One-hot selection by the state before a slot
@@ -137,10 +160,41 @@ module tcu_sequencer
         end
     end
 
+    // Event terms of the next walk
+    // Each counter's event after this walk is worked out here as the counter does it. At most one counter
+    // is written in a cycle, so the written event is taken once for all counters. Each arc's term takes
+    // the fields and the enable that the next walk will see: those held, or the written ones for the arc
+    // that the bus writes now. An arc disabled since its group was matched thus cannot fire with the
+    // fields written since.
+    logic                 written_event;
+    logic [COUNTERS-1:0]  event_next;
+    logic                 written_term;
+    logic [ARC_COUNT-1:0] held_term;
+    logic [ARC_COUNT-1:0] event_term;
+
+    function automatic logic term(input logic enable, input logic use_event, input logic [2:0] counter,
+                                  input logic [COUNTERS-1:0] events);
+        return enable && (!use_event || (events & (COUNTERS'(1) << counter)) != '0);
+    endfunction
+
+    always_comb begin
+        written_event = |(counter_write & counter_written_event);
+        for (int k = 0; k < COUNTERS; k++) begin
+            event_next[k] = counter_write[k] ? written_event : at_least(counter_need[k], count_slots[k]);
+        end
+
+        // enable, use_event and event_counter at their places in arc_t
+        written_term = seq_enable && term(bus_wdata[0], bus_wdata[7], bus_wdata[10:8], event_next);
+        for (int i = 0; i < ARC_COUNT; i++) begin
+            held_term[i] = seq_enable && term(arcs[i].enable, arcs[i].use_event, arcs[i].event_counter, event_next);
+            event_term[i] = (selected && bus_write && bus_address[4:0] == 5'(i)) ? written_term : held_term[i];
+        end
+    end
+
     // Decide stage, edge n+3
     // Comparator indexes at or above NUM_COMPARATORS select the zero padding.
     logic [SLOTS-1:0][31:0]              slot_match;
-    logic [SLOTS-1:0][ARC_COUNT-1:0]     arc_term;
+    logic [SLOTS-1:0][ARC_COUNT-1:0]     arc_condition;
     logic [COUNTERS-1:0][SLOTS-1:0]      counter_match;
     logic [SLOTS-1:0]                    slot_valid;
 
@@ -155,15 +209,15 @@ module tcu_sequencer
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            arc_term <= '0;
+            arc_condition <= '0;
             counter_match <= '0;
             slot_valid <= '0;
             walk_valid <= 1'b0;
         end else begin
             for (int s = 0; s < SLOTS; s++) begin
                 for (int i = 0; i < ARC_COUNT; i++) begin
-                    arc_term[s][i] <= match_valid[s] && arcs[i].enable
-                        && (!arcs[i].use_comparator || slot_match[s][arcs[i].comparator]);
+                    arc_condition[s][i] <= match_valid[s] && arcs[i].enable
+                        && (!arcs[i].use_comparator || slot_match[s][arcs[i].comparator]) && event_term[i];
                 end
                 for (int k = 0; k < COUNTERS; k++) begin
                     counter_match[k][s] <= slot_match[s][counter_comparator[k]];
@@ -175,19 +229,16 @@ module tcu_sequencer
     end
 
     // Host commands, applied before slot 0 of the next group walked
-    logic walk_enable;
     logic restart_pending;
     logic arm_pending;
     logic stop_pending;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            walk_enable <= 1'b0;
             restart_pending <= 1'b0;
             arm_pending <= 1'b0;
             stop_pending <= 1'b0;
         end else begin
-            walk_enable <= seq_enable;
             restart_pending <= cmd_restart;
             arm_pending <= cmd_arm;
             stop_pending <= cmd_stop;
@@ -199,7 +250,6 @@ module tcu_sequencer
     logic [STATES-1:0]                    state_start;
     logic                                 capture_start;
     logic [COUNTERS-1:0]                  action_counters;
-    logic [ARC_COUNT-1:0]                 event_term;
     step_t [SLOTS-1:0][STATES-1:0]        state_step;
     step_t [SLOTS-1:0][STATES-1:0]        relative_step;
     step_t [SLOTS-1:0]                    slot_step;
@@ -207,32 +257,18 @@ module tcu_sequencer
     logic [SLOTS-1:0]                     slot_breakpoint;
     logic [SLOTS:0]                       capture_before;
     logic [SLOTS-1:0]                     capture_next;
+    logic [2:0]                           seq_state_next;
     logic [2:0]                           bp_slot_next;
 
     assign state_start = restart_pending ? STATES'(1) : state;
     assign capture_start = !stop_pending && (arm_pending || (capture_on && !restart_pending));
     assign action_counters = counter_enable & counter_source;
 
-    // Event terms, shared by all slots
-    // The arc enable is taken again here, so that a group decided before an arc was disabled cannot fire
-    // it with the fields written since.
-    always_comb begin
-        for (int i = 0; i < ARC_COUNT; i++) begin
-            event_term[i] = walk_enable && arcs[i].enable
-                && (!arcs[i].use_event || counter_event[arcs[i].event_counter]);
-        end
-    end
-
     // Every slot in every state
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             for (int q = 0; q < STATES; q++) begin
-                logic [ARCS-1:0] condition;
-
-                for (int a = 0; a < ARCS; a++) begin
-                    condition[a] = arc_term[s][q*ARCS+a] && event_term[q*ARCS+a];
-                end
-                state_step[s][q] = resolve(condition, arcs[q*ARCS +: ARCS], 3'(q), action_counters);
+                state_step[s][q] = resolve(arc_condition[s][q*ARCS +: ARCS], arcs[q*ARCS +: ARCS], 3'(q));
             end
         end
     end
@@ -282,9 +318,17 @@ module tcu_sequencer
     always_comb begin
         for (int k = 0; k < COUNTERS; k++) begin
             for (int s = 0; s < SLOTS; s++) begin
-                count_slots[k][s] = slot_step[s].count[k]
+                count_slots[k][s] = (slot_step[s].count[k] && action_counters[k])
                     || (counter_enable[k] && !counter_source[k] && counter_match[k][s]);
             end
+        end
+    end
+
+    // Number of the state after the group
+    always_comb begin
+        seq_state_next = '0;
+        for (int q = 0; q < STATES; q++) begin
+            seq_state_next |= state_after[SLOTS-1][q] ? 3'(q) : 3'd0;
         end
     end
 
@@ -309,7 +353,7 @@ module tcu_sequencer
             bp_slot <= '0;
         end else begin
             state <= state_after[SLOTS-1];
-            seq_state <= slot_step[SLOTS-1].next_number;
+            seq_state <= seq_state_next;
             capture <= capture_next;
             capture_on <= capture_before[SLOTS];
             bp_req <= slot_breakpoint != '0;

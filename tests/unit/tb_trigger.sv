@@ -34,6 +34,9 @@ module tb_trigger;
     logic [NUM_COMPARATORS-1:0][SLOTS-1:0]   match;
     logic [NUM_COMPARATORS-1:0][31:0]        comparator_rdata;
     logic [NUM_COMPARATORS-1:0]              comparator_hit;
+    logic [COUNTERS-1:0][2:0]                counter_need;
+    logic [COUNTERS-1:0]                     counter_write;
+    logic [COUNTERS-1:0]                     counter_written_event;
     logic [COUNTERS-1:0]                     counter_event;
     logic [COUNTERS-1:0]                     counter_source;
     logic [COUNTERS-1:0][4:0]                counter_comparator;
@@ -72,7 +75,8 @@ module tb_trigger;
         .clk, .rst, .scan_en, .bus_valid, .bus_write, .bus_address, .bus_wdata,
         .bus_rdata (sequencer_rdata),
         .bus_hit   (sequencer_hit),
-        .match, .match_valid, .counter_event, .counter_source, .counter_comparator, .counter_enable,
+        .match, .match_valid, .counter_need, .counter_write, .counter_written_event,
+        .counter_source, .counter_comparator, .counter_enable,
         .seq_enable, .cmd_restart, .cmd_arm, .cmd_stop, .count_slots, .walk_valid,
         .capture, .capture_on, .bp_req, .bp_slot, .seq_state
     );
@@ -84,13 +88,16 @@ module tb_trigger;
             .bus_hit            (counter_hit[k]),
             .count_slots        (count_slots[k]),
             .walk_valid,
-            .counter_event      (counter_event[k]),
+            .counter_need       (counter_need[k]),
+            .counter_write      (counter_write[k]),
+            .counter_written_event (counter_written_event[k]),
             .counter_source     (counter_source[k]),
             .counter_comparator (counter_comparator[k]),
             .counter_enable     (counter_enable[k])
         );
 
         assign dut_count[k] = u_counter.count_true;
+        assign counter_event[k] = u_counter.counter_event;
     end
 
     always_comb begin
