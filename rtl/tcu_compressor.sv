@@ -20,23 +20,89 @@ module tcu_compressor
     output logic                                     item_capture_on
 );
 
+    // Tests of a record against its reference, which decide the form of its item
+    typedef struct packed {
+        logic       pc_jump;
+        logic       control_change;
+        logic       data_same;
+        logic       small_step;
+        logic [3:0] difference;
+    } test_t;
+
+    // Each test is an equality with a value worked out from the record alone, so the reference passes no
+    // adder. The data step is small when data + 8 - reference lies in 0 to 15.
+    function automatic test_t compare(input logic [RECORD_BITS-1:0] current, input logic [RECORD_BITS-1:0] previous);
+        test_t       test;
+        logic [15:0] previous_pc;
+        logic [15:0] data_shifted;
+        logic [11:0] data_shifted_less;
+        logic        low_borrow;
+
+        previous_pc = current[63:48] - 16'd1;
+        data_shifted = current[15:0] + 16'd8;
+        data_shifted_less = data_shifted[15:4] - 12'd1;
+        low_borrow = data_shifted[3:0] < previous[3:0];
+
+        test.pc_jump = previous_pc != previous[63:48];
+        test.control_change = current[47:16] != previous[47:16];
+        test.data_same = current[15:0] == previous[15:0];
+        test.small_step = low_borrow ? previous[15:4] == data_shifted_less : previous[15:4] == data_shifted[15:4];
+        test.difference = current[3:0] - previous[3:0];
+        return test;
+    endfunction
+
     logic [RECORD_BITS-1:0] last_record;
 
     logic [SLOTS-1:0][RECORD_BITS-1:0] record;
-    logic [SLOTS:0][RECORD_BITS-1:0] reference;
+    logic [RECORD_BITS-1:0] last_captured;
+    test_t tests [SLOTS][SLOTS+1];
+    test_t chosen [SLOTS];
     logic [SLOTS-1:0][ITEM_NIBBLES*4-1:0] coded;
     logic [SLOTS-1:0][4:0] coded_length;
 
-    // References
+    // Tests against every possible reference
+    // A slot's reference is the last captured slot before it, or the last record of the earlier groups,
+    // held in last_record, when there is none. Each slot is tested against all of these from the records
+    // alone, and capture, which comes from the walk, only selects among the results.
     always_comb begin
-        logic [RECORD_BITS-1:0] latest;
-        latest = last_record;
         for (int slot = 0; slot < SLOTS; slot++) begin
             record[slot] = walk_record[slot*RECORD_BITS +: RECORD_BITS];
-            reference[slot] = latest;
-            latest = capture[slot] ? record[slot] : latest;
         end
-        reference[SLOTS] = latest;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            for (int earlier = 0; earlier <= SLOTS; earlier++) begin
+                tests[slot][earlier] = '0;
+                if (earlier < slot) begin
+                    tests[slot][earlier] = compare(record[slot], record[earlier]);
+                end
+            end
+            tests[slot][SLOTS] = compare(record[slot], last_record);
+        end
+    end
+
+    // References chosen by capture
+    always_comb begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            logic later_captured;
+
+            later_captured = 1'b0;
+            chosen[slot] = '0;
+            for (int earlier = slot - 1; earlier >= 0; earlier--) begin
+                if (capture[earlier] && !later_captured) begin
+                    chosen[slot] |= tests[slot][earlier];
+                end
+                later_captured |= capture[earlier];
+            end
+            if (!later_captured) begin
+                chosen[slot] |= tests[slot][SLOTS];
+            end
+        end
+
+        last_captured = capture == '0 ? last_record : '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (capture[slot] && (capture >> (slot + 1)) == '0) begin
+                last_captured |= record[slot];
+            end
+        end
     end
 
     // Codes
@@ -45,32 +111,23 @@ module tcu_compressor
             logic [15:0] micro_pc;
             logic [31:0] control_word;
             logic [15:0] data;
-            logic [15:0] difference;
-            logic pc_jump;
-            logic control_change;
-            logic small_step;
-            logic [1:0] data_code;
+            logic [1:0]  data_code;
             logic [15:0] data_field;
             logic [47:0] after_pc;
             logic [63:0] fields;
-            logic [4:0] data_length;
+            logic [4:0]  data_length;
 
             micro_pc = record[slot][63:48];
             control_word = record[slot][47:16];
             data = record[slot][15:0];
-            difference = data - reference[slot][15:0];
 
-            pc_jump = micro_pc != reference[slot][63:48] + 16'd1;
-            control_change = control_word != reference[slot][47:16];
-            small_step = (difference[15:3] == '0) || (difference[15:3] == '1);
-
-            if (difference == '0) begin
+            if (chosen[slot].data_same) begin
                 data_code = 2'd0;
                 data_field = '0;
                 data_length = 5'd0;
-            end else if (small_step) begin
+            end else if (chosen[slot].small_step) begin
                 data_code = 2'd1;
-                data_field = {difference[3:0], 12'h000};
+                data_field = {chosen[slot].difference, 12'h000};
                 data_length = 5'd1;
             end else begin
                 data_code = 2'd2;
@@ -79,11 +136,12 @@ module tcu_compressor
             end
 
             // Fields left aligned behind the code nibble
-            after_pc = control_change ? {control_word, data_field} : {data_field, 32'h0};
-            fields = pc_jump ? {micro_pc, after_pc} : {after_pc, 16'h0};
+            after_pc = chosen[slot].control_change ? {control_word, data_field} : {data_field, 32'h0};
+            fields = chosen[slot].pc_jump ? {micro_pc, after_pc} : {after_pc, 16'h0};
 
-            coded[slot] = {pc_jump, control_change, data_code, fields};
-            coded_length[slot] = 5'd1 + (pc_jump ? 5'd4 : 5'd0) + (control_change ? 5'd8 : 5'd0) + data_length;
+            coded[slot] = {chosen[slot].pc_jump, chosen[slot].control_change, data_code, fields};
+            coded_length[slot] = 5'd1 + (chosen[slot].pc_jump ? 5'd4 : 5'd0)
+                + (chosen[slot].control_change ? 5'd8 : 5'd0) + data_length;
         end
     end
 
@@ -96,7 +154,7 @@ module tcu_compressor
         end else begin
             item_valid <= capture;
             item_capture_on <= capture_on;
-            last_record <= reference[SLOTS];
+            last_record <= last_captured;
         end
     end
 
