@@ -181,7 +181,6 @@ module tcu_packer
     logic drop;
     logic [15:0] loss_kept;
     logic [16:0] loss_sum;
-    logic [32:0] lost_sum;
 
     // A clear acts only in a cycle in which the backlog is empty, no line is on its way out and the
     // group captured nothing with capture off before and after it. Nothing is placed or written then,
@@ -272,7 +271,23 @@ module tcu_packer
     assign drop = sum_any & ~accept;
     assign loss_kept = overflow ? '0 : loss_count;
     assign loss_sum = {1'b0, loss_kept} + 17'(sum_count);
-    assign lost_sum = {1'b0, lost_records} + 33'(sum_count);
+
+    // Record counts
+    // A group adds at most six, so only the low three bits take the sum, and the upper bits choose their
+    // own increment, worked out from the register, by the carry.
+    logic [3:0]  lost_low_sum;
+    logic [28:0] lost_upper_next;
+    logic [31:0] lost_next;
+    logic [3:0]  stored_low_sum;
+    logic [28:0] stored_upper_next;
+    logic [31:0] stored_next;
+
+    assign lost_low_sum = {1'b0, lost_records[2:0]} + 4'(sum_count);
+    assign lost_upper_next = lost_low_sum[3] ? lost_records[31:3] + 29'd1 : lost_records[31:3];
+    assign lost_next = (lost_low_sum[3] && &lost_records[31:3]) ? '1 : {lost_upper_next, lost_low_sum[2:0]};
+    assign stored_low_sum = {1'b0, stored_records[2:0]} + (accept ? 4'(sum_count) : 4'd0);
+    assign stored_upper_next = stored_low_sum[3] ? stored_records[31:3] + 29'd1 : stored_records[31:3];
+    assign stored_next = {stored_upper_next, stored_low_sum[2:0]};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -298,12 +313,12 @@ module tcu_packer
             capture_before <= sum_capture_on;
             if (drop) begin
                 loss_count <= loss_sum[16] ? '1 : loss_sum[15:0];
-                lost_records <= lost_sum[32] ? '1 : lost_sum[31:0];
+                lost_records <= lost_next;
             end else begin
                 loss_count <= loss_kept;
             end
             loss_wait <= drop | (loss_wait & ~overflow);
-            stored_records <= stored_records + (accept ? 32'(sum_count) : 32'd0);
+            stored_records <= stored_next;
             loss_flag <= drop | (loss_flag & ~loss_clear);
         end
     end
