@@ -37,7 +37,8 @@ module tcu_trace_buffer
     logic [SLICES-1:0] access_read;
     logic [SLICES-1:0][BANK_BITS-1:0] read_bank;
     logic [SLICES-1:0][ADDRESS_BITS-1:0] read_address;
-    logic [SLICES-1:0][BANK_BITS-1:0] read_select;
+    logic [SLICES-1:0][BANK_BITS-1:0] low_select;
+    logic [SLICES-1:0][BANK_BITS-1:0] high_select;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -55,7 +56,8 @@ module tcu_trace_buffer
             write_address[slice] <= line_number[LINE_NUMBER_BITS-1:BANK_BITS];
             read_bank[slice] <= read_line[BANK_BITS-1:0];
             read_address[slice] <= read_line[LINE_NUMBER_BITS-1:BANK_BITS];
-            read_select[slice] <= read_bank[slice];
+            low_select[slice] <= read_bank[slice];
+            high_select[slice] <= read_bank[slice];
             if (line_valid) begin
                 write_data[slice] <= line_data[slice*SLICE_BITS +: SLICE_BITS];
             end
@@ -108,8 +110,9 @@ module tcu_trace_buffer
     end
 
     // Read selection
-    // Banks 0 to 3 and banks 4 to 7 share the two pin channels of a slice's group, so each channel
-    // selects its own bank and the channel tops choose between them.
+    // Banks 0 to 3 and banks 4 to 7 share the two pin channels of a slice's group. Each channel selects
+    // its own bank, or nothing when the bank is in the other one, with its own copy of the bank number,
+    // and the register merges the two by an OR. One register would drive both channels, far apart.
     logic read_return;
 
     always_ff @(posedge clk) begin
@@ -127,15 +130,15 @@ module tcu_trace_buffer
 
     always_comb begin
         for (int slice = 0; slice < SLICES; slice++) begin
-            channel_low[slice] = bank_read[{1'b0, read_select[slice][1:0]}][slice];
-            channel_high[slice] = bank_read[{1'b1, read_select[slice][1:0]}][slice];
+            channel_low[slice] = low_select[slice][2] ? '0 : bank_read[{1'b0, low_select[slice][1:0]}][slice];
+            channel_high[slice] = high_select[slice][2] ? bank_read[{1'b1, high_select[slice][1:0]}][slice] : '0;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int slice = 0; slice < SLICES; slice++) begin
             if (read_return) begin
-                read_data[slice*SLICE_BITS +: SLICE_BITS] <= read_select[slice][2] ? channel_high[slice] : channel_low[slice];
+                read_data[slice*SLICE_BITS +: SLICE_BITS] <= channel_low[slice] | channel_high[slice];
             end
         end
     end
