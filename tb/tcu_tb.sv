@@ -1399,6 +1399,50 @@ module tcu_tb;
       check_trace("after clear", 1);
     endtask
 
+    // Whole-record compares of every bit of every slot, through every comparator and its quadrant copy.
+    // Even comparators hold one value and odd ones its complement, so a bit stuck either way misses a
+    // match, and records one bit away from either value must match nothing.
+    task automatic comparator_bits();
+      group_t group;
+      bit [63:0] value;
+      bit [63:0] record;
+      clear_arcs();
+      for (int base = 0; base < num_comparators; base += COUNTERS) begin
+        idle_groups(8);
+        value = {random.next32(), random.next32()};
+        for (int c = base; c < base + COUNTERS && c < num_comparators; c++)
+          set_comparator(c, 1, 0, c % 2 == 0 ? value : ~value, 64'hFFFF_FFFF_FFFF_FFFF, 16'd0, 16'd0);
+        for (int k = 0; k < COUNTERS; k++)
+          set_counter(k, 1, 0, base + k < num_comparators ? base + k : 31, 0, 32'hFFFF_FFFF);
+        idle_groups(4);
+
+        // Each value in every slot, alternating, and under random valid bits
+        for (int pattern = 0; pattern < 6; pattern++) begin
+          group.valid = pattern >= 3 ? 6'(random.next32()) : 6'h3F;
+          for (int s = 0; s < SLOTS; s++)
+            group.records[64*s +: 64] = pattern == 1 || (pattern >= 2 && (s + pattern) % 2 == 1) ? ~value : value;
+          script.push_back(group);
+        end
+
+        // One bit changed in every slot, each bit once per slot against each value
+        for (int sweep = 0; sweep < 2; sweep++) begin
+          for (int g = 0; g < 64; g++) begin
+            group.valid = 6'h3F;
+            for (int s = 0; s < SLOTS; s++) begin
+              record = (s + sweep) % 2 == 0 ? value : ~value;
+              record[(g + 11 * s) % 64] ^= 1'b1;
+              group.records[64*s +: 64] = record;
+            end
+            script.push_back(group);
+          end
+        end
+        wait_script();
+        idle_groups(12);
+        check_register_block(COUNTER_BASE, 16);
+        check_register_block(COUNTER_BASE + 16, 16);
+      end
+    endtask
+
     // Every comparator masked, 0 to 3 also as ranges, seen through counters and breakpoints
     task automatic run_comparators();
       int base;
@@ -1437,6 +1481,7 @@ module tcu_tb;
         check_registers();
       end
       if (breakpoints_seen < 50) error($sformatf("comparators: only %0d breakpoints seen", breakpoints_seen));
+      comparator_bits();
       check_register_block(COMPARATOR_BASE + 16'(8 * num_comparators), 16);
       write_register(COMPARATOR_BASE + 16'(8 * 5), 32'h3);
       write_register(COMPARATOR_BASE + 16'(8 * 5 + 5), 32'h1234_5678);
