@@ -1060,12 +1060,23 @@ module tcu_tb;
       write_block(ARC_BASE + 16, words[16:31]);
     endtask
 
+    // Counts near the wrap, below a carry into any upper bit, anywhere, or small
     task automatic random_counters(int comparators_in_use);
       bit [31:0] count;
+      bit [31:0] threshold;
       for (int k = 0; k < COUNTERS; k++) begin
-        count = random.chance(20) ? 32'hFFFF_FFF0 + 32'(random.below(16)) : 32'(random.below(40));
-        set_counter(k, random.chance(85), random.chance(40), random.below(comparators_in_use), count,
-                    random.chance(20) ? 32'hFFFF_FFFF : count + 32'(random.below(30)));
+        case (random.below(6))
+          0: count = 32'hFFFF_FFF0 + 32'(random.below(16));
+          1: count = (32'd1 << random.between(3, 31)) - 32'(random.between(1, 12));
+          2: count = random.next32();
+          default: count = 32'(random.below(40));
+        endcase
+        case (random.below(6))
+          0: threshold = 32'hFFFF_FFFF;
+          1: threshold = random.next32();
+          default: threshold = count + 32'(random.below(30));
+        endcase
+        set_counter(k, random.chance(85), random.chance(40), random.below(comparators_in_use), count, threshold);
       end
     endtask
 
@@ -1504,6 +1515,108 @@ module tcu_tb;
                           script_results[i][3], script_results[i][2:0], i, expected[i][3], expected[i][2:0]));
     endtask
 
+    // COUNT and THRESHOLD rewritten with the values they hold while every group is valid: the event may
+    // not change for a single group. Counts one below or equal to the threshold, at both ends of the range,
+    // put every bit of both compares next to the decision.
+    task automatic counter_rewrites();
+      bit [31:0] counts [$];
+      bit [31:0] thresholds [$];
+      bit [31:0] value;
+      int pair;
+      clear_arcs();
+      counts = '{32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0000};
+      thresholds = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0001};
+      for (int k = 0; k < COUNTERS; k++) begin
+        for (int round = 0; round < 5; round++) begin
+          idle_groups(4);
+          pair = (round + k) % 4;
+          if (round < 4) begin
+            set_counter(k, 0, 0, 31, counts[pair], thresholds[pair]);
+          end else begin
+            value = random.next32() >> random.below(32);
+            if (value == 0) value = 1;
+            set_counter(k, 0, 0, 31, random.chance(50) ? value : value - 1, value);
+          end
+          set_arc(0, 0, arc_word(0, 0, 1, k, 0, 0, 0, 0, 1, 0));
+          source = SOURCE_WORKLOAD;
+          run_groups(8);
+          write_register(COUNTER_BASE + 16'(4 * k + 2), model.counter_threshold[k]);
+          run_groups(4);
+          write_register(COUNTER_BASE + 16'(4 * k + 1), model.counter_count[k]);
+          run_groups(8);
+        end
+      end
+      idle_groups(8);
+      check_register_block(COUNTER_BASE, 16);
+      check_register_block(COUNTER_BASE + 16, 16);
+    endtask
+
+    // Counts a few increments short of the wrap or of the threshold, or exactly there, with the slots
+    // that add to each counter chosen apart: comparator k matches data bit k, so every counter takes its
+    // own slot pattern from the same group. Over the first 64 rounds each counter meets every pattern.
+    // In the last rounds every count rests at 0xFFFF_FFFF for a few cycles before it wraps.
+    task automatic counter_slot_patterns();
+      group_t group;
+      bit [31:0] words [$];
+      bit [5:0] pattern [COUNTERS];
+      bit [31:0] count;
+      bit [31:0] threshold;
+      int need;
+      int comparator;
+      clear_arcs();
+      for (int k = 0; k < COUNTERS; k++)
+        set_comparator((3 * k + 1) % num_comparators, 1, 0, 64'(1) << k, 64'(1) << k, 16'd0, 16'd0);
+      for (int round = 0; round < 80; round++) begin
+        idle_groups(2);
+        words.delete();
+        for (int k = 0; k < COUNTERS; k++) begin
+          if (round >= 64) begin
+            pattern[k] = 6'(random.between(1, 63));
+            count = 32'hFFFF_FFFF;
+            threshold = random.next32();
+          end else begin
+            pattern[k] = 6'((round * 37 + k * 11) % 64);
+            need = $countones(pattern[k]) + (round + k) % 2;
+            if (need == 0) need = 1;
+            if (((round >> 1) + k) % 2 == 0) begin
+              count = 32'd0 - 32'(need);
+              threshold = random.next32();
+            end else begin
+              count = random.chance(50) ? (32'd1 << random.between(3, 31)) - 32'(random.between(1, 7)) :
+                                          random.next32();
+              if (count > 32'hFFFF_FF00) count -= 32'h100;
+              threshold = count + 32'(need);
+            end
+          end
+          comparator = (3 * k + 1) % num_comparators;
+          words.push_back({25'd0, 5'(comparator), 1'b0, 1'b1});
+          words.push_back(count);
+          words.push_back(threshold);
+          words.push_back(32'd0);
+        end
+        write_block(COUNTER_BASE, words[0:15]);
+        write_block(COUNTER_BASE + 16, words[16:31]);
+        idle_groups(2 + random.below(4));
+
+        // The pattern group, a group that may add more, and one that releases a held wrap event
+        group.valid = round % 7 == 6 ? 6'h3F : ~(6'd1 << (round % 7));
+        for (int s = 0; s < SLOTS; s++) begin
+          group.records[64*s +: 64] = {random.next32(), random.next32()};
+          for (int k = 0; k < COUNTERS; k++) group.records[64*s + k] = pattern[k][s];
+        end
+        script.push_back(group);
+        group.valid = 6'h3F;
+        for (int s = 0; s < SLOTS; s++) group.records[64*s +: 8] = random.chance(30) ? 8'(random.next32()) : 8'd0;
+        script.push_back(group);
+        for (int s = 0; s < SLOTS; s++) group.records[64*s +: 8] = 8'd0;
+        script.push_back(group);
+        wait_script();
+        idle_groups(6);
+        check_register_block(COUNTER_BASE, 16);
+        check_register_block(COUNTER_BASE + 16, 16);
+      end
+    endtask
+
     // Events one group later, behind an empty group, on a wrap, and with host writes
     task automatic run_counters();
       group_t group;
@@ -1655,6 +1768,9 @@ module tcu_tb;
                         finished - answered, finished - issued));
       model.counter_count[6] = count;
       model.counter_event[6] = 0;
+
+      counter_rewrites();
+      counter_slot_patterns();
 
       // Random counters, thresholds and programs that use events
       for (int round = 0; round < 4; round++) begin
