@@ -1795,6 +1795,52 @@ module tcu_tb;
       check_trace("counters", 0);
     endtask
 
+    // Arcs from every state to every other, fired at every slot. Arc a of state q goes to state q + a, or
+    // q + a + 4 in the second and fourth variants, on a comparator that matches data bits 2:0 = 4 + a, so
+    // each slot holds or takes one of the four arcs. In the first two variants every arc arms and stops,
+    // so exactly the firing slots are captured. Breakpoints and counts sit on some arcs. A lost action or
+    // state bit in any slot's selection changes the captured slots, a breakpoint, a count or the state.
+    task automatic sequencer_chains();
+      bit [31:0] words [$];
+      int comparator [ARCS];
+      group_t group;
+      int choice;
+      idle_groups(8);
+      for (int a = 0; a < ARCS; a++) begin
+        comparator[a] = (a * num_comparators / ARCS + 2) % num_comparators;
+        set_comparator(comparator[a], 1, 0, 64'(4 + a), 64'h7, 16'd0, 16'd0);
+        set_counter(a, 1, 1, 0, 0, 32'hFFFF_FFFF);
+      end
+      for (int variant = 0; variant < 4; variant++) begin
+        clear_trace();
+        words.delete();
+        for (int q = 0; q < STATES; q++)
+          for (int a = 0; a < ARCS; a++)
+            words.push_back(arc_word(1, comparator[a], 0, 0, (q + a + 4 * (variant % 2)) % STATES,
+                                     variant < 2 || a % 2 == 0, variant < 2 || a < 2, (q + a + variant) % 2 == 1,
+                                     (q + a + variant) % 3 == 0, a));
+        write_block(ARC_BASE, words[0:15]);
+        write_block(ARC_BASE + 16, words[16:31]);
+        command(SEQ_ENABLE | COMMAND_RESTART);
+        idle_groups(4);
+        for (int g = 0; g < 300; g++) begin
+          group.valid = random.chance(90) ? 6'h3F : 6'(random.next32());
+          for (int s = 0; s < SLOTS; s++) begin
+            choice = random.below(5);
+            group.records[64*s +: 64] = {16'h7000 + 16'(SLOTS * g + s), 32'h2400_0000, 13'd0,
+                                         choice == 4 ? 3'(random.below(4)) : 3'(4 + choice)};
+          end
+          script.push_back(group);
+        end
+        wait_script();
+        idle_groups(12);
+        check_register_block(STATUS_ADDRESS, 1);
+        check_register_block(COUNTER_BASE, 16);
+        command(SEQ_ENABLE | COMMAND_STOP);
+        check_trace($sformatf("state chains %0d", variant), 0);
+      end
+    endtask
+
     // Every action, breakpoints in each slot, host commands and random programs
     task automatic run_sequencer();
       group_t group;
@@ -1894,6 +1940,7 @@ module tcu_tb;
       command(COMMAND_STOP);
       command(SEQ_ENABLE | COMMAND_RESTART);
       check_trace("sequencer actions", 1);
+      sequencer_chains();
 
       // Random programs
       for (int round = 0; round < 5; round++) begin
