@@ -63,6 +63,7 @@ module tcu_tb;
   localparam int SOURCE_RANDOM = 2;
   localparam int SOURCE_MIXED_LOAD = 3;
   localparam int SOURCE_STOP_BURST = 4;
+  localparam int SOURCE_LONG_PLACEMENT = 5;
   localparam bit [15:0] STOP_PC = 16'hFACE;
 
   typedef struct {
@@ -158,6 +159,10 @@ module tcu_tb;
   int burst_stop_slot;
   int stops_dropped;
   int stops_after_drop;
+  int placement_phase;
+  int placement_groups;
+  int long_placements;
+  int long_placements_wanted;
 
   // Expected breakpoints by the edge that sampled the group
   bit expected_known [64];
@@ -334,6 +339,88 @@ module tcu_tb;
       return heavy_group();
     endfunction
 
+    // Record lengths that add up to a group length, the first one full if it must be
+    function automatic bit group_lengths(int total, bit first_full, output int lengths [$]);
+      int options [9] = '{17, 14, 13, 10, 9, 6, 5, 2, 1};
+      bit reach [SLOTS+1][103];
+      int records;
+      int left;
+      bit found;
+      lengths.delete();
+      if (total < 1 || total > 102) return 0;
+      for (int r = 0; r <= SLOTS; r++)
+        for (int t = 0; t <= 102; t++) reach[r][t] = r == 0 && t == 0;
+      for (int r = 1; r <= SLOTS; r++)
+        for (int t = 1; t <= total; t++)
+          foreach (options[o])
+            if (t >= options[o] && reach[r-1][t - options[o]] && !(r == 1 && first_full && options[o] != 17))
+              reach[r][t] = 1;
+      records = SLOTS;
+      while (records > 0 && !reach[records][total]) records--;
+      if (records == 0) return 0;
+      left = total;
+      for (int r = records; r >= 1; r--) begin
+        found = 0;
+        foreach (options[o]) begin
+          if (!found && left >= options[o] && reach[r-1][left - options[o]] &&
+              !(r == 1 && first_full && options[o] != 17)) begin
+            lengths.push_front(options[o]);
+            left -= options[o];
+            found = 1;
+          end
+        end
+      end
+      return 1;
+    endfunction
+
+    // Longest placement: a group dropped behind a full line, then the overflow item and six full records
+    // placed from nibble 61 or 62 of the partial line, which reach into the third line of the backlog.
+    // The model's packer before this cycle steers the group lengths.
+    function automatic group_t long_placement_group();
+      group_t group;
+      int lengths [$];
+      int waiting;
+      int room_used;
+      bit first_full;
+      bit [63:0] record;
+      waiting = model.packer.placer.lines.size() - model.packer.written;
+      room_used = model.packer.held() - (waiting > 0 ? LINE_NIBBLES : 0);
+      first_full = model.packer.placer.need_full || model.packer.placer.sync_pending;
+      placement_groups++;
+      case (placement_phase)
+        0: begin
+          if (model.packer.loss_waiting != 0) lengths.delete();
+          else if (room_used <= 86) lengths = '{17, 17, 17, 17, 17, 17};
+          else if (group_lengths(189 - room_used, first_full, lengths) ||
+                   group_lengths(190 - room_used, first_full, lengths)) placement_phase = 1;
+          else void'(group_lengths(first_full ? 35 : 18, first_full, lengths));
+        end
+        1: begin
+          lengths = '{17, 17, 17, 17, 17, 17};
+          placement_phase = room_used + 102 + 2 > 192 ? 2 : 0;
+        end
+        default: begin
+          lengths = '{17, 17, 17, 17, 17, 17};
+          if (model.packer.loss_waiting != 0 && room_used >= 61 && room_used <= 63) long_placements++;
+          placement_phase = 0;
+        end
+      endcase
+      if (long_placements >= long_placements_wanted || placement_groups > 2000) source = SOURCE_EMPTY;
+
+      group.valid = 0;
+      for (int i = 0; i < SLOTS; i++) group.records[64*i +: 64] = {random.next32(), random.next32()};
+      foreach (lengths[i]) begin
+        // The last nibbles of the group carry data that a lost nibble would change
+        do record = shaped_record(previous_record, lengths[i]);
+        while (lengths[i] == 17 && i == SLOTS - 1 &&
+               (record[3:0] == 0 || record[7:4] == 0 || record[11:8] == 0 || record[15:12] == 0));
+        previous_record = record;
+        group.valid[i] = 1'b1;
+        group.records[64*i +: 64] = record;
+      end
+      return group;
+    endfunction
+
     function automatic bit [63:0] target_record(int t);
       bit [63:0] record;
       record = {random.next32(), random.next32()};
@@ -376,6 +463,7 @@ module tcu_tb;
         SOURCE_RANDOM: group = random_group();
         SOURCE_MIXED_LOAD: group = mixed_load_group();
         SOURCE_STOP_BURST: group = stop_burst_group();
+        SOURCE_LONG_PLACEMENT: group = long_placement_group();
         default: begin
           group.valid = 0;
           for (int i = 0; i < 12; i++) group.records[32*i +: 32] = random.next32();
@@ -1408,6 +1496,23 @@ module tcu_tb;
       idle_groups(8);
       command(SEQ_ENABLE | COMMAND_STOP);
       check_trace("after clear", 1);
+
+      // Placements that reach from the end of the partial line into the third backlog line
+      clear_arcs();
+      clear_trace();
+      command(SEQ_ENABLE | COMMAND_ARM);
+      placement_phase = 0;
+      placement_groups = 0;
+      long_placements = 0;
+      long_placements_wanted = 12;
+      source = SOURCE_LONG_PLACEMENT;
+      while (source != SOURCE_EMPTY) @(negedge core_clk);
+      idle_groups(16);
+      command(SEQ_ENABLE | COMMAND_STOP);
+      check_trace("long placements", 0);
+      if (long_placements < long_placements_wanted)
+        error($sformatf("overload: %0d of %0d long placements reached in %0d groups", long_placements,
+                        long_placements_wanted, placement_groups));
     endtask
 
     // Whole-record compares of every bit of every slot, through every comparator and its quadrant copy.
