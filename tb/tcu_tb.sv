@@ -204,6 +204,8 @@ module tcu_tb;
   bit out_hold;
   bit cut_possible;
   bit notice_expected;
+  bit notice_optional;
+  int optional_notices;
   int notices_seen;
   int last_notice_status;
   int next_request_id;
@@ -596,6 +598,14 @@ module tcu_tb;
     function automatic void handle_notice(bit [31:0] word);
       int expected_lost;
       int cut;
+      // A core reset that began while the link recovered from a debug reset may send a notice that loses nothing
+      if (!notice_expected && notice_optional) begin
+        optional_notices++;
+        notice_optional = 0;
+        if (word[27:0] != {8'd0, 4'd4, 16'd0})
+          error($sformatf("reset notice %h after a core reset during the recovery from a debug reset", word));
+        return;
+      end
       notices_seen++;
       last_notice_status = word[19:16];
       if (!notice_expected) error($sformatf("reset notice %h with no core reset to report", word));
@@ -636,6 +646,7 @@ module tcu_tb;
           settle(deferred, 0);
           deferred = null;
         end
+        notice_optional = 0;
         if (outstanding.size() == 0) begin
           error($sformatf("response word %h with no request outstanding", word));
           return;
@@ -709,6 +720,7 @@ module tcu_tb;
       link_out_ready = 0;
       cut_possible = 0;
       notice_expected = 0;
+      notice_optional = 0;
     endfunction
 
     task automatic wait_request(host_request request);
@@ -837,6 +849,8 @@ module tcu_tb;
       if (!debug_pin_low && !debug_recovering) begin
         cut_possible = 1;
         notice_expected = 1;
+      end else if (!debug_pin_low) begin
+        notice_optional = 1;
       end
     endfunction
 
@@ -861,6 +875,7 @@ module tcu_tb;
       link_out_ready = 0;
       cut_possible = 0;
       notice_expected = 0;
+      notice_optional = 0;
     endfunction
 
     function automatic void debug_reset_end();
@@ -2128,6 +2143,7 @@ module tcu_tb;
       int lines_written;
       bit [255:0] expected_line;
       int line;
+      int words_left;
 
       // Reset values
       setup_link(30, 50);
@@ -2209,17 +2225,22 @@ module tcu_tb;
       setup_link(10, 90);
       check_registers();
 
-      // Requests are taken while the host takes no response
+      // With no response taken, 32 request words are taken, a whole write among them
       out_hold = 1;
-      request = new_request(OPCODE_TRACE_READ, 16'd0, 16, none, 0);
-      issue(request);
+      issue(new_request(OPCODE_TRACE_READ, 16'd0, 16, none, 0));
+      for (int i = 0; i < 7; i++) issue(new_request(OPCODE_READ, ARC_BASE + 16'(random.below(16)), 1, none, 1));
       payload.delete();
       for (int j = 0; j < 16; j++) payload.push_back(random.next32());
-      request = new_request(OPCODE_WRITE, ARC_BASE, 16, payload, 1);
-      issue(request);
+      issue(new_request(OPCODE_WRITE, ARC_BASE, 16, payload, 1));
+      for (int i = 0; i < 7; i++) begin
+        request = new_request(OPCODE_READ, ARC_BASE + 16'(random.below(16)), 1, none, 1);
+        issue(request);
+      end
       repeat (300) @(negedge dbg_clk);
-      if (sending != null || send_queue.size() != 0)
-        error("link_in stalls on link_out_ready: a whole write was not taken while responses waited");
+      words_left = sending != null ? sending.words.size() - send_index : 0;
+      foreach (send_queue[i]) words_left += send_queue[i].words.size();
+      if (words_left != 0)
+        error($sformatf("link_in stalls with no response taken: %0d of 32 request words taken", 32 - words_left));
       out_hold = 0;
       wait_request(request);
       check_registers();
@@ -2553,6 +2574,7 @@ module tcu_tb;
       host_request request;
       bit [31:0] none [$];
       int notices;
+      int recovering;
 
       setup_link(0, 100);
       notices = notices_seen;
@@ -2566,18 +2588,25 @@ module tcu_tb;
         repeat (20) @(negedge dbg_clk);
       end
 
-      // A core reset while the link recovers from a debug reset
-      for (int k = 1; k <= 4; k++) begin
+      // A core reset at each debug cycle of the recovery from a debug reset, and just after the link opens,
+      // when it is a core reset alone and owes a notice
+      recovering = 0;
+      for (int k = 0; k < 20; k++) begin
         request = new_request(OPCODE_READ, ARC_BASE, 4, none, 1);
         issue(request);
         while (!request.header_sent) @(negedge dbg_clk);
         pulse_debug_reset(debug_reset_length());
         repeat (k) @(negedge dbg_clk);
-        if (!debug_recovering) error("both resets: the link opened too soon for the case");
+        #(phase_delay());
+        if (debug_recovering) recovering++;
+        else notices++;
         pulse_core_reset(core_reset_length());
         first_access(STATUS_ADDRESS, 1, 0);
         repeat (20) @(negedge dbg_clk);
       end
+      if (recovering < 6) error($sformatf("both resets: only %0d core resets began during the recovery", recovering));
+      $display("both resets: %0d core resets during the recovery from a debug reset, %0d with a notice", recovering,
+               optional_notices);
 
       // From a random state with traffic on both sides
       for (int round = 0; round < 3; round++) begin
@@ -2605,6 +2634,34 @@ module tcu_tb;
         check_trace($sformatf("trace after both resets %0d", round), 1);
       end
       if (notices_seen != notices) error("a reset notice followed a reset of both domains");
+
+      // In test_mode the pins drive the reset trees directly: each reset alone and both, mid-request
+      test_mode = 1;
+      for (int k = 0; k < 9; k++) begin
+        setup_link(0, 100);
+        request = new_request(OPCODE_READ, COMPARATOR_BASE + 16'(8 * random.below(num_comparators)), 6, none, 1);
+        issue(request);
+        while (!request.header_sent) @(negedge dbg_clk);
+        #(k * core_period + random.below(300) / 1000.0);
+        case (k % 3)
+          0: begin
+            pulse_debug_reset(debug_reset_length());
+            first_access(ARC_BASE, 16, 1);
+          end
+          1: begin
+            pulse_core_reset(core_reset_length());
+            first_access(STATUS_ADDRESS, 1, 0);
+            if (notice_expected) error("test_mode: no reset notice before the first response after a core reset");
+          end
+          default: begin
+            both_resets(k % 4, random.below(20000) / 1000.0);
+            first_access(ID_ADDRESS, 7, 0);
+          end
+        endcase
+        repeat (20) @(negedge dbg_clk);
+      end
+      check_registers();
+      test_mode = 0;
     endtask
 
   endclass
@@ -2741,6 +2798,8 @@ module tcu_tb;
     breakpoints_seen = 0;
     next_request_id = 0;
     notices_seen = 0;
+    optional_notices = 0;
+    notice_optional = 0;
     last_notice_status = 0;
     words_received = 0;
     trace_lines_read = 0;
