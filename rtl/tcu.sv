@@ -39,11 +39,14 @@ module tcu
     localparam int UNITS = NUM_COMPARATORS + 1 + COUNTERS;
 
     // Core reset tree regions
+    // The centre has three, so that no register of the tree drives the whole centre.
     localparam int NORTH_WEST = 0;
     localparam int NORTH_EAST = 1;
     localparam int CENTRE = 2;
     localparam int SOUTH = 3;
-    localparam int REGIONS = 4;
+    localparam int TRIGGER = 4;
+    localparam int CAPTURE = 5;
+    localparam int REGIONS = 6;
 
     // The scan chains are stitched after placement.
     assign scan_out = '0;
@@ -144,7 +147,7 @@ module tcu
         .NUM_COMPARATORS (NUM_COMPARATORS)
     ) u_sequencer (
         .clk                (core_clk),
-        .rst                (core_rst[CENTRE]),
+        .rst                (core_rst[TRIGGER]),
         .scan_en            (scan_en),
         .bus_valid          (bus_valid),
         .bus_write          (bus_write),
@@ -178,7 +181,7 @@ module tcu
             .INDEX (k)
         ) u_counter (
             .clk                (core_clk),
-            .rst                (core_rst[CENTRE]),
+            .rst                (core_rst[TRIGGER]),
             .scan_en            (scan_en),
             .bus_valid          (bus_valid),
             .bus_write          (bus_write),
@@ -222,7 +225,7 @@ module tcu
 
     tcu_compressor u_compressor (
         .clk             (core_clk),
-        .rst             (core_rst[CENTRE]),
+        .rst             (core_rst[CAPTURE]),
         .capture         (capture),
         .capture_on      (capture_on),
         .walk_record     (walk_record),
@@ -235,7 +238,7 @@ module tcu
 
     tcu_packer u_packer (
         .clk             (core_clk),
-        .rst             (core_rst[CENTRE]),
+        .rst             (core_rst[CAPTURE]),
         .item_valid      (item_valid),
         .item_data       (item_data),
         .item_length     (item_length),
