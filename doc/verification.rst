@@ -93,11 +93,15 @@ Responses are matched to requests in order. Each header is compared with the hea
 keeps those registers still while the request executes. A WRITE enters the model when its last word is sent,
 since requests execute in order.
 
-A core reset marks the requests in flight as executable on either side of the reset, and the host then
-expects one reset notice. Status 5 must come with a response that ends in filler, and the lost count must
-equal the requests whose header was sent before the reset was released and whose response has not arrived,
-the cut one included. A debug reset makes the host forget all requests in flight, and it then expects no
-notice.
+A core reset marks the requests in flight as executable on either side of the reset. If it begins with
+dbg_rst_n high and ``link_in_ready`` seen high since the last debug reset, the host expects one reset notice
+with no data words. Status 5 must come with a response that ends in filler and status 4 with a complete one,
+and the lost count must equal the requests whose header was sent before the core reset was released and
+whose response has not arrived, the cut one included. If the core reset begins while the link recovers from
+a debug reset, after its release and before ``link_in_ready`` is seen high, the host accepts one notice
+before the next response, and that notice must have status 4 and a lost count of 0. A core reset that
+begins during a debug reset owes no notice. A debug reset makes the host forget all requests in flight and
+any notice that it expected. Any other notice is an error.
 
 Monitors and watchdog
 ~~~~~~~~~~~~~~~~~~~~~
@@ -145,24 +149,50 @@ for the whole length of each case.
        or slot 5. At least one stop must fall inside a dropped group and one right after a drop. Then 500
        mixed-load groups must give at least two overflow items, a dropped group followed at once by six
        stored records, and a branch inside a dropped group. A clear at rest acts at once. A clear written
-       during capture is held until capture stops. ``STATUS`` bits 4 and 5 clear on a write of 1.
+       during capture is held until capture stops. ``STATUS`` bits 4 and 5 clear on a write of 1. Last, a
+       source steered by the model's packer fills the backlog to two full lines and 61 or 62 nibbles of a
+       third, has the next group dropped, and then offers six full records whose last nibbles are not 0.
+       Placed with the overflow item from the end of the partial line, they reach into the third line of
+       the backlog. Twelve such placements must be reached within 2,000 groups, and the trace is checked
+       line by line.
    * - ``+test=comparators +seed=4``
      - Every comparator, eight at a time, with random values and masks and records aimed at them, then
        comparators 0 to 3 in range mode, one with LOW above HIGH. An all-zero mask and a disabled comparator
        are included. Matches are seen through eight counters and through breakpoints on a two-state program
-       (at least 50 breakpoints). Registers above the comparator count and the RANGE and range-mode bits of
-       comparator 5 must read as unmapped or 0.
+       (at least 50 breakpoints). Then every comparator, eight at a time, takes a full mask, the even ones a
+       random value and the odd ones its complement. Groups with either value in all slots, then with the
+       values alternating, also under random valid bits, are followed by two sweeps of 64 groups in which
+       each slot's record is one bit away from a value, each bit of each slot once from either value. The
+       eight counters count the matches and are read back against the model. Registers above the
+       comparator count and the RANGE and range-mode bits of comparator 5 must read as unmapped or 0.
    * - ``+test=counters +seed=5``
      - Directed scripts with their expected breakpoints: an event one group later, fed by matches and by
        count actions, an event behind an empty group, a wrap that holds the event until a valid group is
        walked (two variants), a COUNT write that clears a pending wrap, an event at the threshold, and a
-       disabled counter that keeps its count and event. A COUNT write during counting must win. Four rounds
-       of random counters and programs that use events follow, and the trace is checked.
+       disabled counter that keeps its count and event. A COUNT write during counting must win. Then each
+       counter in turn is disabled, an arc breaks on its event, and its THRESHOLD and then its COUNT are
+       rewritten with the values they hold while workload groups run. The pairs of COUNT and THRESHOLD are
+       (FFFF_FFFE, FFFF_FFFF), (FFFF_FFFF, FFFF_FFFF), (0, 0), (0, 1) and a random pair with the count at or
+       one below the threshold, and the breakpoints are checked group by group. In 80 rounds counter k
+       counts a comparator that matches data bit k, so each counter takes its own slot pattern from the
+       same group, which has one invalid slot in most rounds. In the first 64 rounds each counter meets
+       every pattern, starting as many increments short of the wrap or of the threshold as the pattern has
+       set bits, or one more. In the last 16 every count starts at FFFF_FFFF. A group that may add matches
+       and one that matches nothing, which releases a held wrap event, follow each pattern group, and the
+       counters are read back after each round. Four rounds of random counters and programs that use
+       events follow, and the trace is checked. Random counters start small, near the wrap, just below a
+       carry into an upper bit or anywhere, with thresholds of FFFF_FFFF, random or a little above the
+       count.
    * - ``+test=sequencer +seed=6``
      - A breakpoint in each slot with the earlier slots valid and invalid, the lowest of two, and none on an
        invalid slot. A chain of states that arms, stops, does both, counts and breaks, with the captured
        slots of each group checked. RESTART, ARM, and ARM with STOP through ``STATUS``, and a disabled
-       sequencer that fires no arc. Five rounds of random programs follow, each with a trace check.
+       sequencer that fires no arc. Four programs then send arc a of every state q to state q + a, or
+       q + a + 4 (modulo 8), on a comparator that matches records whose bits 2:0 are 4 + a. Count and
+       breakpoint actions sit on some arcs of each program, and in two of them every arc arms and stops, so
+       exactly the slots where an arc fires are captured. Each program takes 300 groups that fire arcs from
+       every state at every slot, and the state, the counters and the trace are checked after it. Five
+       rounds of random programs follow, each with a trace check.
    * - ``+test=config +seed=7``
      - A random program with no STOP keeps capture on, while the host rewrites and reads back comparators 8
        to 11, which nothing uses. Between rounds one comparator, arc or counter in use is rewritten at rest.
@@ -171,8 +201,9 @@ for the whole length of each case.
      - Reset values of all registers and unmapped blocks. After a short trace, 400 random requests (WRITE,
        READ, TRACE_READ with and without high address bits, and opcodes 0 and 4 to 15) with several in
        flight, under four settings of host gaps and ``link_out_ready`` rates. TRACE_READ data must equal the
-       lines of the trace check. With ``link_out_ready`` held low, a 16-word WRITE behind a 16-line
-       TRACE_READ must still be taken within 300 debug cycles.
+       lines of the trace check. With ``link_out_ready`` held low, a 16-line TRACE_READ, seven one-word
+       READs, a 16-word WRITE and seven more READs, 32 request words in all, must be taken within 300 debug
+       cycles.
    * - ``+test=core_reset +seed=9``
      - A core reset at 54 offsets, one core cycle apart, after the header of a streaming 16-word WRITE, with
        a READ queued behind it and another after the reset, and ``STATUS.CORE_RESET`` read and cleared. A
@@ -186,9 +217,15 @@ for the whole length of each case.
        TRACE_READ response, and at 30 core-cycle offsets after a READ header. Registers and a loss-free
        trace are checked at the end.
    * - ``+test=both_resets +seed=11``
-     - Both resets in four orders of assertion and release at 32 offsets, a core reset one to four debug
-       cycles after a debug reset, and three rounds from a random state with traffic, each followed by a
-       loss-free trace. No reset notice may appear.
+     - Both resets in four orders of assertion and release at 32 offsets after a READ header. Twenty core
+       resets that begin 0 to 19 debug cycles after a debug reset ends, with a READ cut by the debug reset.
+       At least six must begin while the link recovers, and those that begin after it opens owe a notice.
+       Three rounds from a random state with traffic, each followed by a loss-free trace. Apart from the
+       notices owed and the notice of status 4 that a core reset during the recovery may give, no reset
+       notice may appear. Last, nine resets with ``test_mode`` high, a debug reset, a core reset and both
+       in turn, each in the middle of a READ and followed by a READ offered at once. The link must open
+       within 16 debug cycles of a debug reset, and the notice of a core reset must come before the
+       response to that READ.
    * - ``+test=random +seed=12``
      - Fourteen rounds of random comparators, counters and programs under random loads and link
        back-pressure, each ended at random by a core reset, a debug reset, both or none, then registers and
@@ -355,4 +392,39 @@ Mutants and coverage
 
 Mutation testing and code coverage are run by the mutants and coverage checks of the sign-off command, on
 the RTL with the twelve runs of the top-level bench. ``make function-check`` runs them together with the
-bench check. Their figures will be recorded here from the first complete run.
+bench check.
+
+The coverage check passed all three of its items in the sign-off run on commit 33f837c. The twelve runs
+reach at least 90% of the RTL's lines and of its branches. One point, in code that constants switch off, is
+not counted.
+
+The mutants check, run on commit f68190e, caught 28 of the 30 mutants drawn over all modules, where 26 are
+required, and 18 of the 20 drawn in control logic, where 14 are required. The draw follows the text of the
+RTL's expressions and changes when they change, so these figures belong to that commit. The four survivors
+are listed below with the reason why no test within *Rila-TCU interface* catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Draw
+     - Mutant
+     - Why it survives
+   * - all modules
+     - The reset value of ``bus_hit`` in counter 6 is inverted.
+     - The wrong value lasts one cycle after reset. ``tcu_config`` reads ``bus_hit`` only together with its
+       own return-valid flag, which the same reset clears, so no port sees it.
+   * - control logic
+     - In ``tcu_link``, ``close_request_sync`` is stuck at 1 where state ``LINK_CLEAR`` tests it.
+     - It shows only for a debug reset shorter than the round trip of about 4 debug and 4 core cycles,
+       and the minimum debug reset of *Rila-TCU interface*, Resets, is 8 debug and 24 core cycles.
+   * - all modules
+     - In counter 6, ``distance_wrap`` is set instead of cleared on a counter write.
+     - It flips only ``distance_upper[29]``, which nothing has read since commit 29c4044, so no output
+       changes. Synthesis removes this dead logic. The RTL is kept as written and the mutant is listed
+       here.
+   * - control logic
+     - In ``tcu_packer``, the carry out of the low three bits of ``LOST_RECORDS`` is inverted in the
+       saturation test.
+     - It shows only when ``LOST_RECORDS`` nears its top value, after about 4.3 billion lost records,
+       which no run reaches.
