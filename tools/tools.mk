@@ -7,11 +7,21 @@ export FLOW_HOME PLATFORM_DIR
 # Synthesis: gatesyn, run from the project's root (arguments: netlist, report folder, RTL files)
 SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
 
-# Floorplan and placement: OpenROAD-flow-scripts with laypnr as its OpenROAD
+# Layout: OpenROAD-flow-scripts with laypnr as its OpenROAD
 LAYOUT_EXE = /usr/local/bin/laypnr
+
+# laypnr's own steps: its tree builder spends skew on timing unless -max_skew bounds it (ps), and
+# after detailed routing it repairs setup and hold on extracted parasitics (tools/routed_repair.tcl)
+# to these margins (ps).
+CTS_TOOL_ARGS = -max_skew 20
+ROUTED_SETUP_MARGIN = 15
+ROUTED_HOLD_MARGIN = 10
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) \
-    OPENROAD_EXE=$(LAYOUT_EXE) PROJECT_DIR=$(CURDIR) TCU_NETLIST=$(abspath $(NETLIST))
+    OPENROAD_EXE=$(LAYOUT_EXE) PROJECT_DIR=$(CURDIR) TCU_NETLIST=$(abspath $(NETLIST)) \
+    CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl \
+    ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
 
 # Our own layout scripts (OpenROAD Tcl) run in laypnr, which reads the flow's databases.
 LAYOUT = $(LAYOUT_EXE) -threads 8 -exit
