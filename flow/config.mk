@@ -28,6 +28,7 @@ export FLOORPLAN_ASPECT_RATIO = 3.5
 export FLOORPLAN_MARGIN = 1.08
 export MACRO_CHANNEL = 19
 export MACRO_CHANNEL_DENSITY = 0.5
+export MACRO_ROW_GAP = 0.27
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

@@ -26,6 +26,9 @@ set group_width [expr {2 * $pair_width}]
 # Slice S of every bank forms one group; slices 0 and 1 stand west of the centre, 2 and 3 east.
 # In a group, channel 0 holds banks 0-3 and channel 1 banks 4-7; the lower row of a channel
 # holds the even pair of its banks. The west macro of a pair is mirrored, so both face the channel.
+# The upper row stands MACRO_ROW_GAP above the lower one. With the rows abutted, the wire to an
+# upper macro's lowest pin (rd_out[0], 48 nm above its edge) broke the M4 spacing to the lower
+# macro's obstruction.
 set placed {}
 foreach inst $macros {
     set name [$inst getName]
@@ -45,7 +48,7 @@ foreach inst $macros {
     set row [expr {($bank % 4) / 2}]
     set side [expr {$bank % 2}]
     set x [expr {$group_x + $channel * $pair_width + $side * ($macro_width + $::env(MACRO_CHANNEL))}]
-    set y [expr {$core_bottom + $row * $macro_height}]
+    set y [expr {$core_bottom + $row * ($macro_height + $::env(MACRO_ROW_GAP))}]
     set orientation [expr {$side == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
