@@ -23,7 +23,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest versions FORCE
+.PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest \
+    cts versions FORCE
 all: place
 
 # Synthesis
@@ -65,6 +66,19 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(FLOW) do-place
 
 place: $(RESULTS)/3_place.odb
+
+# Clock tree: trunks, tree, constraints read again with the tree built, repair, detailed placement
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/parasitics.tcl flow/clock_tree.tcl flow/post_cts.tcl \
+    flow/clock_report.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc tools/tools.mk
+
+$(STAMPS)/cts: FORCE | $(RESULTS)/3_place.odb
+	$(call stamp,$(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(FLOW) do-cts
+	@cat $(REPORTS)/4_clock_tree.rpt | sed -n '1,/^$$/p'
+
+cts: $(RESULTS)/4_cts.odb
 
 # Global route of the placed design, for overflow
 $(STAMPS)/grt: FORCE | $(RESULTS)/3_place.odb

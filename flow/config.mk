@@ -44,11 +44,24 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Wire values of every stage's estimates
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
+
 # Clock tree
+# Trunks from the west edge first, then the tree builder from where they end. CTS_TOOL_ARGS holds
+# the tool's own bound on skew.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -root_buf $(CTS_BUF_CELL) \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    $(CTS_TOOL_ARGS)
 # The tree's repair waits for the constraints to be read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/tcu_flow.sdc
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# Repair at both corners, after the tree and after detailed routing
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2

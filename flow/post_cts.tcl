@@ -2,6 +2,12 @@
 # constraints are read again with the tree built, and timing is repaired against them.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Insertion delay and skew
+estimate_parasitics -placement
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock_tree.rpt
+source [file join [file dirname [info script]] clock_report.tcl]

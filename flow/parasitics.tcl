@@ -1,0 +1,11 @@
+# Wire values for the estimates of every stage
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis of the final report.
+# The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
