@@ -4,6 +4,7 @@ BUILD := build/tcu
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/tcu/base
 REPORTS := $(BUILD)/reports/asap7/tcu/base
+LOGS := $(BUILD)/logs/asap7/tcu/base
 NETLIST := $(BUILD)/synth/tcu.v
 PYTHON ?= python3
 
@@ -24,8 +25,8 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest \
-    cts versions FORCE
-all: place
+    cts route final routed-picture versions FORCE
+all: final
 
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc
@@ -79,6 +80,49 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	@cat $(REPORTS)/4_clock_tree.rpt | sed -n '1,/^$$/p'
 
 cts: $(RESULTS)/4_cts.odb
+
+# Routing: global route, detailed route with antenna repair and repair on extracted parasitics, fillers
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/parasitics.tcl flow/global_route.tcl tools/tools.mk \
+    tools/routed_repair.tcl
+
+$(STAMPS)/route: FORCE | $(RESULTS)/4_cts.odb
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(FLOW) do-route
+	@{ awk '/^global_route / && !/-start_incremental/ {last = "no overflow"} /GRT-9010/ {last = $$0} \
+	    END {print "global route: " last}' $(LOGS)/5_1_grt.log; \
+	  grep "DRT-0199" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*Number of/detailed route: number of/'; \
+	  grep "ANT-0002" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*Found/antennas after detailed route:/'; } \
+	    | tee $(REPORTS)/5_route_summary.rpt
+
+route: $(RESULTS)/5_route.odb
+
+# Final report, DEF and GDS, copied to the paths that the sign-off configuration names
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/parasitics.tcl flow/final_report.tcl flow/clock_report.tcl \
+    tools/tools.mk
+
+$(STAMPS)/final: FORCE | $(RESULTS)/5_route.odb
+	$(call stamp,$(FINAL_INPUTS))
+
+$(BUILD)/final.gds: $(STAMPS)/final
+	$(FLOW) do-finish do-gds
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.gds $@
+	@cat $(REPORTS)/6_timing.rpt
+
+$(BUILD)/final.def: $(BUILD)/final.gds
+
+final: $(BUILD)/final.gds
+
+$(STAMPS)/routed-picture: FORCE | $(BUILD)/final.def
+	$(call stamp,$(BUILD)/final.def flow/picture.tcl)
+
+$(BUILD)/routed.png: $(STAMPS)/routed-picture
+	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.5 $(PICTURE) flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
+
+routed-picture: $(BUILD)/routed.png
 
 # Global route of the placed design, for overflow
 $(STAMPS)/grt: FORCE | $(RESULTS)/3_place.odb

@@ -40,7 +40,9 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.62
+# At 0.62 the logic crowded the west half of the strip, where global routing overflowed, and left
+# the ends of the strip empty.
+export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -66,3 +68,13 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+# Routed by slack, the few nets that the router kept straight left one or two gcell edges a
+# track over capacity, so global routing goes by congestion alone.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
+# Repair cells added to a finished global route left it a track over here and there, so repair
+# waits for the extracted parasitics after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

@@ -16,4 +16,4 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbBTerm_destroy $pin
     }
 }
-save_image -resolution 0.25 $::env(IMAGE)
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}] $::env(IMAGE)

@@ -1,0 +1,72 @@
+# Routed timing of tcu on the extracted parasitics
+
+# One set of extraction rules serves both corners; each corner reads the file for itself.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Worst and total negative slack, and the endpoints that fail, of one check at one corner
+proc check_summary {delay corner} {
+    with_output_to_variable groups [list report_checks -path_delay $delay -scenes $corner -format slack_only]
+    set worst ""
+    foreach {-> slack} [regexp -all -inline -line {^\S.*\s(-?[0-9.]+)$} $groups] {
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    with_output_to_variable ends [list report_checks -path_delay $delay -scenes $corner -format end -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    set total 0.0
+    set count 0
+    foreach {-> slack} [regexp -all -inline -line {\s(-[0-9.]+) \(VIOLATED\)$} $ends] {
+        set total [expr {$total + $slack}]
+        incr count
+    }
+    if {$worst eq ""} {
+        error "final report: no $delay slack at $corner"
+    }
+    return [format "%8.1f %10.1f %8d" $worst $total $count]
+}
+
+set report [open $::env(REPORTS_DIR)/6_timing.rpt w]
+puts $report "Routed timing (ps) on extracted parasitics"
+puts $report [format "%-6s %-6s %8s %10s %8s" corner check worst total failing]
+foreach corner {slow fast} {
+    puts $report [format "%-6s %-6s %s" $corner setup [check_summary max $corner]]
+    puts $report [format "%-6s %-6s %s" $corner hold [check_summary min $corner]]
+}
+
+# Hold at the SRAM pins
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] \
+    -filter "direction == input"]
+with_output_to_variable ends [list report_checks -path_delay min -scenes fast -to $sram_inputs -format end \
+    -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+set slacks [lmap {-> slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $ends] {set slack}]
+if {![llength $slacks]} {
+    error "final report: no hold check at the SRAM pins"
+}
+set narrow [llength [lmap slack $slacks {if {$slack >= 10} continue; set slack}]]
+puts $report [format "\nHold at the SRAM input pins at fast: %d checks, worst %.1f ps, %d under 10 ps" \
+    [llength $slacks] [tcl::mathfunc::min {*}$slacks] $narrow]
+
+# Cells
+set block [ord::get_db_block]
+set hold_buffers 0
+set cells 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+puts $report [format "Logic cells %d (%.1f um2), of them %d hold buffers" $cells $area $hold_buffers]
+close $report
+
+# Clock trees
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/6_clock_tree.rpt
+source [file join [file dirname [info script]] clock_report.tcl]
