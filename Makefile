@@ -25,7 +25,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest \
-    cts route final routed-picture versions FORCE
+    cts route final routed-picture pin-order slack versions FORCE
 all: final
 
 # Synthesis
@@ -123,6 +123,17 @@ $(BUILD)/routed.png: $(STAMPS)/routed-picture
 	    || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
 
 routed-picture: $(BUILD)/routed.png
+
+# Pin order of the final DEF for the neighbours
+$(BUILD)/pin_order.txt: $(BUILD)/final.def scripts/pin_order
+	$(PYTHON) scripts/pin_order $(BUILD)/final.def > $@.tmp
+	mv $@.tmp $@
+
+pin-order: $(BUILD)/pin_order.txt
+
+# Sign-off of slack and electrical rules on the final layout
+slack: $(BUILD)/final.def $(BUILD)/final.gds
+	signoff run signoff/tcu.toml -j 8 --only slack,electrical --out build/signoff_slack
 
 # Global route of the placed design, for overflow
 $(STAMPS)/grt: FORCE | $(RESULTS)/3_place.odb
