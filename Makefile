@@ -190,3 +190,8 @@ versions:
 	@$(TOOL_VERSIONS)
 
 FORCE:
+
+# Checks
+include tools/check.mk
+include tests/unit/link.mk
+include tests/check.mk

@@ -1,0 +1,36 @@
+# Checks that CI runs, included from the top Makefile. scripts/run_checks runs each named step,
+# keeps its log under build/check and ends with the count of passed and failed steps.
+
+.PHONY: check unit trigger-unit capture-unit function-check flow-check layout-check
+
+# Unit benches
+trigger-unit: simulator-set
+	@mkdir -p build/unit
+	$(SIMULATE) -f tests/unit/tb_trigger.f --top tb_trigger --seed 1 > build/unit/trigger.log 2>&1; \
+	    grep -qx "1 passed, 0 failed" build/unit/trigger.log || { tail -20 build/unit/trigger.log; exit 1; }
+	@grep "^FIGURE" build/unit/trigger.log
+
+capture-unit:
+	$(PYTHON) tests/unit/capture_tests.py $(CAPTURE_SIMULATOR)
+
+unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit
+
+# Function checks of the sign-off command: bench, mutants and coverage on the RTL
+function-check:
+	signoff run signoff/tcu.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_function
+
+# The flow at full size through routing and the final layout, the early sign-off, the floorplan and
+# scan targets, and the sign-off command's constraint, layout and slack checks on the routed design.
+# A miss fails unless signoff/pending lists it.
+flow-check: grt placed-def final
+	$(MAKE) --no-print-directory check-floorplan-selftest check-floorplan early layout-check
+
+layout-check:
+	signoff run signoff/tcu.toml -j 8 --only sdc,constrained,exceptions,placement,macros,grid,routing,slack \
+	    --out build/signoff_layout
+
+check:
+	scripts/run_checks build/check \
+	    unit:"$(MAKE) --no-print-directory unit" \
+	    function:"$(MAKE) --no-print-directory function-check" \
+	    flow:"$(MAKE) --no-print-directory flow-check"
