@@ -1,10 +1,11 @@
 Implementation flow
 ===================
 
-The tcu level is built flat, from the RTL to a placed and globally routed layout, by the
-top-level Makefile. Synthesis runs on its own. Floorplan and placement run as stages of
-OpenROAD-flow-scripts for the ASAP7 platform, with our own Tcl hooks in ``flow/`` for every step
-that shapes the block. The tools behind each step are listed in ``tools/README.rst``.
+The tcu level is built flat, from the RTL to a routed layout, its GDS and a final DEF, by the
+top-level Makefile. Synthesis runs on its own. Floorplan, placement, clock tree, routing and the
+final layout run as stages of OpenROAD-flow-scripts for the ASAP7 platform, with our own Tcl hooks
+in ``flow/`` for every step that shapes the block. The tools behind each step are listed in
+``tools/README.rst``.
 
 Stages
 ------
@@ -27,7 +28,16 @@ Target                      What it does                                   Resul
 ``make power-sources``      grid feed points for sign-off                  ``build/tcu/power_sources.toml``
 ``make early``              early sign-off on the placed DEF               sign-off report
 ``make check-floorplan``    floorplan and scan targets                     one line per item
+``make cts``                clock trunks and tree, repair with the tree    ``4_cts.odb``, ``4_clock_tree.rpt``
+``make route``              global and detailed route, repair, fillers     ``5_route.odb``, ``5_route_summary.rpt``
+``make final``              extraction, timing, final DEF and GDS          ``build/tcu/final.def``, ``final.gds``
+``make routed-picture``     layout picture of the final DEF                ``build/tcu/routed.png``
+``make pin-order``          pins of the final DEF by edge, for neighbours  ``build/tcu/pin_order.txt``
+``make slack``              sign-off of slack and electrical rules         ``build/signoff_slack/``
 =========================== ============================================== ================================
+
+Reports named without a folder are under ``build/tcu/reports/asap7/tcu/base/``. ``make slack``
+reads the layout at the paths of the sign-off configuration, that is, the default build folder.
 
 Constraints
 -----------
@@ -100,6 +110,112 @@ chain, and each stripe is walked in 10 um bands of alternating direction. A sync
 stage follows its first stage in the chain, so a first stage feeds only its second stage and no
 chain ends on it. The order of every chain is written to ``scan_chains.txt`` beside the databases.
 The flow's own repair builds the buffer tree of ``scan_en``.
+
+Clock tree
+----------
+
+Both clock pins are on the west edge. Ahead of the tree builder (``flow/clock_tree.tcl``) each
+clock gets a trunk of BUFx12 buffers, one every 60 um or less, in a straight line from its pin:
+``core_clk`` to the centre of the logic strip, and ``dbg_clk`` to the mean place of its registers.
+The last trunk buffer takes over every load of the pin, and the trunk is kept out of later repair.
+The tree builder then builds a balanced tree from the end of each trunk, with BUFx12 at the root
+and buffers from BUFx4 to BUFx16f below it, and a bound of 20 ps on skew.
+
+The SRAM clock pins stay behind their bank clock gates as sinks of the register tree, and the
+builder balances the gated branches with the rest, so no macro tree of their own arises. A tree
+built with the gated nets listed apart from the trunks was not balanced across the gates, and
+put the SRAM clock pins 300 ps after the registers that launch their inputs.
+``flow/clock_report.tcl`` holds each SRAM clock pin against the mean arrival at those registers,
+at both corners.
+
+After the tree (``flow/post_cts.tcl``) the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets count from the mean arrival at the registers of the built tree.
+Timing is repaired at the slow and the fast corner against them, and the design is legalized.
+``4_clock_tree.rpt`` gives the insertion delay at the register clock pins (least, mean and most,
+and their spread) for each clock and corner, the SRAM clock pins against their launching
+registers, and the skew between registers joined by a path. The skew report counts the clock
+gates' enable checks as well, which the tree reaches earlier than the registers behind them.
+
+Clock wires are estimated on M5 in every stage (``flow/parasitics.tcl``), in place of the
+platform's value of 51 ohm/um. The same file gives M8 and M9 the extraction rules' resistance,
+which the grid analysis of the final report needs.
+
+Repair
+------
+
+The flow repairs at two corners, slow and fast, each with its macros' view. After the tree, setup
+is repaired to no margin and hold to a margin of 15 ps (``HOLD_SLACK_MARGIN``). The SRAM pins
+take their hold time of 50 ps from the macro's Liberty, with its arcs derated by 10%. After
+detailed routing the layout is extracted, and setup and hold are repaired again on the extracted
+parasitics, to margins of 15 ps and 10 ps, with the changed nets routed again
+(``tools/routed_repair.tcl``). Global routing runs without repair: the repair cells added to a
+finished global route left it a track over capacity here and there, and the clock tree's delays
+at global route came out up to 30 ps longer than extracted, branch against branch up to 10 ps
+apart. Hold buffers added at either step are named ``hold*``.
+
+Routing
+-------
+
+Signals route on M2 to M7, and M8 and M9 carry only the grid. The global route uses the
+platform's reserve of 25% on the vertical layers and less on the horizontal ones
+(``flow/global_route.tcl``): 15% on M2 and M4, and 10% on M6, which is the only horizontal
+layer over the macro rows. With the platform's reserve and a placement density of 0.62 the
+congestion map showed 766 tracks of overflow, one or two an edge, on the horizontal layers alone:
+across the west half of the strip, which the placer had filled while both ends of the strip stood
+empty, and where the central gap's buses turn west over the macro tops. Detailed routing of the
+same layout closed. The placement density is now 0.5, which spreads the logic into the ends of
+the strip, and the horizontal layers give part of their reserve to the global router. Global
+routing goes by congestion alone: routed by slack, the few nets that it kept straight left an
+edge a track over capacity.
+
+The two macro rows stand 0.27 um apart (``MACRO_ROW_GAP``). Abutted, the wire to an upper
+macro's lowest pin, 48 nm above its edge, broke the M4 spacing to the lower macro's obstruction,
+and detailed routing left 16 such violations.
+
+Antenna repair runs after global and detailed routing, and the technology LEF of ASAP7 has no
+antenna rules, so it finds nothing. ``5_route_summary.rpt`` gives the overflow of the last global
+route, the violations left by detailed routing and the antenna count. Fillers close the rows.
+
+Final layout
+------------
+
+The final report extracts the routed layout, reads the parasitics for each corner and writes
+``6_timing.rpt`` (``flow/final_report.tcl``): worst and total negative slack and the failing
+endpoints for setup and hold at each corner, hold at the SRAM input pins at the fast corner, and
+the logic cells with their hold buffers. ``6_clock_tree.rpt`` repeats the clock report on the
+extracted layout. The final DEF and the GDS, which the flow merges from the DEF with the cells'
+layouts, are copied to ``build/tcu/final.def`` and ``build/tcu/final.gds``, where the sign-off
+configuration reads them.
+
+``scripts/pin_order`` lists the signal pins of the final DEF for the neighbours, one line each:
+edge, layer, position along the edge in um (x on the north and south edges, y on the east and
+west ones) and port bit, in order along each edge. It stops on a pin that it cannot read or that
+does not touch the die's boundary.
+
+Results
+-------
+
+These figures come from ``make final`` and ``make slack`` on commit ac15438, eight threads, with
+the synthesized netlist already built. Times are in ps, at the slow (SS) and fast (FF) corners.
+
+=========================================== ==================================================
+Figure                                      Value
+=========================================== ==================================================
+die, core                                   471.20 x 136.35 um, 469.04 x 134.19 um
+logic cells                                 107,584 (15,245 um2), 7,284 of them hold buffers
+utilization (cells and macros over core)    60%
+``core_clk`` insertion delay, spread        411 to 441, 30 (SS); 245 to 270, 25 (FF)
+``dbg_clk`` insertion delay, spread         238 to 244, 7 (SS); 146 to 153, 7 (FF)
+SRAM clock pins against launching registers -1 to +15 (SS); -10 to +4 (FF)
+setup, worst (flow, extracted)              +15.3 (SS), no failing endpoint
+hold, worst (flow, extracted)               +13.1 (FF), +15.0 at the SRAM input pins
+setup and hold at sign-off                  +26.6 (SS), +11.9 (FF); electrical rules pass
+global route overflow                       none
+detailed route violations                   none
+run time                                    placement 55 s, clock tree 42 s, global route 7 s,
+                                            detailed route and repair 37 s, final report 13 s,
+                                            GDS 28 s; 3.5 minutes in all, 3 GB at most
+=========================================== ==================================================
 
 Checks
 ------
