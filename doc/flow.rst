@@ -201,7 +201,7 @@ the synthesized netlist already built. Times are in ps, at the slow (SS) and fas
 =========================================== ==================================================
 Figure                                      Value
 =========================================== ==================================================
-die, core                                   471.20 x 136.35 um, 469.04 x 134.19 um
+die, core                                   473.58 x 136.62 um, 471.42 x 134.46 um
 logic cells                                 107,584 (15,245 um2), 7,284 of them hold buffers
 utilization (cells and macros over core)    60%
 ``core_clk`` insertion delay, spread        411 to 441, 30 (SS); 245 to 270, 25 (FF)
