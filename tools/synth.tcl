@@ -33,7 +33,8 @@ set_flatten_separator /
 read_rtl -top tcu {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/tcu_func.sdc
 
-synthesize
+# Stages of the build guide the equivalence check.
+synthesize -stages $report_dir/stages
 
 file mkdir $report_dir
 report_results > $report_dir/results.rpt
