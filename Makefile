@@ -193,5 +193,6 @@ FORCE:
 
 # Checks
 include tools/check.mk
+include tools/equiv.mk
 include tests/unit/link.mk
 include tests/check.mk

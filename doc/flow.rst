@@ -225,3 +225,19 @@ to the floorplan and scan targets: starting utilization, aspect ratio, keep-outs
 order, macro orientation and channels, chains, and the routing layers. It prints one line per
 item and fails on any miss. ``make check-floorplan-selftest`` runs it on a deliberately bad case
 in ``tests/cases/floorplan_bad`` and passes only if every expected miss is reported.
+
+Equivalence
+-----------
+
+A formal equivalence check (``make equiv``) proves the routed netlist equal to the RTL after the
+final layout. It compares every output port and every pin of the 32 trace SRAMs, which are taken
+as black boxes, and lets each flop of the netlist stand for whatever RTL register serves, from any
+power-up state. The proof holds in functional mode, with ``scan_en`` and ``test_mode`` at 0, so the
+scan chains, the scan multiplexers and the test-mode path around the reset synchronizers are not
+covered by it. The ``scan_out`` ports are taken off both sides, since the RTL ties them low. With
+two clocks and gated clocks the check does not look for glitches on clocks and resets, nor at the
+crossings between ``core_clk`` and ``dbg_clk``, which are left to timing and the sign-off
+command's crossing check. Synthesis keeps the stages of its build to guide the search. On the
+routed netlist of the RTL of commit 6910927 the proof took 20 s on six threads.
+``make equiv-selftest`` ties one flop's data input low in a copy of the netlist and passes only if
+the check finds the difference.

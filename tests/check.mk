@@ -20,10 +20,10 @@ function-check:
 	signoff run signoff/tcu.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 # The flow at full size through routing and the final layout, the early sign-off, the floorplan and
-# scan targets, and the sign-off command's constraint, layout and slack checks on the routed design.
-# A miss fails unless signoff/pending lists it.
+# scan targets, the sign-off command's constraint, layout and slack checks on the routed design, and
+# the equivalence of the routed netlist to the RTL. A sign-off miss fails unless signoff/pending lists it.
 flow-check: grt placed-def final
-	$(MAKE) --no-print-directory check-floorplan-selftest check-floorplan early layout-check
+	$(MAKE) --no-print-directory check-floorplan-selftest check-floorplan early layout-check equiv equiv-selftest
 
 layout-check:
 	signoff run signoff/tcu.toml -j 8 --only sdc,constrained,exceptions,placement,macros,grid,routing,slack \
