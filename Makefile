@@ -25,7 +25,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest \
-    cts route final routed-picture pin-order slack versions FORCE
+    placed-timing cts route final routed-picture pin-order slack versions FORCE
 all: final
 
 # Synthesis
@@ -134,6 +134,14 @@ pin-order: $(BUILD)/pin_order.txt
 # Sign-off of slack and electrical rules on the final layout
 slack: $(BUILD)/final.def $(BUILD)/final.gds
 	signoff run signoff/tcu.toml -j 8 --only slack,electrical --out build/signoff_slack
+
+# Placed timing at the slow corner, with the endpoints that ECO 1 touches
+$(REPORTS)/placed_timing/summary.txt: $(STAMPS)/place flow/placed_timing.tcl | $(RESULTS)/3_place.odb
+	TIMING_OUT=$(abspath $(REPORTS))/placed_timing $(FLOW) RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl \
+	    RUN_LOG_NAME_STEM=placed_timing run > $(BUILD)/placed_timing.log 2>&1 || { tail -20 $(BUILD)/placed_timing.log; exit 1; }
+	@cat $@
+
+placed-timing: $(REPORTS)/placed_timing/summary.txt
 
 # Global route of the placed design, for overflow
 $(STAMPS)/grt: FORCE | $(RESULTS)/3_place.odb

@@ -1,0 +1,36 @@
+# Placed timing at the slow corner, ideal clocks: summary, worst endpoints, and the endpoints that ECO 1 touches
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set out $::env(TIMING_OUT)
+file mkdir $out
+
+# Summary and worst endpoints
+set summary [open $out/summary.txt w]
+puts $summary "wns_ps [format %.1f [sta::worst_slack_cmd max]]"
+puts $summary "tns_ps [format %.1f [sta::total_negative_slack_cmd max]]"
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -corner slow > $out/endpoints.txt
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew input_pins} -digits 1 -corner slow > $out/paths.txt
+
+# ECO 1 endpoints: state, capture flags, event terms, counts, distances and events
+set eco_pins {}
+foreach pattern {u_sequencer/state* u_sequencer/seq_state* u_sequencer/capture* u_sequencer/arc_condition*
+                 g_counter*u_counter/count_* g_counter*u_counter/distance_* g_counter*u_counter/wrap_*
+                 g_counter*u_counter/next_* g_counter*u_counter/need_*} {
+    foreach cell [get_cells -quiet $pattern] {
+        if {![get_property [get_property $cell liberty_cell] is_sequential]} continue
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "D"} { lappend eco_pins $pin }
+        }
+    }
+}
+set rows [lmap pin $eco_pins { list [get_property $pin slack_max] [get_full_name $pin] }]
+set rows [lsort -real -index 0 $rows]
+set eco [open $out/eco1_endpoints.txt w]
+foreach row $rows { puts $eco [format "%9.1f %s" {*}$row] }
+close $eco
+puts $summary "eco1_endpoints [llength $rows]"
+puts $summary "eco1_worst_ps [format %.1f [lindex $rows 0 0]]"
+close $summary
