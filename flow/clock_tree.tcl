@@ -18,10 +18,11 @@ proc build_trunk {port x y} {
 
     set net $source_net
     for {set index 1} {$index <= $count} {incr index} {
-        set name ${port}_trunk_$index
+        # Buffers and nets need names of their own: a flat netlist holds both in one name space.
+        set name ${port}_trunk_buffer_$index
         set buffer [odb::dbInst_create $block $trunk_master $name]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${port}_trunk_$index]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         set along [expr {double($index) / $count}]

@@ -8,8 +8,8 @@ file mkdir $out
 
 # Summary and worst endpoints
 set summary [open $out/summary.txt w]
-puts $summary "wns_ps [format %.1f [sta::worst_slack_cmd max]]"
-puts $summary "tns_ps [format %.1f [sta::total_negative_slack_cmd max]]"
+puts $summary "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $summary "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -corner slow > $out/endpoints.txt
 report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout cap slew input_pins} -digits 1 -corner slow > $out/paths.txt
