@@ -1,0 +1,45 @@
+# Sign-off of the committed design and the targets that the sign-off command does not measure
+
+.PHONY: check-targets check-targets-selftest signoff signoff-run
+
+# Threshold, clock gating and clock tree targets
+check-targets: $(BUILD)/final.def
+	$(PYTHON) scripts/check_targets --def $(BUILD)/final.def --netlist $(RESULTS)/6_final.v \
+	    --clock-report $(REPORTS)/6_clock_tree.rpt --parameters rtl/tcu.sv rtl/tcu_pkg.sv
+
+check-targets-selftest:
+	$(PYTHON) scripts/check_targets --selftest tests/cases/targets_bad
+
+# The sign-off command on the layout of this tree
+# SIGNOFF OPEN passes here, since every miss that it leaves stands in signoff/pending.
+signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
+	@status=0; signoff run signoff/tcu.toml -j 8 > build/signoff_run.log 2>&1 || status=$$?; \
+	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_run.log; \
+	verdict=$$(grep '^SIGNOFF ' build/signoff_run.log | tail -1); \
+	echo "$${verdict:-no verdict from the sign-off command, exit $$status}"; \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*) ;; \
+	    "SIGNOFF OPEN"*) echo "open: the misses above stand in signoff/pending" ;; \
+	    *) exit 1 ;; \
+	esac; \
+	exit $$status
+
+# Whole sign-off
+# A fresh checkout of the committed design is built to GDS, and the sign-off command, our own
+# checks and their self-tests run there, each logged under build/signoff_steps of the checkout.
+# The sign-off command compares the project with files at a path relative to its parent folder,
+# so the checkout stands beside this one.
+SIGNOFF_CHECKOUT ?= $(abspath ../$(notdir $(CURDIR))-signoff)
+SIGNOFF_STEPS = signoff-run check-floorplan check-floorplan-selftest check-targets check-targets-selftest \
+    equiv equiv-selftest scan-check scan-check-selftest
+
+signoff:
+	@if [ "$(SIGNOFF_CHECKOUT)" = "$(CURDIR)" ]; then echo "signoff: SIGNOFF_CHECKOUT is this tree"; exit 1; fi
+	rm -rf $(SIGNOFF_CHECKOUT)
+	git clone --quiet . $(SIGNOFF_CHECKOUT)
+	@echo "signoff: commit $$(git -C $(SIGNOFF_CHECKOUT) log -1 --format='%h %s')"
+	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	    echo "signoff: the changes not committed in $(CURDIR) are left out"; fi
+	$(MAKE) --no-print-directory -C $(SIGNOFF_CHECKOUT) final placed-def
+	cd $(SIGNOFF_CHECKOUT) && scripts/run_checks build/signoff_steps \
+	    $(foreach step,$(SIGNOFF_STEPS),$(step):"$(MAKE) --no-print-directory $(step)")
