@@ -204,3 +204,5 @@ include tools/check.mk
 include tools/equiv.mk
 include tests/unit/link.mk
 include tests/check.mk
+include tests/scan/scan.mk
+include scripts/signoff.mk

@@ -241,3 +241,29 @@ command's crossing check. Synthesis keeps the stages of its build to guide the s
 routed netlist of the RTL of commit 6910927 the proof took 20 s on six threads.
 ``make equiv-selftest`` ties one flop's data input low in a copy of the netlist and passes only if
 the check finds the difference.
+
+Target checks
+-------------
+
+``scripts/check_targets`` holds the final DEF, the routed netlist and ``6_clock_tree.rpt`` to the
+targets that the sign-off command does not measure. SLVT cells may be at most 25% of the logic
+cells (taps, fillers and decaps left out). Every comparator's configuration and match gates clock
+all of its flops and no others, and each trace bank's gate clocks exactly its four SRAMs. The skew
+of each clock, the spread of arrival over its register and SRAM clock pins, is held to 40 ps at SS
+and FF. That is about 4% of the core period, and the debug tree gets the same figure because what
+skew costs it is hold time. The insertion delay itself is not limited, since the port budgets count
+from its mean, but every clock pin stays within 30 ps of that mean, the sign-off bound for registers
+on port paths on ASAP7, so a flop that an ECO adds to any leaf may serve a port. The constraints set
+no slew limit on clock paths, so none is checked. ``make check-targets-selftest`` runs the script on a
+bad case in ``tests/cases/targets_bad`` and passes only if each check misses once.
+
+``make scan-check`` follows each of the 24 chains in the routed netlist from ``scan_in`` to
+``scan_out``, checks it against the chain list that the stitch wrote, and then shifts a marker and a
+0011 pattern through every chain in shift mode in the simulator. Each chain must give the pattern
+back after exactly its length and with the polarity that its inverters give. ``make
+scan-check-selftest`` swaps two scan inputs in one chain of a copy of the netlist and passes only if
+that chain alone fails.
+
+``make signoff`` clones the committed tree beside the checkout, builds it to GDS, and runs the sign-off
+command and every check above with its self-test, logging each step under ``build/signoff_steps``.
+

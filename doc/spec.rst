@@ -10,7 +10,9 @@ trace buffer of 32 SRAM macros. A 32-bit valid/ready debug link on its own clock
 reads back trace and status. What is seen at the ports and registers is specified in *Rila-TCU interface*.
 
 The block is hardened flat as one level, ``tcu``, in ASAP7. The comparator count ``NUM_COMPARATORS`` sets its
-size (planned 24, accepted 8 to 28). Throughput does not depend on it.
+size (planned 24, accepted 8 to 28). Throughput does not depend on it. This build has 9 comparators, the count
+whose placed design comes nearest the planned 80,000 cells. Placed without taps, the same RTL gave 80,151 cells
+at 9 comparators, 83,036 at 11, 86,044 at 14 and 89,536 at 16 (see *Runs*).
 
 Targets
 -------
@@ -76,8 +78,29 @@ Resets
 
 ASAP7 has no scan flop with an asynchronous reset, so every functional register resets synchronously. Each
 reset pin passes through a two-flop synchronizer (``tcu_sync``) in its own domain and then through a
-registered tree, one stage per floorplan region, so the reset net is an ordinary timed path. In
-``test_mode`` the synchronizer is bypassed.
+registered tree with one register for each region of the domain, so the reset net is an ordinary timed path
+and every region leaves reset in the same cycle. In ``test_mode`` the synchronizer is bypassed. The debug
+domain has one region. The core domain has six, and the centre is split into three of them so that no tree
+register drives the whole centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Core region
+     - Units
+   * - NORTH_WEST
+     - comparators of quadrants 0 and 1 (comparators 0 to 4 in this build)
+   * - NORTH_EAST
+     - comparators of quadrants 2 and 3 (comparators 5 to 8 in this build)
+   * - CENTRE
+     - ``tcu_ingress``
+   * - TRIGGER
+     - ``tcu_sequencer`` and the eight ``tcu_counter``
+   * - CAPTURE
+     - ``tcu_compressor`` and ``tcu_packer``
+   * - SOUTH
+     - ``tcu_trace_buffer``, ``tcu_config`` and the core side of ``tcu_link``
 
 The two domains learn of each other's resets only through synchronizers, so resets of the link are ordered
 across the crossing by a request and acknowledge pair:
@@ -126,7 +149,9 @@ A group sampled at core edge n moves as follows.
      - each comparator's six match bits, in its own column
    * - n+3
      - decide
-     - at the sequencer, for each slot, state and arc, the arc's comparator term and valid bit
+     - at the sequencer, one condition for each slot and arc (valid slot, enabled arc, comparator term, and
+       the event term from the counter events that the walk of the group before leaves in the same cycle),
+       and each counter's comparator match for each slot
    * - n+4
      - walk
      - state, capture flags, ``bp_req`` and ``bp_slot``, counter counts and events
@@ -160,12 +185,22 @@ A group sampled at core edge n moves as follows.
 The walk loop
 ~~~~~~~~~~~~~
 
-Counter events caused by group g are seen by the walk of group g+1, so the walk cycle is a loop: event
-register, the event term of each arc (the same for all six slots), each slot's first true arc, six chained
-8-way selections of the next state, each slot's count flags, each counter's increment (0 to 6) against its
-registered distance to the threshold, and back to the event register. Slots 1 to 5 resolve their arcs for
-all eight states while the chain runs, so only slot 0's resolution is in series. This loop is the block's
-critical path, and SLVT is spent on it first. Its gate-level budget and measured slack are in
+The counter events that the walk of group g leaves are seen by the walk of group g+1, which is decided in
+the same cycle, so the walk cycle is a loop. It closes through the condition registers of the decide stage.
+Each counter works out from its own registers its need (``counter_need``), the number of count flags in the
+coming walk that sets its event. The sequencer takes each counter's event after the walk from that need and
+the walk's count flags, selects each arc's event term from these events and registers it with the
+comparator term, one condition for each slot and arc. The loop is therefore: condition registers, each
+slot's first true arc in every state, three selections by the state before a slot, each counter's count
+flags, each counter's event after the walk, each arc's event term, and the condition registers again.
+
+Every slot resolves its arcs for all eight states at once, and slots 2, 4 and 5 are composed ahead of time
+with the slot before them in their part of the chain. Every route through the walk thus holds one
+resolution and three selections in series: slot 0 by the state before the group, slots 1 and 2 by the state
+after slot 0, and slots 3 to 5 by the state after slot 2. The counters' registers end the same walk. The
+count flags only select among next values worked out from the registers for each increment of 0 to 6, and
+the wide tests of count and distance are registers worked out a cycle ahead, off the loop. This loop is the
+block's critical path, and SLVT is spent on it first. Its budget and measured delays are in
 `Timing budget of the walk loop`_.
 
 Units
@@ -185,10 +220,11 @@ Units
      - value, mask and range registers, six masked matchers, clock-gated config and match registers
      - north strip, in columns
    * - tcu_sequencer
-     - decide registers, the six-slot walk, state, capture flags, ``bp_req``, ``bp_slot``
+     - condition registers, counter events after the walk, the six-slot walk, state, capture flags,
+       ``bp_req``, ``bp_slot``
      - centre of the north strip
    * - tcu_counter (x 8)
-     - 32-bit count, threshold, distance, source select, event
+     - 32-bit count, threshold, distance and their registered tests, source select, need, event
      - beside the sequencer
    * - tcu_compressor
      - sequential micro-PC drop, field deltas, item codes and lengths
@@ -276,13 +312,19 @@ Trigger path:
      - 1
      - sequencer to every counter, edge n+3: the group in the walk has a valid slot, which releases a held
        wrap event
-   * - ``counter_event[k]``
-     - 1
-     - counter k to sequencer, the event level
+   * - ``counter_need[k]``
+     - 3
+     - counter k to sequencer, combinational from the counter's registers: the number of count flags in this
+       cycle's walk that sets the counter's event after it, 0 for always (also while a wrap event is held)
+       and 7 for never
+   * - ``counter_write[k]``, ``counter_written_event[k]``
+     - 1, 1
+     - counter k to sequencer, combinational from the bus registers: a host write to the counter's ``COUNT``
+       or ``THRESHOLD`` in this cycle, which replaces the walk's update, and the event after that write
    * - ``counter_source[k]``, ``counter_comparator[k]``, ``counter_enable[k]``
      - 1, 5, 1
      - counter k's configuration, to the sequencer, which takes the counter's comparator match in the decide
-       stage
+       stage and selects the counter's count flags at the end of the walk
    * - ``count_slots[k]``
      - 6
      - sequencer to counter k, combinational in the walk cycle: the slots that increment it, for either
@@ -456,4 +498,85 @@ packet-writable bit makes counters hold instead of wrapping) uses the reserved b
 Timing budget of the walk loop
 ------------------------------
 
-To be measured on the placed design.
+From condition register to condition register the loop has 20 gate levels as the RTL is written. Its budget
+at SS is the period less the setup uncertainty, the launching flop's clock to Q, the capturing flop's setup
+and the 95 ps that every ECO 1 endpoint keeps (see `Late changes`_), which leaves 689 ps, or 34 ps a level.
+Clock to Q and setup are those of SDFHx1 in the RVT SS library at 20 ps clock and data slew and 2.88 fF of
+load, 99 ps to QN (falling, 97 ps rising) and 36 ps of setup (D rising, 24 ps falling). SDFHx2 has 103 ps and
+32 ps there. The 5% late OCV derate scales every cell and net delay of the path, clock to Q included, but not
+the period or the setup check. The budget and the measured delays are therefore given as the timer reports
+them, derate included, and the 689 ps stand for 656 ps of library delay.
+
+.. list-table:: Walk loop at SS (ps)
+   :header-rows: 1
+   :widths: 24 8 12 28 28
+
+   * - Stage
+     - Levels
+     - Budget
+     - Measured, to a condition register
+     - Measured, to a counter register
+   * - clock to Q of the condition register
+     -
+     - 104
+     - SDFHx1 (RVT) 85.6
+     - SDFHx1 (LVT) 52.3
+   * - first true arc of the slot, in every state
+     - 4
+     - 138
+     - AND2 34, AND2 37, AO32 34, AO221 53 (157.9)
+     - BUF 29, AND2 50, AO32 54, AO221 42, BUF 40 (214.4)
+   * - three selections by the state before a slot
+     - 6
+     - 207
+     - AO222 54, OR3 40, BUF 28, AO222 42, AO221 33, OAI21 13, AND3 28, NAND2 8 (246.0)
+     - AO222 51, OR3 36, BUF 27, AO32 27, AO221 30, OA21 25, AOI21 12, AND3 32, NAND2 12 (251.0)
+   * - count flag
+     - 1
+     - 34
+     - AO21 34 (33.7)
+     - AOI21 18 (17.5)
+   * - event after the walk, from the counter's need
+     - 5
+     - 172
+     - FA 48, INV 20, AOI21 18, NAND2 21, OAI21 12, BUF 27 (145.5)
+     -
+   * - event term of the arc
+     - 3
+     - 103
+     - OA33 42, AND5 27, OA22 37 (105.4)
+     -
+   * - condition
+     - 1
+     - 35
+     - INV 15, AND4 27 (41.3)
+     -
+   * - counter's next value, selected by the flags
+     - 5
+     - 310, the share of the three stages above
+     -
+     - XOR2 32, BUF 29, INV 19, NOR2 27, BUF 37, AO32 52, OAI21 34, OA331 47, INV 10 (286.2)
+   * - setup of the capturing flop
+     -
+     - 36
+     - 29.0
+     - 29.9
+   * - setup uncertainty
+     -
+     - 28
+     - 28
+     - 28
+   * - slack
+     -
+     - 95
+     - 79.6
+     - 72.7
+
+The measured columns are from the flow run on commit e3c2f46, NUM_COMPARATORS = 9, placed and repaired for
+setup, at SS with ideal clocks. The counter column is the worst loop path of the run's placed-timing report
+(from the condition of slot 3, state 7, arc 0 to ``count_full`` of counter 1), and the condition column the
+worst path between condition registers in the same placed design (slot 4, state 0, arc 1 to slot 2, state 1,
+arc 1). Both keep less than the 95 ps that ECO 1 asks, and so does the worst of the 786 endpoints that ECO 1
+touches, at +65.4 ps (``distance_upper[24]`` of counter 2, from its pending borrow), while paths into the walk
+from the arc registers reach +70.7 ps. After routing, the same run's worst setup slack at SS is +15.2 ps with
+no failing endpoint. The ECO 1 endpoints were not reported after routing.

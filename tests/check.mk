@@ -23,7 +23,8 @@ function-check:
 # scan targets, the sign-off command's constraint, layout and slack checks on the routed design, and
 # the equivalence of the routed netlist to the RTL. A sign-off miss fails unless signoff/pending lists it.
 flow-check: grt placed-def final
-	$(MAKE) --no-print-directory check-floorplan-selftest check-floorplan early layout-check equiv equiv-selftest
+	$(MAKE) --no-print-directory check-floorplan-selftest check-floorplan check-targets-selftest check-targets \
+	    scan-check scan-check-selftest early layout-check equiv equiv-selftest
 
 layout-check:
 	signoff run signoff/tcu.toml -j 8 --only sdc,constrained,exceptions,placement,macros,grid,routing,slack \
