@@ -1808,10 +1808,10 @@ module tcu_tb;
         clear_arcs();
         set_counter(2, 0, 0, 6, 0, 2);
         set_comparator(8, 1, 0, 64'h0, 64'h0, 16'd0, 16'd0);
-        match_pc(9, 16'h4444);
+        match_pc(7, 16'h4444);
         set_counter(3, 0, 0, 8, 32'hFFFF_FFFE, 32'hFFFF_FFFF);
         write_register(COUNTER_BASE + 12, {25'd0, 5'd8, 1'b0, 1'b1});
-        set_arc(0, 0, arc_word(1, 9, 1, 3, 0, 0, 0, 0, 1, 0));
+        set_arc(0, 0, arc_word(1, 7, 1, 3, 0, 0, 0, 0, 1, 0));
         idle_groups(4);
         check_register_block(COUNTER_BASE + 12, 4);
         script.push_back(plain_group(6'h3F, 16'h0A00));
@@ -1970,8 +1970,8 @@ module tcu_tb;
       setup_link(10, 90);
 
       // A breakpoint in each slot, and the lowest of several
-      match_pc(10, 16'h5000);
-      set_arc(0, 0, arc_word(1, 10, 0, 0, 0, 0, 0, 0, 1, 0));
+      match_pc(1, 16'h5000);
+      set_arc(0, 0, arc_word(1, 1, 0, 0, 0, 0, 0, 0, 1, 0));
       command(SEQ_ENABLE);
       idle_groups(4);
       expected.delete();
