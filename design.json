@@ -5,6 +5,7 @@
     "rtl/tcu_sync.sv",
     "rtl/tcu_clock_gate.sv",
     "rtl/tcu_sram.sv",
+    "rtl/tcu_reset_select.sv",
     "rtl/tcu_reset.sv",
     "rtl/tcu_async_fifo.sv",
     "rtl/tcu_ingress.sv",

@@ -9,6 +9,7 @@ module tcu_reset #(
 );
 
     logic rst_n_sync;
+    logic rst_n_selected;
 
     tcu_sync u_sync (
         .clk      (clk),
@@ -17,10 +18,17 @@ module tcu_reset #(
         .sync_out (rst_n_sync)
     );
 
+    tcu_reset_select u_select (
+        .test_mode      (test_mode),
+        .pin_n          (rst_n),
+        .synchronized_n (rst_n_sync),
+        .selected_n     (rst_n_selected)
+    );
+
     // Tree, one register per region
     // The tree registers carry the reset itself, so they have none of their own.
     always_ff @(posedge clk) begin
-        rst <= {REGIONS{test_mode ? ~rst_n : ~rst_n_sync}};
+        rst <= {REGIONS{~rst_n_selected}};
     end
 
 endmodule

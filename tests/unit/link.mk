@@ -4,7 +4,7 @@
 UNIT_BUILD ?= build/link
 UNIT_SEEDS ?= 1 2 3
 VERILATOR ?= verilator
-CELL_MODELS = tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeram_256x64.sv
+CELL_MODELS = tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeram_256x64.sv tb/cells/INVx1_ASAP7_75t_R.sv tb/cells/AO22x1_ASAP7_75t_R.sv
 TOP_RTL = $(filter rtl/%,$(shell cat tests/unit/top.f))
 
 .PHONY: link-unit link-timeline top-lint top-smoke xcheck xcheck-selftest simulator-set
