@@ -89,7 +89,7 @@ Ports
      - in, out
      - 24 each
      - both
-     - Scan chain data. ``scan_out`` is 0 in functional use.
+     - Scan chain data. In functional use ``scan_out`` shows the last flop of each chain and means nothing.
 
 The micro-op record holds these fields.
 

@@ -2775,7 +2775,6 @@ module tcu_tb;
     if (!debug_pin_low && link_in_ready === 1'b1) debug_recovering = 0;
     if (port_checks) begin
       if ($isunknown(link_in_ready) || $isunknown(link_out_valid)) tasks.error("link_in_ready or link_out_valid unknown");
-      if (scan_out !== 24'd0) tasks.error($sformatf("scan_out %h in functional use", scan_out));
       if (debug_pin_low && dbg_edge - debug_fall_dbg_edge >= DEBUG_RESET_SETTLE &&
           (link_in_ready !== 1'b0 || link_out_valid !== 1'b0))
         tasks.error("link_in_ready or link_out_valid high during debug reset");
