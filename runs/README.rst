@@ -1,0 +1,51 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is setup at the slow corner (SS, 5% OCV,
+28 ps uncertainty on core_clk) unless the stage says otherwise. Overflow counts global-route gcells
+over capacity. Cells are placed instances without taps, fill or decap. A record of each run stands
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - `001 <001_first_place.rst>`_
+     - bce965a
+     - placement, global route
+     - -148.9
+     - -5.2
+     - not timed
+     - 58
+     - not routed
+     - 95,319
+     - die 471.9 x 136.4 um
+   * - `002 <002_routed_eleven.rst>`_
+     - 442a8e3
+     - GDS, partial sign-off
+     - +18.8 (routed)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 83,036
+     - 11 comparators
+   * - `003 <003_signoff_nine.rst>`_
+     - e3c2f46
+     - GDS, whole sign-off
+     - +26.8 (sign-off)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 2,698 (grid)
+     - 80,151
+     - die 457.2 x 132.0 um
