@@ -1,0 +1,70 @@
+# Rila-TCU
+
+Rila-TCU is the microcode breakpoint and trace capture unit of a 64-core server processor, one per core,
+between the core's reorder buffer and its L2 controller. Every core cycle it takes a six-slot retirement
+group, tests each slot against masked comparators, walks an eight-state trigger sequencer over the slots,
+counts events, raises breakpoint requests, and compresses captured micro-ops into 256-bit lines in a 64 KB
+trace buffer of 32 SRAM macros. A 32-bit valid/ready debug link on its own clock sets every register and reads
+back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`.
+
+![Layout](doc/layout.png)
+
+## Status
+
+The design is **not signed off**. The whole sign-off run (run 003, commit e3c2f46) passed 20 checks, timing
+among them, and failed on faults that later commits fix in the bench, the reset bypass and the crossing
+list, and on design-rule markers in the power grid, which are still open. Figures below come from that run
+unless the row names another. Open items stand in `signoff/pending`.
+
+| Target (specification) | Measured | Source |
+|---|---|---|
+| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +26.8 ps, no failing endpoint | sign-off slack, run 003 |
+| Hold 10 ps, at SS and FF | +7.4 ps at FF | sign-off slack, run 003 |
+| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +373 ps) | sign-off slack, run 003 |
+| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met | sign-off sdc and slack, run 003 |
+| Breakpoint within six core cycles of its group | five cycles, checked every cycle | bench, `+test=sequencer` |
+| One 256-bit line a cycle, no loss at 42 bits a record | 253.66 stored record bits a cycle, 0 lost | bench workload, sign-off bench |
+| About 80,000 placed instances, 8 to 28 comparators | 80,151 placed without taps at 9 comparators | run 003 placement |
+| Aspect about 3.5, 55% starting utilization | die 457.2 x 132.0 um (3.46), 55% at the floorplan | `make check-floorplan`, run 003 |
+| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 003 |
+| Static IR drop 2% per rail | not measured yet | sign-off ir did not run (bench fault) |
+| SLVT at most 25% of cells | 8.8% | `make check-targets` |
+| Full scan, chains of at most 800 flops | 24 chains of 568 to 578 flops, each flushed | `make scan-check` |
+| Clock gating on comparators and trace banks | every comparator and bank gated | `make check-targets` |
+| DRC, LVS | 2,698 grid markers (M7.W.2, V6.S); LVS passes | sign-off drc and lvs, run 003 |
+| Routed netlist equal to the RTL | proved (functional mode) | `make equiv` |
+| ECO 1 reserve: 95 ps on every endpoint it touches | +65.4 ps worst, placed | `make placed-timing`, run 003 |
+
+Closed: the specification and interface, the reference model and bench (twelve runs, coverage and mutants
+pass), the whole RTL at 9 comparators, constraints for both modes, the flow from synthesis to GDS, scan
+insertion and its shift check, the clock tree, routing with no overflow or router violation, timing at
+every corner in both modes, equivalence, and CI. Open: the grid's DRC markers, the static IR drop, a
+whole sign-off run with `--record` on a clean layout, the ECO 1 reserve, and the two late changes (ECO 1
+and ECO 2) with their revisions.
+
+This is one flat level, so flat timing across a hierarchy does not apply.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | Design specification: targets, clocks, resets, pipeline, units, floorplan, late changes |
+| [doc/interface.rst](doc/interface.rst) | Ports, packets, registers, trace format and resets, fully enough to verify from |
+| [doc/integration.rst](doc/integration.rst) | Integration notes for the core tile |
+| [doc/verification.rst](doc/verification.rst) | Reference model, testbench runs, unit benches |
+| [doc/flow.rst](doc/flow.rst) | Floorplan, power grid, scan, clock tree and routing scripts |
+| [doc/design_review.rst](doc/design_review.rst) | Review of the plan and the test or run that covers each finding |
+| [runs/README.rst](runs/README.rst) | Table and records of the runs |
+| [tools/README.rst](tools/README.rst) | Tools, versions and which tool runs each step |
+
+## Building and testing
+
+The machine provides the tools named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
+`$FLOW_HOME` and the ASAP7 kit. The project's sign-off command, `signoff`, is required. `build/` may be a link
+to a folder elsewhere; every result is rebuilt from committed files.
+
+| Command | What it does |
+|---|---|
+| `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
+| `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
+| `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks |
