@@ -9,6 +9,8 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ![Layout](doc/layout.png)
 
+*The routed block (457 x 132 um) of commit 113d515: the two macro rows along the south edge and the logic strip above. Drawn by `make routed-picture` (flow/picture.tcl).*
+
 ## Status
 
 The design is **not signed off**. The whole sign-off run (run 003, commit e3c2f46) passed 20 checks, timing
