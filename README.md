@@ -46,6 +46,12 @@ and ECO 2) with their revisions.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
 
+**RTL freeze.** The RTL is frozen at commit 113d515, after the changes that the first placed and routed
+runs, the whole sign-off run and the bench called for. Coverage of the RTL by the bench passes (90% of
+lines and branches) and runs in CI. From here on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit. The late changes (ECO 1 and ECO 2) come as patches in
+`eco/` applied to a copy, so that the frozen database can always be rebuilt.
+
 ## Documents
 
 | Document | Contents |
