@@ -47,8 +47,8 @@ reason = "single-bit levels of the link reset handshake, each held until the oth
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_request_fifo.write_gray", "u_link.u_request_fifo.read_gray", "u_link.u_response_fifo.write_gray", "u_link.u_response_fifo.read_gray"]
-gated_by = ["u_link.debug_fifo_rst"]
-reason = "Gray-coded FIFO pointers, of which one bit changes a step; the debug half's reset clears its synchronizers while the link is closed"
+gated_by = ["u_link.debug_fifo_rst", "u_link.link_behind_reset"]
+reason = "Gray-coded FIFO pointers, of which one bit changes a step; each FIFO half's reset clears its synchronizers while the link is closed"
 
 [[crossing]]
 scheme = "qualified"
