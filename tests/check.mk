@@ -26,9 +26,10 @@ flow-check: grt placed-def final
 	$(MAKE) --no-print-directory check-floorplan-selftest check-floorplan check-targets-selftest check-targets \
 	    scan-check scan-check-selftest early layout-check equiv equiv-selftest
 
+# The early run holds the constraints (sdc, constrained, exceptions) in every mode and corner, so the
+# routed run takes only the layout and slack checks.
 layout-check:
-	signoff run signoff/tcu.toml -j 8 --only sdc,constrained,exceptions,placement,macros,grid,routing,slack \
-	    --out build/signoff_layout
+	signoff run signoff/tcu.toml -j 8 --only placement,macros,grid,routing,slack --out build/signoff_layout
 
 check:
 	scripts/run_checks build/check \
