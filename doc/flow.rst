@@ -93,12 +93,13 @@ Power grid
 and macros alike, and an M8/M9 mesh at 10.8 um that carries no signals. The macros' M4 supply pins
 join the M5 straps that cross them. M8 is in a grid of its own, joined to M9, because pdngen takes
 two parallel strap layers in one grid for an unconnected channel. M6 reaches M9 through a stack of
-vias at each crossing, with small M7 and M8 pads between. Each stack is held to five columns of
-square cuts at a pitch of 0.114 um, so its M7 pad is 0.49 um wide, within the deck's 0.64 um for
-M7, and blocks few signal tracks. The kit's bar cuts on V6 are not used, since they stand 34 nm
-apart where the deck asks for 45 nm. The grid is fed at both ends of every M9 strap on the north
-and south edges, where the neighbours' grid continues, and ``make power-sources`` lists these
-points for the sign-off configuration.
+vias at each crossing, with small M7 and M8 pads between. Each stack is held to four columns of
+square cuts at a pitch of 0.114 um, so its M7 pad is 0.37 um wide, within the deck's 0.64 um for
+M7, and blocks few signal tracks. The M8 pad stays under 0.5 um, so it needs 120 nm from the
+other supply's M8 strap rather than 500 nm. The kit's bar cuts on V6 are not used, since they stand
+34 nm apart where the deck asks for 45 nm. The grid is fed at both ends of every M9 strap on the
+north and south edges, where the neighbours' grid continues, and ``make power-sources`` lists
+these points for the sign-off configuration.
 
 Scan
 ----

@@ -20,10 +20,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Unbounded, the stack from M6 to M9 draws M7 pads as wide as the M9 strap, over the deck's
-# 0.64 um for M7, so each stack keeps to five columns. The kit's bar cuts on V6 stand 34 nm
-# apart and pdngen's default arrays on V6 to V8 are also too close for the deck, so the stack
-# takes square cuts at an explicit pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 5 \
+# 0.64 um for M7, so each stack keeps to four columns. Five would leave M8 pads of 0.51 um,
+# which the deck holds 500 nm from the other supply's M8 strap. The kit's bar cuts on V6 stand
+# 34 nm apart and pdngen's default arrays on V6 to V8 are also too close for the deck, so the
+# stack takes square cuts at an explicit pitch.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4 \
     -dont_use_vias M7_M6widePWR1p152
 
 # M8 mesh
