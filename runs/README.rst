@@ -49,3 +49,24 @@ beside this table.
      - 2,698 (grid)
      - 80,151
      - die 457.2 x 132.0 um
+   * - `004 <004_grid_and_signoff.rst>`_
+     - 37d2d17
+     - GDS, whole sign-off, every check passes
+     - +32.0 (sign-off)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 80,151
+     - IR drop 1.71%
+   * - `005 <005_eco1_margin.rst>`_
+     - 37d2d17 + margin
+     - GDS, trial
+     - +16.6 (routed)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - not run
+     - 80,151
+     - ECO 1 worst +27.8 routed
+
