@@ -20,10 +20,10 @@ on the extracted layout (commit 5fb8d79).
      - not measured on this commit
      - +27.8 ps, 308 of 786 under 95 ps
    * - Routed setup, whole design
-     - +17.7 ps
+     - +14.9 ps (113d515)
      - +16.6 ps
    * - Logic cells after routing
-     - 86,582
+     - 86,582 (113d515)
      - 87,898
 
 The placement margin does not survive the tree and the router: the clock tree's skew and the extracted
