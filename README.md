@@ -13,36 +13,38 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run (run 003, commit e3c2f46) passed 20 checks, timing
-among them, and failed on faults that later commits fix in the bench, the reset bypass and the crossing
-list, and on design-rule markers in the power grid, which are still open. Figures below come from that run
-unless the row names another. Open items stand in `signoff/pending`.
+The base revision passes every check of the sign-off command at the targets: the whole run on commit
+37d2d17 (run 004) passed all 28 checks and wrote `runs/signoff.csv`. It is **not signed off** as a
+whole, because one of the project's own targets is open: the endpoints that ECO 1 touches keep less than
+the 95 ps reserve (`signoff/pending`), and the two late changes are not made yet. Figures come from run 004
+unless the row names another.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +26.8 ps, no failing endpoint | sign-off slack, run 003 |
-| Hold 10 ps, at SS and FF | +7.4 ps at FF | sign-off slack, run 003 |
-| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +373 ps) | sign-off slack, run 003 |
-| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met | sign-off sdc and slack, run 003 |
+| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +32.0 ps, no failing endpoint | sign-off slack, run 004 |
+| Hold 10 ps, at SS and FF | +9.9 ps at FF | sign-off slack, run 004 |
+| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +386 ps at SS) | sign-off slack, run 004 |
+| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 16 ps of the mean | sign-off sdc, slack and clocks, run 004 |
 | Breakpoint within six core cycles of its group | five cycles, checked every cycle | bench, `+test=sequencer` |
-| One 256-bit line a cycle, no loss at 42 bits a record | 253.66 stored record bits a cycle, 0 lost | bench workload, sign-off bench |
+| One 256-bit line a cycle, no loss at 42 bits a record | 253.66 stored record bits a cycle, 0 lost | bench workload, sign-off goals |
 | About 80,000 placed instances, 8 to 28 comparators | 80,151 placed without taps at 9 comparators | run 003 placement |
-| Aspect about 3.5, 55% starting utilization | die 457.2 x 132.0 um (3.46), 55% at the floorplan | `make check-floorplan`, run 003 |
-| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 003 |
-| Static IR drop 2% per rail | not measured yet | sign-off ir did not run (bench fault) |
+| Aspect about 3.5, 55% starting utilization | die 457.3 x 132.0 um, core aspect 3.50, 55.0% at the floorplan | `make check-floorplan` |
+| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 004 |
+| Static IR drop 2% per rail, 1.5 mW per macro | 1.71% (10.8 mV) | sign-off ir, run 004 |
 | SLVT at most 25% of cells | 8.8% | `make check-targets` |
 | Full scan, chains of at most 800 flops | 24 chains of 568 to 578 flops, each flushed | `make scan-check` |
 | Clock gating on comparators and trace banks | every comparator and bank gated | `make check-targets` |
-| DRC, LVS | 2,698 grid markers (M7.W.2, V6.S); LVS passes | sign-off drc and lvs, run 003 |
-| Routed netlist equal to the RTL | proved (functional mode) | `make equiv` |
-| ECO 1 reserve: 95 ps on every endpoint it touches | +65.4 ps worst, placed | `make placed-timing`, run 003 |
+| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 004 |
+| Routed netlist equal to the RTL | proved in functional mode | `make equiv`, sign-off equiv and rtl |
+| ECO 1 reserve: 95 ps on every endpoint it touches | +50.7 ps placed; +27.8 ps routed in a trial | `make placed-timing`, run 005 |
+| Power on the workload | 69.7 mW (leakage 5.0 mW) | sign-off power, run 004 |
 
 Closed: the specification and interface, the reference model and bench (twelve runs, coverage and mutants
 pass), the whole RTL at 9 comparators, constraints for both modes, the flow from synthesis to GDS, scan
 insertion and its shift check, the clock tree, routing with no overflow or router violation, timing at
-every corner in both modes, equivalence, and CI. Open: the grid's DRC markers, the static IR drop, a
-whole sign-off run with `--record` on a clean layout, the ECO 1 reserve, and the two late changes (ECO 1
-and ECO 2) with their revisions.
+every corner in both modes, the grid with its drop, DRC and LVS, equivalence, and CI. Open: the ECO 1
+reserve, and the two late changes (ECO 1 and ECO 2) with their revisions and hand-off views. The DRC deck
+judges a sample of windows, so the rest of the die is unchecked by it.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -76,3 +78,8 @@ to a folder elsewhere; every result is rebuilt from committed files.
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
 | `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks |
+
+`.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
+commit 113d515 took 43 minutes on this machine (unit benches 14 s, function checks 7 minutes, flow and
+its checks 36 minutes); the constraint checks on the routed layout, 27 of those minutes, have since been
+left to the early run.
