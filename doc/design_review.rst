@@ -23,7 +23,8 @@ the plan added rows 13 to 15.
      - serious
      - Decide registers only the comparator terms. The walk resolves the event terms from the event
        register, so the walk cycle is a loop through the counters, budgeted and given SLVT first.
-     - ``+test=counters`` (match-sourced and action-sourced counter); placed timing of the walk loop
+     - ``+test=counters`` (match-sourced and action-sourced counter); the walk loop's placed slack, +72.7 ps
+       at its worst (run 003, *Rila-TCU design specification*, Timing budget of the walk loop)
    * - 2
      - A loss just before a stop was never marked. The overflow packet waited for the next accepted group, so
        a dropped group followed by a stop ended the trace without a loss mark, and the stale count landed in
@@ -66,36 +67,38 @@ the plan added rows 13 to 15.
      - serious
      - The walk exposes its intermediate states and per-slot breakpoint flags, and every endpoint that ECO 1
        touches keeps 95 ps of setup slack.
-     - Trial synthesis and placement of the ECO 1 patch, recorded in runs/
+     - ``eco/eco1_trial.patch``; run 005. Still open: the worst endpoint keeps +50.7 ps placed and +27.8 ps
+       routed in a trial, short of 95 ps
    * - 8
      - A read mux in the central gap drew 2,048 read wires across the macro rows, where M6 is the only
        horizontal signal layer.
      - serious
      - Each slice selects its bank inside its own group, so only 256 read wires reach the centre.
-     - Global route after placement, overflow over the macro rows, recorded in runs/
+     - Global route: no overflow over the macro rows or anywhere in runs 003 and 004
    * - 9
      - ``bp_req`` at 475 ps output delay did not seem to fit the latency of a trunk from the west edge.
      - rejected
      - Port budgets count from the mean clock arrival, so the trunk's latency cancels. Port registers stay
        near the mean.
-     - Timing of ``bp_*`` after the clock tree; ``+test=sequencer`` measures the breakpoint latency
+     - Sign-off slack of ``bp_*`` after the tree, with port registers within 16 ps of the mean (run 004);
+       ``+test=sequencer`` checks the breakpoint latency
    * - 10
      - SRAM clocks hung on after the tree arrive late at FF, so write data and address miss the macro's hold.
      - minor
      - The SRAM clock pins are balanced with the registers that launch their inputs.
-     - FF hold at the SRAM pins in the routed run's record
+     - FF hold at the SRAM pins: worst +10.3 ps over 2,368 checks (run 003)
    * - 11
      - With match and decide in one cycle, paths from the far quadrants to the sequencer missed by up to
        115 ps.
      - minor
      - Match is registered in each comparator's column, and decide is a cycle of its own.
-     - Placed timing of the match and decide registers, recorded in runs/
+     - Placed WNS +65.4 ps over every endpoint, match and decide registers included (run 003)
    * - 12
      - The IR bound puts 1.5 mW on every macro, more than the stated case of one written bank.
      - kept
      - The bound is no easier than the stated case for any bank position, and the extra current rides the
        M8 and M9 mesh, which carries no signals.
-     - Static IR drop at sign-off
+     - Static IR drop at sign-off: 1.71% (run 004)
    * - 13
      - Flushing the partial line at every stop needs up to three lines a cycle when every group arms and
        stops, so 42-bit records are lost.
