@@ -36,7 +36,7 @@ unless the row names another.
 | Clock gating on comparators and trace banks | every comparator and bank gated | `make check-targets` |
 | DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 004 |
 | Routed netlist equal to the RTL | proved in functional mode | `make equiv`, sign-off equiv and rtl |
-| ECO 1 reserve: 95 ps on every endpoint it touches | +50.7 ps placed; +27.8 ps routed in a trial | `make placed-timing`, run 005 |
+| ECO 1 reserve: 95 ps on every endpoint it touches | +37.2 ps routed, 302 of 786 endpoints under 95 ps | final report of commit 675e245, run 005 |
 | Power on the workload | 69.7 mW (leakage 5.0 mW) | sign-off power, run 004 |
 
 Closed: the specification and interface, the reference model and bench (twelve runs, coverage and mutants
