@@ -1807,10 +1807,10 @@ module tcu_tb;
       for (int variant = 0; variant < 2; variant++) begin
         clear_arcs();
         set_counter(2, 0, 0, 6, 0, 2);
-        set_comparator(8, 1, 0, 64'h0, 64'h0, 16'd0, 16'd0);
+        set_comparator(4, 1, 0, 64'h0, 64'h0, 16'd0, 16'd0);
         match_pc(7, 16'h4444);
-        set_counter(3, 0, 0, 8, 32'hFFFF_FFFE, 32'hFFFF_FFFF);
-        write_register(COUNTER_BASE + 12, {25'd0, 5'd8, 1'b0, 1'b1});
+        set_counter(3, 0, 0, 4, 32'hFFFF_FFFE, 32'hFFFF_FFFF);
+        write_register(COUNTER_BASE + 12, {25'd0, 5'd4, 1'b0, 1'b1});
         set_arc(0, 0, arc_word(1, 7, 1, 3, 0, 0, 0, 0, 1, 0));
         idle_groups(4);
         check_register_block(COUNTER_BASE + 12, 4);
@@ -1848,9 +1848,9 @@ module tcu_tb;
 
       // Exact crossing, and a disabled counter keeping its count and event
       clear_arcs();
-      set_counter(3, 0, 0, 8, 0, 32'hFFFF_FFFF);
-      set_counter(4, 1, 0, 8, 0, 10);
-      set_counter(5, 1, 0, 8, 0, 7);
+      set_counter(3, 0, 0, 4, 0, 32'hFFFF_FFFF);
+      set_counter(4, 1, 0, 4, 0, 10);
+      set_counter(5, 1, 0, 4, 0, 7);
       set_arc(0, 0, arc_word(0, 0, 1, 5, 0, 0, 0, 0, 1, 0));
       idle_groups(4);
       script.push_back(plain_group(6'h3F, 16'h0E00));
@@ -1859,7 +1859,7 @@ module tcu_tb;
       expected = '{4'b0000, 4'b0000, 4'b1000};
       run_script("threshold crossed exactly", expected);
       idle_groups(8);
-      write_register(COUNTER_BASE + 16, {25'd0, 5'd8, 1'b0, 1'b0});
+      write_register(COUNTER_BASE + 16, {25'd0, 5'd4, 1'b0, 1'b0});
       script.push_back(plain_group(6'h3F, 16'h0F00));
       script.push_back(plain_group(6'h3F, 16'h0F10));
       wait_script();
@@ -1868,7 +1868,7 @@ module tcu_tb;
 
       // A write to COUNT while the counter counts every slot: the write wins
       clear_arcs();
-      set_counter(6, 1, 0, 8, 0, 32'hFFFF_FFFF);
+      set_counter(6, 1, 0, 4, 0, 32'hFFFF_FFFF);
       idle_groups(4);
       source = SOURCE_WORKLOAD;
       run_groups(20);
