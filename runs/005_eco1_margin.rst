@@ -17,7 +17,7 @@ on the extracted layout (commit 5fb8d79).
      - +50.7 ps (113d515)
      - +81.7 ps, one endpoint under 95 ps
    * - Worst ECO 1 endpoint, routed at SS
-     - +37.2 ps, 302 of 786 under 95 ps (675e245)
+     - +37.2 ps, 302 of 786 under 95 ps (b1e92cf)
      - +27.8 ps, 308 of 786 under 95 ps
    * - Routed setup, whole design
      - +14.9 ps (113d515)

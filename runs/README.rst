@@ -69,4 +69,14 @@ beside this table.
      - not run
      - 80,151
      - ECO 1 worst +27.8 routed
+   * - `006 <006_signoff_pass.rst>`_
+     - b1e92cf
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +25.1 (sign-off)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 80,151
+     - IR drop 1.80%
 

@@ -9,35 +9,35 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ![Layout](doc/layout.png)
 
-*The routed block (457 x 132 um) of commit 113d515: the two macro rows along the south edge and the logic strip above. Drawn by `make routed-picture` (flow/picture.tcl).*
+*The routed block (457 x 132 um) of commit b1e92cf: the two macro rows along the south edge and the logic strip above. Drawn by `make routed-picture` (flow/picture.tcl).*
 
 ## Status
 
-The base revision passes every check of the sign-off command at the targets: the whole run on commit
-37d2d17 (run 004) passed all 28 checks and wrote `runs/signoff.csv`. It is **not signed off** as a
-whole, because one of the project's own targets is open: the endpoints that ECO 1 touches keep less than
-the 95 ps reserve (`signoff/pending`), and the two late changes are not made yet. Figures come from run 004
-unless the row names another.
+The base revision passes the sign-off command at the targets: the whole run on commit b1e92cf (run 006)
+ended in **SIGNOFF PASS** (29 checks). The work is not complete, because one of the project's own targets
+is open: the endpoints that ECO 1 touches keep less than the 95 ps reserve (`signoff/pending`). The two
+late changes (ECO 1 and ECO 2) and their revisions are not made yet. Figures come from run 006 unless the
+row names another.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +32.0 ps, no failing endpoint | sign-off slack, run 004 |
-| Hold 10 ps, at SS and FF | +9.9 ps at FF | sign-off slack, run 004 |
-| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +386 ps at SS) | sign-off slack, run 004 |
-| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 16 ps of the mean | sign-off sdc, slack and clocks, run 004 |
+| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +25.1 ps, no failing endpoint | sign-off slack, run 006 |
+| Hold 10 ps, at SS and FF | +12.5 ps at FF | sign-off slack, run 006 |
+| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +328 ps at SS) | sign-off slack, run 006 |
+| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 14 ps of the mean | sign-off sdc, slack and clocks, run 006 |
 | Breakpoint within six core cycles of its group | five cycles, checked every cycle | bench, `+test=sequencer` |
 | One 256-bit line a cycle, no loss at 42 bits a record | 253.66 stored record bits a cycle, 0 lost | bench workload, sign-off goals |
 | About 80,000 placed instances, 8 to 28 comparators | 80,151 placed without taps at 9 comparators | run 003 placement |
 | Aspect about 3.5, 55% starting utilization | die 457.3 x 132.0 um, core aspect 3.50, 55.0% at the floorplan | `make check-floorplan` |
-| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 004 |
-| Static IR drop 2% per rail, 1.5 mW per macro | 1.71% (10.8 mV) | sign-off ir, run 004 |
+| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 006 |
+| Static IR drop 2% per rail, 1.5 mW per macro | 1.80% (11.3 mV) | sign-off ir, run 006 |
 | SLVT at most 25% of cells | 8.8% | `make check-targets` |
 | Full scan, chains of at most 800 flops | 24 chains of 568 to 578 flops, each flushed | `make scan-check` |
 | Clock gating on comparators and trace banks | every comparator and bank gated | `make check-targets` |
-| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 004 |
+| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 006 |
 | Routed netlist equal to the RTL | proved in functional mode | `make equiv`, sign-off equiv and rtl |
-| ECO 1 reserve: 95 ps on every endpoint it touches | +37.2 ps routed, 302 of 786 endpoints under 95 ps | final report of commit 675e245, run 005 |
-| Power on the workload | 69.7 mW (leakage 5.0 mW) | sign-off power, run 004 |
+| ECO 1 reserve: 95 ps on every endpoint it touches | +37.2 ps routed, 302 of 786 endpoints under 95 ps | final report of commit b1e92cf, run 006 |
+| Power on the workload | 69.4 mW (leakage 5.0 mW) | sign-off power, run 006 |
 
 Closed: the specification and interface, the reference model and bench (twelve runs, coverage and mutants
 pass), the whole RTL at 9 comparators, constraints for both modes, the flow from synthesis to GDS, scan
