@@ -77,7 +77,7 @@ to a folder elsewhere; every result is rebuilt from committed files.
 |---|---|
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks (its steps have been run one by one, not yet together) |
 
 `.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
 commit 113d515 took 43 minutes on this machine (unit benches 14 s, function checks 7 minutes, flow and
