@@ -127,7 +127,9 @@ module tcu
     end
 
     // Sequencer and counters
-    logic [COUNTERS-1:0][SLOTS-1:0] count_slots;
+    logic [COUNTERS-1:0]            count_first;
+    logic [COUNTERS-1:0][2:0]       count_middle;
+    logic [COUNTERS-1:0][3:0]       count_late;
     logic                           walk_valid;
     logic [COUNTERS-1:0][2:0]       counter_need;
     logic [COUNTERS-1:0]            counter_write;
@@ -167,7 +169,9 @@ module tcu
         .cmd_restart        (cmd_restart),
         .cmd_arm            (cmd_arm),
         .cmd_stop           (cmd_stop),
-        .count_slots        (count_slots),
+        .count_first        (count_first),
+        .count_middle       (count_middle),
+        .count_late         (count_late),
         .walk_valid         (walk_valid),
         .capture            (capture),
         .capture_on         (capture_on),
@@ -189,7 +193,9 @@ module tcu
             .bus_wdata          (bus_wdata),
             .bus_rdata          (bus_rdata[COUNTER_UNIT + k]),
             .bus_hit            (bus_hit[COUNTER_UNIT + k]),
-            .count_slots        (count_slots[k]),
+            .count_first        (count_first[k]),
+            .count_middle       (count_middle[k]),
+            .count_late         (count_late[k]),
             .walk_valid         (walk_valid),
             .counter_need       (counter_need[k]),
             .counter_write      (counter_write[k]),

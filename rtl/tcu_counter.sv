@@ -1,8 +1,9 @@
 // Event counter. Besides the count we keep its distance to the threshold (threshold minus count, 33 bits,
 // signed), so the event after an increment of 0 to 6 depends on the slot flags only through a few small
 // tests. Every register that follows the walk has its next value for each increment worked out from
-// registers, and the slot flags, which come from the walk last, only select among these. A host write
-// to COUNT or THRESHOLD replaces the update of its cycle.
+// registers, and the counted slots, which come from the walk last, only select among these: slot 0's
+// flag, then the one-hot number of slots 1 and 2, then that of slots 3 to 5. A host write to COUNT or
+// THRESHOLD replaces the update of its cycle; its values join the last selection.
 module tcu_counter
     import tcu_pkg::*;
 #(
@@ -19,7 +20,9 @@ module tcu_counter
     output logic [31:0]         bus_rdata,
     output logic                bus_hit,
 
-    input  logic [SLOTS-1:0]    count_slots,
+    input  logic                count_first,
+    input  logic [2:0]          count_middle,
+    input  logic [3:0]          count_late,
     input  logic                walk_valid,
     output logic [2:0]          counter_need,
     output logic                counter_write,
@@ -150,23 +153,25 @@ module tcu_counter
 
     assign counter_write = write_count || write_threshold;
     assign count_written_distance = {1'b0, threshold} - {1'b0, bus_wdata};
-    assign threshold_written_distance = {1'b0, bus_wdata} - {1'b0, count_true};
+    assign threshold_written_distance = {1'b0, bus_wdata} - {1'b0, count_upper, count_low} - {29'd0, count_carry, 3'd0};
     assign written_distance = write_count ? count_written_distance : threshold_written_distance;
     assign counter_written_event = write_count ? bus_wdata >= threshold : count_true >= bus_wdata || wrap_hold;
 
     // Update for each increment
     // Every register that follows the walk gets its next value for an increment of 0 to 6 from the
-    // registers alone. The slot flags then select in three steps, each a gate or two deep, by the time
-    // they come from the walk: slot 0, slots 1 and 2, and slots 3 to 5 last.
+    // registers alone, and for a host write. The counted slots then select in three steps, each a gate
+    // or two deep: slot 0, slots 1 and 2, and slots 3 to 5 last, where the written values join.
     typedef struct packed {
         logic [2:0] count_low;
         logic       count_carry;
         logic       count_full;
+        logic       count_almost_full;
         logic [2:0] distance_low;
         logic       distance_borrow;
         logic       distance_wrap;
         logic       distance_negative;
         logic       distance_large;
+        logic       distance_one;
         logic       wrap_pending;
         logic       counter_event;
     } update_t;
@@ -174,6 +179,7 @@ module tcu_counter
     logic    upper_two_below_full;
     logic    upper_distance_two;
     update_t update_by [7];
+    update_t written;
     update_t update;
 
     // The next step of the wide tests, for a carry or borrow
@@ -192,38 +198,52 @@ module tcu_counter
             update_by[n].count_low = low_sum[2:0];
             update_by[n].count_carry = low_sum[3];
             update_by[n].count_full = low_sum[3] ? count_almost_full : count_full;
+            update_by[n].count_almost_full = low_sum[3] ? upper_two_below_full : count_almost_full;
             update_by[n].distance_low = distance_low - 3'(n);
             update_by[n].distance_borrow = borrow;
             update_by[n].distance_wrap = wrap;
             update_by[n].distance_negative = distance_negative ^ (borrow && !distance_large) ^ wrap;
             update_by[n].distance_large = borrow ? !distance_one : distance_large;
+            update_by[n].distance_one = borrow ? upper_distance_two : distance_one;
             update_by[n].wrap_pending = wrap_hold || wrap;
             update_by[n].counter_event = 3'(n) >= counter_need;
         end
     end
 
+    // Values of a host write
     always_comb begin
-        update_t    after_first [6];
-        update_t    after_middle [4];
-        logic [2:0] middle_count;
-        logic [3:0] late_count;
+        written.count_low = write_count ? bus_wdata[2:0] : count_low;
+        written.count_carry = 1'b0;
+        written.count_full = write_count ? &bus_wdata[31:3] : count_full;
+        written.count_almost_full = write_count ? bus_wdata[31:3] == 29'h1FFF_FFFE : count_almost_full;
+        written.distance_low = written_distance[2:0];
+        written.distance_borrow = 1'b0;
+        written.distance_wrap = 1'b0;
+        written.distance_negative = written_distance[32];
+        written.distance_large = written_distance[31:3] != '0;
+        written.distance_one = written_distance[31:3] == 29'd1;
+        written.wrap_pending = !write_count && wrap_hold;
+        written.counter_event = counter_written_event;
+    end
+
+    always_comb begin
+        update_t after_first [6];
+        update_t after_middle [4];
 
         for (int n = 0; n < 6; n++) begin
-            after_first[n] = count_slots[0] ? update_by[n+1] : update_by[n];
+            after_first[n] = count_first ? update_by[n+1] : update_by[n];
         end
 
-        middle_count = 3'(1) << (2'(count_slots[1]) + 2'(count_slots[2]));
         for (int n = 0; n < 4; n++) begin
             after_middle[n] = '0;
             for (int j = 0; j < 3; j++) begin
-                after_middle[n] |= after_first[n+j] & {$bits(update_t){middle_count[j]}};
+                after_middle[n] |= after_first[n+j] & {$bits(update_t){count_middle[j] && !counter_write}};
             end
         end
 
-        late_count = 4'(1) << (2'(count_slots[3]) + 2'(count_slots[4]) + 2'(count_slots[5]));
-        update = '0;
+        update = written & {$bits(update_t){counter_write}};
         for (int j = 0; j < 4; j++) begin
-            update |= after_middle[j] & {$bits(update_t){late_count[j]}};
+            update |= after_middle[j] & {$bits(update_t){count_late[j]}};
         end
     end
 
@@ -244,34 +264,19 @@ module tcu_counter
             distance_one <= 1'b0;
             wrap_pending <= 1'b0;
             counter_event <= 1'b1;
-        end else if (counter_write) begin
-            count_upper <= write_count ? bus_wdata[31:3] : count_upper_true;
-            count_low <= write_count ? bus_wdata[2:0] : count_low;
-            count_carry <= 1'b0;
-            count_full <= write_count ? &bus_wdata[31:3] : count_full;
-            count_almost_full <= write_count ? bus_wdata[31:3] == 29'h1FFF_FFFE : count_almost_full;
-            distance_upper <= written_distance[32:3];
-            distance_low <= written_distance[2:0];
-            distance_borrow <= 1'b0;
-            distance_wrap <= 1'b0;
-            distance_negative <= written_distance[32];
-            distance_large <= written_distance[31:3] != '0;
-            distance_one <= written_distance[31:3] == 29'd1;
-            wrap_pending <= !write_count && wrap_hold;
-            counter_event <= counter_written_event;
         end else begin
-            count_upper <= count_upper_true;
+            count_upper <= counter_write && write_count ? bus_wdata[31:3] : count_upper_true;
             count_low <= update.count_low;
             count_carry <= update.count_carry;
             count_full <= update.count_full;
-            count_almost_full <= update.count_carry ? upper_two_below_full : count_almost_full;
-            distance_upper <= distance_upper_true;
+            count_almost_full <= update.count_almost_full;
+            distance_upper <= counter_write ? written_distance[32:3] : distance_upper_true;
             distance_low <= update.distance_low;
             distance_borrow <= update.distance_borrow;
             distance_wrap <= update.distance_wrap;
             distance_negative <= update.distance_negative;
             distance_large <= update.distance_large;
-            distance_one <= update.distance_borrow ? upper_distance_two : distance_one;
+            distance_one <= update.distance_one;
             wrap_pending <= update.wrap_pending;
             counter_event <= update.counter_event;
         end

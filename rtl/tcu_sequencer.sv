@@ -3,7 +3,9 @@
 // walk in the same cycle leaves behind. The walk stage then takes the six slots in order: each slot's
 // first true arc moves the state and fires its actions. Every slot resolves its arcs for all eight states
 // at once, so only one-hot selections by the state before a slot run in series, and composing the later
-// slots ahead of time leaves three of them.
+// slots ahead of time leaves three of them. What the counters need of slots 1 and 2, and of slots 3 to
+// 5, is worked out for each state that starts those slots, so the last selection hands each counter
+// the number of its counted slots in one-hot form, with no adding behind the chain.
 module tcu_sequencer
     import tcu_pkg::*;
 #(
@@ -33,7 +35,9 @@ module tcu_sequencer
     input  logic                                    cmd_arm,
     input  logic                                    cmd_stop,
 
-    output logic [COUNTERS-1:0][SLOTS-1:0]          count_slots,
+    output logic [COUNTERS-1:0]                     count_first,
+    output logic [COUNTERS-1:0][2:0]                count_middle,
+    output logic [COUNTERS-1:0][3:0]                count_late,
     output logic                                    walk_valid,
     output logic [SLOTS-1:0]                        capture,
     output logic                                    capture_on,
@@ -59,64 +63,80 @@ module tcu_sequencer
         logic       enable;
     } arc_t;
 
-    // What the first true arc of a slot does. The count goes to the arc's counter whatever its source,
-    // and the counter's source and enable select it at the end of the walk.
+    // What the first true arc of a slot does, with its state number in binary too. A counter's count
+    // flag is set by the arc's count action where the counter counts actions, and by its comparator's
+    // match in the slot where it counts matches; a disabled counter counts nothing.
     typedef struct packed {
         logic [STATES-1:0]   next_state;
+        logic [2:0]          number;
         logic                arm;
         logic                stop;
         logic                breakpoint;
         logic [COUNTERS-1:0] count;
     } step_t;
 
+    // What a part of the chain (slots 1 and 2, or slots 3 to 5) does, for the state that starts it: the
+    // number of slots that each counter counts, one-hot (bit n for n slots), and its effect on capture.
+    // A slot of the part captures if capture is on before the part and pass is set, or if set is set;
+    // pass_end and set_end give capture after the part in the same way.
+    typedef struct packed {
+        logic [COUNTERS-1:0][3:0] count;
+        logic [2:0]               pass;
+        logic [2:0]               set;
+        logic                     pass_end;
+        logic                     set_end;
+    } part_t;
+
     // Takes the first arc whose condition holds, or keeps the state when none does.
+    // arc_counts holds, for each arc, the counters that its count action reaches (those that count
+    // actions), and match_counts the counters that count a match in this slot.
     function automatic step_t resolve(
-        input logic [ARCS-1:0] condition,
-        input arc_t [ARCS-1:0] state_arcs,
-        input logic [2:0]      hold_number
+        input logic [ARCS-1:0]                condition,
+        input arc_t [ARCS-1:0]                state_arcs,
+        input logic [ARCS-1:0][COUNTERS-1:0]  arc_counts,
+        input logic [COUNTERS-1:0]            match_counts,
+        input logic [2:0]                     hold_number
     );
         step_t step;
         logic  taken;
 
         step = '0;
         step.next_state = STATES'(1) << hold_number;
+        step.number = hold_number;
         taken = 1'b0;
         for (int a = 0; a < ARCS; a++) begin
             if (condition[a] && !taken) begin
                 taken = 1'b1;
                 step.next_state = STATES'(1) << state_arcs[a].next_state;
+                step.number = state_arcs[a].next_state;
                 step.arm = state_arcs[a].arm;
                 step.stop = state_arcs[a].stop;
                 step.breakpoint = state_arcs[a].breakpoint;
-                if (state_arcs[a].count) begin
-                    step.count = COUNTERS'(1) << state_arcs[a].count_counter;
-                end
+                step.count = arc_counts[a];
             end
         end
+        step.count |= match_counts;
         return step;
     endfunction
 
-    // True when at least need of the flags are set. The flags select in three steps by the time they
-    // come from the walk, as in the counters: slot 0, slots 1 and 2, and slots 3 to 5 last.
-    function automatic logic at_least(input logic [2:0] need, input logic [SLOTS-1:0] flags);
+    // True when the counted slots reach need: first for slot 0, and the one-hot numbers of slots 1 and 2
+    // and of slots 3 to 5. The number of the last part, which comes last, selects at the end.
+    function automatic logic at_least(input logic [2:0] need, input logic first, input logic [2:0] middle,
+                                      input logic [3:0] late, input logic written, input logic written_event);
         logic [6:0] reached;
         logic [5:0] after_first;
         logic [3:0] after_middle;
-        logic [2:0] middle_count;
-        logic [3:0] late_count;
 
         for (int n = 0; n < 7; n++) begin
             reached[n] = 3'(n) >= need;
         end
         for (int n = 0; n < 6; n++) begin
-            after_first[n] = flags[0] ? reached[n+1] : reached[n];
+            after_first[n] = first ? reached[n+1] : reached[n];
         end
-        middle_count = 3'(1) << (2'(flags[1]) + 2'(flags[2]));
         for (int n = 0; n < 4; n++) begin
-            after_middle[n] = (after_first[n +: 3] & middle_count) != '0;
+            after_middle[n] = (after_first[n +: 3] & middle) != '0 && !written;
         end
-        late_count = 4'(1) << (2'(flags[3]) + 2'(flags[4]) + 2'(flags[5]));
-        return (after_middle & late_count) != '0;
+        return (after_middle & late) != '0 || (written && written_event);
     endfunction
 
     // One-hot selection by the state before a slot
@@ -128,6 +148,16 @@ module tcu_sequencer
             step |= steps[q] & {$bits(step_t){state_before[q]}};
         end
         return step;
+    endfunction
+
+    function automatic part_t select_part(input logic [STATES-1:0] state_before, input part_t [STATES-1:0] parts);
+        part_t part;
+
+        part = '0;
+        for (int q = 0; q < STATES; q++) begin
+            part |= parts[q] & {$bits(part_t){state_before[q]}};
+        end
+        return part;
     endfunction
 
     // Address decode
@@ -165,29 +195,33 @@ module tcu_sequencer
     // is written in a cycle, so the written event is taken once for all counters. Each arc's term takes
     // the fields and the enable that the next walk will see: those held, or the written ones for the arc
     // that the bus writes now. An arc disabled since its group was matched thus cannot fire with the
-    // fields written since.
+    // fields written since. The fields are chosen ahead of the events, which come from the walk last.
     logic                 written_event;
     logic [COUNTERS-1:0]  event_next;
-    logic                 written_term;
-    logic [ARC_COUNT-1:0] held_term;
+    logic [ARC_COUNT-1:0] term_enable;
+    logic [ARC_COUNT-1:0] term_use_event;
+    logic [ARC_COUNT-1:0][2:0] term_counter;
     logic [ARC_COUNT-1:0] event_term;
-
-    function automatic logic term(input logic enable, input logic use_event, input logic [2:0] counter,
-                                  input logic [COUNTERS-1:0] events);
-        return enable && (!use_event || (events & (COUNTERS'(1) << counter)) != '0);
-    endfunction
 
     always_comb begin
         written_event = |(counter_write & counter_written_event);
         for (int k = 0; k < COUNTERS; k++) begin
-            event_next[k] = counter_write[k] ? written_event : at_least(counter_need[k], count_slots[k]);
+            event_next[k] = at_least(counter_need[k], count_first[k], count_middle[k], count_late[k],
+                                     counter_write[k], written_event);
         end
 
         // enable, use_event and event_counter at their places in arc_t
-        written_term = seq_enable && term(bus_wdata[0], bus_wdata[7], bus_wdata[10:8], event_next);
         for (int i = 0; i < ARC_COUNT; i++) begin
-            held_term[i] = seq_enable && term(arcs[i].enable, arcs[i].use_event, arcs[i].event_counter, event_next);
-            event_term[i] = (selected && bus_write && bus_address[4:0] == 5'(i)) ? written_term : held_term[i];
+            if (selected && bus_write && bus_address[4:0] == 5'(i)) begin
+                term_enable[i] = bus_wdata[0];
+                term_use_event[i] = bus_wdata[7];
+                term_counter[i] = bus_wdata[10:8];
+            end else begin
+                term_enable[i] = arcs[i].enable;
+                term_use_event[i] = arcs[i].use_event;
+                term_counter[i] = arcs[i].event_counter;
+            end
+            event_term[i] = seq_enable && term_enable[i] && (!term_use_event[i] || event_next[term_counter[i]]);
         end
     end
 
@@ -250,13 +284,21 @@ module tcu_sequencer
     logic [STATES-1:0]                    state_start;
     logic                                 capture_start;
     logic [COUNTERS-1:0]                  action_counters;
+    logic [ARC_COUNT-1:0][COUNTERS-1:0]   arc_counts;
+    logic [SLOTS-1:0][COUNTERS-1:0]       match_counts;
     step_t [SLOTS-1:0][STATES-1:0]        state_step;
     step_t [SLOTS-1:0][STATES-1:0]        relative_step;
+    part_t [STATES-1:0]                   middle_parts;
+    part_t [STATES-1:0]                   late_parts;
     step_t [SLOTS-1:0]                    slot_step;
+    part_t                                middle;
+    part_t                                late;
     logic [STATES-1:0]                    state_after [SLOTS];
     logic [SLOTS-1:0]                     slot_breakpoint;
-    logic [SLOTS:0]                       capture_before;
+    logic                                 capture_first;
+    logic                                 capture_middle;
     logic [SLOTS-1:0]                     capture_next;
+    logic                                 capture_on_next;
     logic [2:0]                           seq_state_next;
     logic [2:0]                           bp_slot_next;
 
@@ -264,11 +306,24 @@ module tcu_sequencer
     assign capture_start = !stop_pending && (arm_pending || (capture_on && !restart_pending));
     assign action_counters = counter_enable & counter_source;
 
+    // Counters that each arc's count action reaches, and those that count each slot's match
+    always_comb begin
+        for (int i = 0; i < ARC_COUNT; i++) begin
+            arc_counts[i] = arcs[i].count ? (COUNTERS'(1) << arcs[i].count_counter) & action_counters : '0;
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int k = 0; k < COUNTERS; k++) begin
+                match_counts[s][k] = counter_enable[k] && !counter_source[k] && counter_match[k][s];
+            end
+        end
+    end
+
     // Every slot in every state
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
             for (int q = 0; q < STATES; q++) begin
-                state_step[s][q] = resolve(arc_condition[s][q*ARCS +: ARCS], arcs[q*ARCS +: ARCS], 3'(q));
+                state_step[s][q] = resolve(arc_condition[s][q*ARCS +: ARCS], arcs[q*ARCS +: ARCS],
+                                           arc_counts[q*ARCS +: ARCS], match_counts[s], 3'(q));
             end
         end
     end
@@ -288,6 +343,51 @@ module tcu_sequencer
         relative_step = relative;
     end
 
+    // Both parts for each state that starts them
+    always_comb begin
+        for (int q = 0; q < STATES; q++) begin
+            logic pass;
+            logic set;
+
+            middle_parts[q] = '0;
+            late_parts[q] = '0;
+            for (int k = 0; k < COUNTERS; k++) begin
+                logic [2:0] pair;
+
+                pair = {relative_step[1][q].count[k] && relative_step[2][q].count[k],
+                        relative_step[1][q].count[k] ^ relative_step[2][q].count[k],
+                        !relative_step[1][q].count[k] && !relative_step[2][q].count[k]};
+                middle_parts[q].count[k] = {1'b0, pair};
+                pair = {relative_step[3][q].count[k] && relative_step[4][q].count[k],
+                        relative_step[3][q].count[k] ^ relative_step[4][q].count[k],
+                        !relative_step[3][q].count[k] && !relative_step[4][q].count[k]};
+                late_parts[q].count[k] = relative_step[5][q].count[k] ? {pair, 1'b0} : {1'b0, pair};
+            end
+
+            pass = 1'b1;
+            set = 1'b0;
+            for (int s = 1; s < 3; s++) begin
+                middle_parts[q].pass[s-1] = pass;
+                middle_parts[q].set[s-1] = set || relative_step[s][q].arm;
+                set = (set || relative_step[s][q].arm) && !relative_step[s][q].stop;
+                pass = pass && !relative_step[s][q].stop;
+            end
+            middle_parts[q].pass_end = pass;
+            middle_parts[q].set_end = set;
+
+            pass = 1'b1;
+            set = 1'b0;
+            for (int s = 3; s < SLOTS; s++) begin
+                late_parts[q].pass[s-3] = pass;
+                late_parts[q].set[s-3] = set || relative_step[s][q].arm;
+                set = (set || relative_step[s][q].arm) && !relative_step[s][q].stop;
+                pass = pass && !relative_step[s][q].stop;
+            end
+            late_parts[q].pass_end = pass;
+            late_parts[q].set_end = set;
+        end
+    end
+
     always_comb begin
         step_t [SLOTS-1:0] step;
 
@@ -298,6 +398,8 @@ module tcu_sequencer
             step[s] = select_step(step[2].next_state, relative_step[s]);
         end
         slot_step = step;
+        middle = select_part(step[0].next_state, middle_parts);
+        late = select_part(step[2].next_state, late_parts);
     end
 
     // Intermediate states and breakpoints, as ECO 1 uses them
@@ -306,31 +408,29 @@ module tcu_sequencer
         assign slot_breakpoint[s] = slot_step[s].breakpoint;
     end
 
-    // Capture
-    assign capture_before[0] = capture_start;
-
-    for (genvar s = 0; s < SLOTS; s++) begin : g_capture
-        assign capture_next[s] = slot_valid[s] && (capture_before[s] || slot_step[s].arm);
-        assign capture_before[s+1] = (capture_before[s] || slot_step[s].arm) && !slot_step[s].stop;
+    // Capture: on before slot 1 and before slot 3, then each slot and after the group
+    assign capture_first = (capture_start || slot_step[0].arm) && !slot_step[0].stop;
+    assign capture_middle = (capture_first && middle.pass_end) || middle.set_end;
+    assign capture_next[0] = slot_valid[0] && (capture_start || slot_step[0].arm);
+    for (genvar s = 1; s < 3; s++) begin : g_capture_middle
+        assign capture_next[s] = slot_valid[s] && ((capture_first && middle.pass[s-1]) || middle.set[s-1]);
     end
+    for (genvar s = 3; s < SLOTS; s++) begin : g_capture_late
+        assign capture_next[s] = slot_valid[s] && ((capture_middle && late.pass[s-3]) || late.set[s-3]);
+    end
+    assign capture_on_next = (capture_middle && late.pass_end) || late.set_end;
 
-    // Counter increments
+    // Counted slots of each counter
     always_comb begin
         for (int k = 0; k < COUNTERS; k++) begin
-            for (int s = 0; s < SLOTS; s++) begin
-                count_slots[k][s] = (slot_step[s].count[k] && action_counters[k])
-                    || (counter_enable[k] && !counter_source[k] && counter_match[k][s]);
-            end
+            count_first[k] = slot_step[0].count[k];
+            count_middle[k] = middle.count[k][2:0];
+            count_late[k] = late.count[k];
         end
     end
 
     // Number of the state after the group
-    always_comb begin
-        seq_state_next = '0;
-        for (int q = 0; q < STATES; q++) begin
-            seq_state_next |= state_after[SLOTS-1][q] ? 3'(q) : 3'd0;
-        end
-    end
+    assign seq_state_next = slot_step[SLOTS-1].number;
 
     // Lowest breakpoint slot
     always_comb begin
@@ -355,7 +455,7 @@ module tcu_sequencer
             state <= state_after[SLOTS-1];
             seq_state <= seq_state_next;
             capture <= capture_next;
-            capture_on <= capture_before[SLOTS];
+            capture_on <= capture_on_next;
             bp_req <= slot_breakpoint != '0;
             bp_slot <= bp_slot_next;
         end

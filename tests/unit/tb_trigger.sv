@@ -41,7 +41,9 @@ module tb_trigger;
     logic [COUNTERS-1:0]                     counter_source;
     logic [COUNTERS-1:0][4:0]                counter_comparator;
     logic [COUNTERS-1:0]                     counter_enable;
-    logic [COUNTERS-1:0][SLOTS-1:0]          count_slots;
+    logic [COUNTERS-1:0]                     count_first;
+    logic [COUNTERS-1:0][2:0]                count_middle;
+    logic [COUNTERS-1:0][3:0]                count_late;
     logic [COUNTERS-1:0][31:0]               counter_rdata;
     logic [COUNTERS-1:0]                     counter_hit;
     logic [COUNTERS-1:0][31:0]               dut_count;
@@ -77,7 +79,7 @@ module tb_trigger;
         .bus_hit   (sequencer_hit),
         .match, .match_valid, .counter_need, .counter_write, .counter_written_event,
         .counter_source, .counter_comparator, .counter_enable,
-        .seq_enable, .cmd_restart, .cmd_arm, .cmd_stop, .count_slots, .walk_valid,
+        .seq_enable, .cmd_restart, .cmd_arm, .cmd_stop, .count_first, .count_middle, .count_late, .walk_valid,
         .capture, .capture_on, .bp_req, .bp_slot, .seq_state
     );
 
@@ -86,7 +88,9 @@ module tb_trigger;
             .clk, .rst, .scan_en, .bus_valid, .bus_write, .bus_address, .bus_wdata,
             .bus_rdata          (counter_rdata[k]),
             .bus_hit            (counter_hit[k]),
-            .count_slots        (count_slots[k]),
+            .count_first        (count_first[k]),
+            .count_middle       (count_middle[k]),
+            .count_late         (count_late[k]),
             .walk_valid,
             .counter_need       (counter_need[k]),
             .counter_write      (counter_write[k]),
