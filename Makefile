@@ -29,7 +29,8 @@ endef
 all: final
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc \
+    constraints/tcu_reserve.tcl
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -44,7 +45,8 @@ synth: $(NETLIST)
 
 # Floorplan: die, pins, scan swap, macros, taps and power grid
 FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc tools/tools.mk
+    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
+    constraints/tcu_reserve.tcl tools/tools.mk
 
 $(STAMPS)/floorplan: FORCE | $(NETLIST)
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -70,7 +72,8 @@ place: $(RESULTS)/3_place.odb
 
 # Clock tree: trunks, tree, constraints read again with the tree built, repair, detailed placement
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/parasitics.tcl flow/clock_tree.tcl flow/post_cts.tcl \
-    flow/clock_report.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc tools/tools.mk
+    flow/clock_report.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
+    constraints/tcu_reserve.tcl tools/tools.mk
 
 $(STAMPS)/cts: FORCE | $(RESULTS)/3_place.odb
 	$(call stamp,$(CTS_INPUTS))

@@ -7,6 +7,13 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 85 [get_clocks dbg_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk dbg_clk}]
 
+# ECO 1 reserve: the registers that ECO 1 changes are timed with 95 ps more setup uncertainty than
+# core_clk's 28 ps, so that placement, the tree's repair and the routed repair keep that slack for the
+# patch. This tightens the flow only; sign-off times these registers at core_clk's own uncertainty,
+# and the flow's reports take the reserve off again before they give slack.
+source constraints/tcu_reserve.tcl
+set_clock_uncertainty -setup [expr {28 + $eco1_reserve_ps}] [eco1_clock_pins]
+
 # scan_en and test_mode get no case analysis here, so the flow also times and repairs the shift
 # paths (hold above all) at the functional clocks. Sign-off holds them by case analysis per mode.
 

@@ -1,5 +1,10 @@
 # Routed timing of tcu on the extracted parasitics
 
+# The flow's constraints time the registers that ECO 1 changes with a reserve on top of the clock's
+# uncertainty; it is taken off here, so that every figure is on sign-off's terms.
+source constraints/tcu_reserve.tcl
+unset_clock_uncertainty -setup [eco1_clock_pins]
+
 # One set of extraction rules serves both corners; each corner reads the file for itself.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -50,26 +55,16 @@ puts $report [format "\nHold at the SRAM input pins at fast: %d checks, worst %.
     [llength $slacks] [tcl::mathfunc::min {*}$slacks] $narrow]
 
 # Setup at the endpoints that ECO 1 touches: state, capture flags, event terms, counts, distances and events
-set eco_pins {}
-foreach pattern {u_sequencer/state* u_sequencer/seq_state* u_sequencer/capture* u_sequencer/arc_condition*
-                 g_counter*u_counter/count_* g_counter*u_counter/distance_* g_counter*u_counter/wrap_*
-                 g_counter*u_counter/next_* g_counter*u_counter/need_*} {
-    foreach cell [get_cells -quiet $pattern] {
-        if {![get_property [get_property $cell liberty_cell] is_sequential]} continue
-        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-            if {[get_property $pin lib_pin_name] eq "D"} { lappend eco_pins $pin }
-        }
-    }
-}
+set eco_pins [get_pins -of_objects [eco1_registers] -filter "lib_pin_name == D"]
 with_output_to_variable ends [list report_checks -path_delay max -scenes slow -to $eco_pins -format end \
     -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
 set slacks [lmap {-> slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $ends] {set slack}]
 if {![llength $slacks]} {
     error "final report: no setup check at the ECO 1 endpoints"
 }
-set short [llength [lmap slack $slacks {if {$slack >= 95} continue; set slack}]]
-puts $report [format "Setup at the ECO 1 endpoints at slow: %d checks, worst %.1f ps, %d under 95 ps" \
-    [llength $slacks] [tcl::mathfunc::min {*}$slacks] $short]
+set short [llength [lmap slack $slacks {if {$slack >= $eco1_reserve_ps} continue; set slack}]]
+puts $report [format "Setup at the ECO 1 endpoints at slow: %d checks, worst %.1f ps, %d under %d ps" \
+    [llength $slacks] [tcl::mathfunc::min {*}$slacks] $short $eco1_reserve_ps]
 
 # Cells
 set block [ord::get_db_block]
