@@ -33,6 +33,11 @@ set_flatten_separator /
 read_rtl -top tcu {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/tcu_func.sdc
 
+# ECO 1 reserve: the registers that ECO 1 changes are built for 95 ps of slack beyond the clock's
+# (constraints/tcu_reserve.tcl says why).
+source constraints/tcu_reserve.tcl
+set_path_margin -setup $eco1_reserve_ps -to [eco1_registers] -comment "ECO 1 reserve"
+
 # Stages of the build guide the equivalence check.
 synthesize -stages $report_dir/stages
 
