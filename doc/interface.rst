@@ -121,7 +121,7 @@ Retirement groups and matching
 A group is sampled on every rising edge of ``core_clk`` outside core reset. A group with no valid bit
 is an empty group. It still takes one cycle and is walked as an identity.
 
-Comparator c (0 to ``NUM_COMPARATORS`` - 1, 9 in this build) matches slot i of a group when all of these
+Comparator c (0 to ``NUM_COMPARATORS`` - 1, 8 in this build) matches slot i of a group when all of these
 hold:
 
 * slot i is valid and comparator c is enabled,

@@ -10,9 +10,11 @@ trace buffer of 32 SRAM macros. A 32-bit valid/ready debug link on its own clock
 reads back trace and status. What is seen at the ports and registers is specified in *Rila-TCU interface*.
 
 The block is hardened flat as one level, ``tcu``, in ASAP7. The comparator count ``NUM_COMPARATORS`` sets its
-size (planned 24, accepted 8 to 28). Throughput does not depend on it. This build has 9 comparators, the count
-whose placed design comes nearest the planned 80,000 cells. Placed without taps, the same RTL gave 80,151 cells
-at 9 comparators, 83,036 at 11, 86,044 at 14 and 89,536 at 16 (see *Runs*).
+size (planned 24, accepted 8 to 28). Throughput does not depend on it. This build has 8 comparators, the count
+whose placed design comes nearest the planned 80,000 cells. Placed without taps, the RTL and flow of commit
+3aa2bc8 (the walk as now built, and the ECO 1 reserve in synthesis and layout) gave 80,657 cells at 8
+comparators and 81,707 at 9 (run 007). The RTL before them gave 80,151 cells at 9 comparators, 83,036 at 11,
+86,044 at 14 and 89,536 at 16 (see *Runs*).
 
 Targets
 -------

@@ -2,7 +2,7 @@
 module tcu
     import tcu_pkg::*;
 #(
-    parameter int NUM_COMPARATORS = 9
+    parameter int NUM_COMPARATORS = 8
 ) (
     // North edge
     input  logic [SLOTS-1:0]        ret_valid,
