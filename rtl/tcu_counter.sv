@@ -153,7 +153,10 @@ module tcu_counter
 
     assign counter_write = write_count || write_threshold;
     assign count_written_distance = {1'b0, threshold} - {1'b0, bus_wdata};
-    assign threshold_written_distance = {1'b0, bus_wdata} - {1'b0, count_upper, count_low} - {29'd0, count_carry, 3'd0};
+    // The true count is the held count plus its pending carry, modulo 2^32: where that sum wraps, the
+    // 33-bit difference gains 2^32, which flips its top bit.
+    assign threshold_written_distance = ({1'b0, bus_wdata} - {1'b0, count_upper, count_low} - {29'd0, count_carry, 3'd0})
+        ^ {count_carry && &count_upper, 32'd0};
     assign written_distance = write_count ? count_written_distance : threshold_written_distance;
     assign counter_written_event = write_count ? bus_wdata >= threshold : count_true >= bus_wdata || wrap_hold;
 
