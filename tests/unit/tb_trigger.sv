@@ -743,6 +743,21 @@ module tb_trigger;
         if (!counter_event[2] || dut_count[2] != 32'd10) begin
             fail("threshold right after a borrow");
         end
+        // A THRESHOLD write in each cycle around a wrap of the whole count, so that one lands while the
+        // carry out of the low bits is still pending. The wrap's event holds until the next valid group,
+        // and the write in the walk's own cycle replaces the wrapping update; the model, compared every
+        // cycle, judges each case.
+        for (int offset = 0; offset < 8; offset++) begin
+            write_register(16'h0308 + 2, 32'h8000_0000);
+            write_register(16'h0308 + 1, 32'hFFFF_FFFA);
+            empty_groups(5);
+            send_group(6'b111111, record);
+            empty_groups(offset);
+            write_register(16'h0308 + 2, 32'd5);
+            empty_groups(10);
+            send_group(6'b000001, record);
+            empty_groups(5);
+        end
         clear_configuration();
     endtask
 
