@@ -1,6 +1,6 @@
 # Sign-off of the committed design and the targets that the sign-off command does not measure
 
-.PHONY: check-targets check-targets-selftest signoff signoff-run
+.PHONY: check-targets check-targets-selftest signoff signoff-run eco1-reserve eco1-reserve-selftest
 
 # Threshold, clock gating and clock tree targets
 check-targets: $(BUILD)/final.def
@@ -9,6 +9,24 @@ check-targets: $(BUILD)/final.def
 
 check-targets-selftest:
 	$(PYTHON) scripts/check_targets --selftest tests/cases/targets_bad
+
+# ECO 1 reserve: setup slack at SS at every register that ECO 1 changes, on the parasitics that the
+# sign-off command extracted from the routed layout (its run of this tree, signoff-run)
+SIGNOFF_OUT ?= build/signoff/tcu
+ECO1_RESERVE = LIBS="$(EQUIV_LIBS)" NETLIST=$(RESULTS)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+    sta -no_init -no_splash -exit scripts/eco1_reserve.tcl
+
+eco1-reserve: $(BUILD)/final.def
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco1-reserve: no parasitics in $(SIGNOFF_OUT); run the sign-off command first"; exit 1; }
+	OUT=$(BUILD)/eco1_reserve.txt $(ECO1_RESERVE)
+
+# The same check must fail where the registers keep less than asked: here a reserve of 400 ps.
+eco1-reserve-selftest: $(BUILD)/final.def
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco1-reserve-selftest: no parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	@status=0; OUT=$(BUILD)/eco1_reserve_selftest.txt ECO1_RESERVE_PS=400 $(ECO1_RESERVE) > $(BUILD)/eco1_reserve_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "eco1-reserve: FAIL" $(BUILD)/eco1_reserve_selftest.log && grep -q "under 400 ps" $(BUILD)/eco1_reserve_selftest.log; then \
+	    echo "eco1-reserve-selftest: the check fails at a reserve of 400 ps, as it should"; \
+	else tail -5 $(BUILD)/eco1_reserve_selftest.log; echo "eco1-reserve-selftest: the check did not fail (exit $$status)"; exit 1; fi
 
 # The sign-off command on the layout of this tree
 # SIGNOFF OPEN passes here, since every miss that it leaves stands in signoff/pending.
@@ -30,8 +48,8 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
 # The sign-off command compares the project with files at a path relative to its parent folder,
 # so the checkout stands beside this one.
 SIGNOFF_CHECKOUT ?= $(abspath ../$(notdir $(CURDIR))-signoff)
-SIGNOFF_STEPS = signoff-run check-floorplan check-floorplan-selftest check-targets check-targets-selftest \
-    equiv equiv-selftest scan-check scan-check-selftest
+SIGNOFF_STEPS = signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
+    check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest
 
 signoff:
 	@if [ "$(SIGNOFF_CHECKOUT)" = "$(CURDIR)" ]; then echo "signoff: SIGNOFF_CHECKOUT is this tree"; exit 1; fi

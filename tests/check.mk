@@ -21,10 +21,12 @@ function-check:
 
 # The flow at full size through routing and the final layout, the early sign-off, the floorplan and
 # scan targets, the sign-off command's constraint, layout and slack checks on the routed design, and
-# the equivalence of the routed netlist to the RTL. A sign-off miss fails unless signoff/pending lists it.
+# the ECO 1 reserve on the parasitics of those checks, and the equivalence of the routed netlist to the
+# RTL. A sign-off miss fails unless signoff/pending lists it.
 flow-check: grt placed-def final
-	$(MAKE) --no-print-directory check-floorplan-selftest check-floorplan check-targets-selftest check-targets \
-	    scan-check scan-check-selftest early layout-check equiv equiv-selftest
+	$(MAKE) --no-print-directory SIGNOFF_OUT=build/signoff_layout check-floorplan-selftest check-floorplan \
+	    check-targets-selftest check-targets scan-check scan-check-selftest early layout-check \
+	    eco1-reserve eco1-reserve-selftest equiv equiv-selftest
 
 # The early run holds the constraints (sdc, constrained, exceptions) in every mode and corner, so the
 # routed run takes only the layout and slack checks.
