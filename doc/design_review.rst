@@ -67,8 +67,9 @@ the plan added rows 13 to 15.
      - serious
      - The walk exposes its intermediate states and per-slot breakpoint flags, and every endpoint that ECO 1
        touches keeps 95 ps of setup slack.
-     - ``eco/eco1_trial.patch``; run 005. Still open: the worst endpoint keeps +50.7 ps placed and +27.8 ps
-       routed in a trial, short of 95 ps
+     - Run 007: the 794 registers that ECO 1 changes keep +111.8 ps after routing at SS, none under 95 ps
+       (``make eco1-reserve`` on sign-off's parasitics); ``make eco1-trial`` synthesizes, places and routes
+       ``eco/eco1_trial.patch`` (run 007). Run 005 was the first, failed, attempt
    * - 8
      - A read mux in the central gap drew 2,048 read wires across the macro rows, where M6 is the only
        horizontal signal layer.

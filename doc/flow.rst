@@ -50,7 +50,14 @@ installation (``/opt/signoff/sdc.tcl``).
 
 Placement and routing use a third file, ``tcu_flow.sdc``. It has the functional clocks and leaves
 ``scan_en`` and ``test_mode`` free, so that the shift paths are timed and their hold repaired at
-the functional clocks as well. Its scan ports are timed for hold only.
+the functional clocks as well. Its scan ports are timed for hold only. It also carries the ECO 1
+reserve: ``tcu_reserve.tcl`` names the 794 registers that ECO 1 changes (the walk's state and state
+number, the capture flags, the arcs' condition registers, and each counter's count, distance, wrap and
+event registers), and ``tcu_flow.sdc`` gives their clock pins 95 ps more setup uncertainty than
+``core_clk``'s 28 ps, so that every repair works for the 95 ps that the specification keeps for ECO 1.
+Synthesis builds the same registers for that reserve with a path margin (``tools/synth.tcl``). The
+placed and routed reports take the reserve off again and give every figure on sign-off's terms, and
+``make eco1-reserve`` measures these registers on the parasitics that the sign-off command extracted.
 
 Every exception has a written reason in the file. The crossings between ``core_clk`` and
 ``dbg_clk`` and the two reset pins are bounded by one core period (``set_max_delay

@@ -12,8 +12,8 @@ reads back trace and status. What is seen at the ports and registers is specifie
 The block is hardened flat as one level, ``tcu``, in ASAP7. The comparator count ``NUM_COMPARATORS`` sets its
 size (planned 24, accepted 8 to 28). Throughput does not depend on it. This build has 8 comparators, the count
 whose placed design comes nearest the planned 80,000 cells. Placed without taps, the RTL and flow of commit
-3aa2bc8 (the walk as now built, and the ECO 1 reserve in synthesis and layout) gave 80,657 cells at 8
-comparators and 81,707 at 9 (run 007). The RTL before them gave 80,151 cells at 9 comparators, 83,036 at 11,
+207c31e (the walk as now built, and the ECO 1 reserve in synthesis and layout) gave 79,742 cells at 8
+comparators and 83,903 at 9, and those of commit 3aa2bc8 80,657 and 81,707 (run 007). The RTL before them gave 80,151 cells at 9 comparators, 83,036 at 11,
 86,044 at 14 and 89,536 at 16 (see *Runs*).
 
 Targets
@@ -189,19 +189,25 @@ The walk loop
 
 The counter events that the walk of group g leaves are seen by the walk of group g+1, which is decided in
 the same cycle, so the walk cycle is a loop. It closes through the condition registers of the decide stage.
-Each counter works out from its own registers its need (``counter_need``), the number of count flags in the
-coming walk that sets its event. The sequencer takes each counter's event after the walk from that need and
-the walk's count flags, selects each arc's event term from these events and registers it with the
+Each counter works out from its own registers its need (``counter_need``), the number of counted slots in
+the coming walk that sets its event. The sequencer takes each counter's event after the walk from that need
+and the walk's counted slots, selects each arc's event term from these events and registers it with the
 comparator term, one condition for each slot and arc. The loop is therefore: condition registers, each
-slot's first true arc in every state, three selections by the state before a slot, each counter's count
-flags, each counter's event after the walk, each arc's event term, and the condition registers again.
+slot's first true arc in every state, three selections by the state before a slot, each counter's event
+after the walk, each arc's event term, and the condition registers again.
 
 Every slot resolves its arcs for all eight states at once, and slots 2, 4 and 5 are composed ahead of time
 with the slot before them in their part of the chain. Every route through the walk thus holds one
 resolution and three selections in series: slot 0 by the state before the group, slots 1 and 2 by the state
-after slot 0, and slots 3 to 5 by the state after slot 2. The counters' registers end the same walk. The
-count flags only select among next values worked out from the registers for each increment of 0 to 6, and
-the wide tests of count and distance are registers worked out a cycle ahead, off the loop. This loop is the
+after slot 0, and slots 3 to 5 by the state after slot 2. A slot's count flag for each counter is set at
+its arc, with the counter's source and enable applied there. For each state that can start slots 1 and 2,
+and slots 3 to 5, the sequencer also works out ahead how many slots each counter counts in that part, as a
+one-hot number, and the capture of that part. The selections by the state after slot 0 and after slot 2
+then hand each counter slot 0's flag and the two one-hot numbers, with no adding behind the chain. The
+counters' registers end the same walk: the counted slots only select among next values worked out from
+the registers for each increment of 0 to 6 (slot 0, then slots 1 and 2, then slots 3 to 5 last), a host
+write's values join the last selection, and the wide tests of count and distance are registers worked out
+a cycle ahead, off the loop. This loop is the
 block's critical path, and SLVT is spent on it first. Its budget and measured delays are in
 `Timing budget of the walk loop`_.
 
@@ -316,7 +322,7 @@ Trigger path:
        wrap event
    * - ``counter_need[k]``
      - 3
-     - counter k to sequencer, combinational from the counter's registers: the number of count flags in this
+     - counter k to sequencer, combinational from the counter's registers: the number of counted slots in this
        cycle's walk that sets the counter's event after it, 0 for always (also while a wrap event is held)
        and 7 for never
    * - ``counter_write[k]``, ``counter_written_event[k]``
@@ -326,11 +332,11 @@ Trigger path:
    * - ``counter_source[k]``, ``counter_comparator[k]``, ``counter_enable[k]``
      - 1, 5, 1
      - counter k's configuration, to the sequencer, which takes the counter's comparator match in the decide
-       stage and selects the counter's count flags at the end of the walk
-   * - ``count_slots[k]``
-     - 6
-     - sequencer to counter k, combinational in the walk cycle: the slots that increment it, for either
-       source
+       stage and applies them to each slot's count flag at its arc
+   * - ``count_first[k]``, ``count_middle[k]``, ``count_late[k]``
+     - 1, 3, 4
+     - sequencer to counter k, combinational in the walk cycle, for either source: whether slot 0
+       increments it, and how many of slots 1 and 2 and of slots 3 to 5 do, one-hot (bit n for n slots)
    * - ``seq_enable``, ``cmd_restart``, ``cmd_arm``, ``cmd_stop``
      - 1 each
      - config to sequencer, level and one-cycle commands
@@ -492,93 +498,110 @@ Late changes
 ------------
 
 ECO 1 (a breakpoint stops later slots of its group from advancing the state, counting and being captured)
-touches the walk loop. The walk therefore exposes its six intermediate states and per-slot breakpoint flags,
-so ECO 1 is a priority select at the end of the chain and a prefix mask on the per-slot count and capture
-flags. Every endpoint that ECO 1 touches keeps at least 95 ps (10% of the period) of setup slack. ECO 2 (a
+touches the walk loop. The walk therefore exposes its six intermediate states and per-slot breakpoint flags.
+Since the counted slots and capture of slots 1 and 2 and of slots 3 to 5 are worked out ahead for each
+state that starts those parts, ECO 1 is a mask inside each part, worked out ahead with it, a block of a
+whole part by a breakpoint before it, and a priority select of the state at the end of the chain
+(``eco/eco1_trial.patch``). Every endpoint that ECO 1 touches keeps at least 95 ps (10% of the period) of
+setup slack, and each milestone synthesizes, places and routes the patch on a trial basis
+(``make eco1-trial``). ECO 2 (a
 packet-writable bit makes counters hold instead of wrapping) uses the reserved bit 7 of ``CTR_CONTROL``.
 
 Timing budget of the walk loop
 ------------------------------
 
-From condition register to condition register the loop has 20 gate levels as the RTL is written. Its budget
-at SS is the period less the setup uncertainty, the launching flop's clock to Q, the capturing flop's setup
-and the 95 ps that every ECO 1 endpoint keeps (see `Late changes`_), which leaves 689 ps, or 34 ps a level.
-Clock to Q and setup are those of SDFHx1 in the RVT SS library at 20 ps clock and data slew and 2.88 fF of
-load, 99 ps to QN (falling, 97 ps rising) and 36 ps of setup (D rising, 24 ps falling). SDFHx2 has 103 ps and
-32 ps there. The 5% late OCV derate scales every cell and net delay of the path, clock to Q included, but not
-the period or the setup check. The budget and the measured delays are therefore given as the timer reports
-them, derate included, and the 689 ps stand for 656 ps of library delay.
+The loop's budget at SS is the period less the setup uncertainty, the launching flop's clock to Q, the
+capturing flop's setup and the 95 ps that every ECO 1 endpoint keeps (see `Late changes`_). Clock to Q and
+setup are those of SDFHx1 in the RVT SS library at 20 ps clock and data slew and 2.88 fF of load, 99 ps to
+QN and 36 ps of setup, which leaves 694 ps of logic. The 5% late OCV derate scales every cell and net delay
+of the path, clock to Q included, but not the period or the setup check, so the 694 ps stand for 661 ps of
+library delay. The launching and capturing clock paths part below the common trunk; their derates, less
+the pessimism that the common part gives back, come on top and are counted in the measurement, not the
+budget.
 
-.. list-table:: Walk loop at SS (ps)
+Gate levels are counted in the RTL as written, with an n-way one-hot selection taken as two levels. The
+path to a condition register has 17 levels, which leaves 41 ps a level; the path to a counter register has
+13 and keeps 163 ps of its budget spare.
+
+.. list-table:: Walk loop budget at SS (ps), as the RTL is written
    :header-rows: 1
-   :widths: 24 8 12 28 28
+   :widths: 40 10 10 40
 
    * - Stage
      - Levels
      - Budget
-     - Measured, to a condition register
-     - Measured, to a counter register
-   * - clock to Q of the condition register
-     -
-     - 104
-     - SDFHx1 (RVT) 85.6
-     - SDFHx1 (LVT) 52.3
-   * - first true arc of the slot, in every state
+     - RTL
+   * - first true arc of a slot, in every state (next state, count flags with source and enable)
      - 4
-     - 138
-     - AND2 34, AND2 37, AO32 34, AO221 53 (157.9)
-     - BUF 29, AND2 50, AO32 54, AO221 42, BUF 40 (214.4)
-   * - three selections by the state before a slot
+     - 163
+     - ``resolve`` in the sequencer
+   * - three selections by the state before a slot (slot 0; slots 1 and 2; slots 3 to 5)
      - 6
-     - 207
-     - AO222 54, OR3 40, BUF 28, AO222 42, AO221 33, OAI21 13, AND3 28, NAND2 8 (246.0)
-     - AO222 51, OR3 36, BUF 27, AO32 27, AO221 30, OA21 25, AOI21 12, AND3 32, NAND2 12 (251.0)
-   * - count flag
+     - 245
+     - ``select_step``, ``select_part``
+   * - counted slots of slots 3 to 5, one-hot, from slot 5's flag
      - 1
-     - 34
-     - AO21 34 (33.7)
-     - AOI21 18 (17.5)
-   * - event after the walk, from the counter's need
-     - 5
-     - 172
-     - FA 48, INV 20, AOI21 18, NAND2 21, OAI21 12, BUF 27 (145.5)
-     -
-   * - event term of the arc
+     - 41
+     - ``late_parts``
+   * - counter: last selection among the next values (to a counter register)
+     - 2
+     - 82
+     - ``update`` in the counter
+   * - event after the walk, from the counter's need (to a condition register)
+     - 2
+     - 82
+     - ``at_least``
+   * - event term of the arc: the event chosen by the arc's counter
      - 3
-     - 103
-     - OA33 42, AND5 27, OA22 37 (105.4)
+     - 122
      -
-   * - condition
+   * - condition: comparator term and event term
      - 1
-     - 35
-     - INV 15, AND4 27 (41.3)
+     - 41
      -
-   * - counter's next value, selected by the flags
-     - 5
-     - 310, the share of the three stages above
+   * - to a condition register
+     - 17
+     - 694
      -
-     - XOR2 32, BUF 29, INV 19, NOR2 27, BUF 37, AO32 52, OAI21 34, OA331 47, INV 10 (286.2)
-   * - setup of the capturing flop
-     -
-     - 36
-     - 29.0
-     - 29.9
-   * - setup uncertainty
-     -
+
+The routed layout of commit 207c31e (run 007) measures, at SS on the flow's extracted parasitics and on
+sign-off's terms (the flow's reserve taken off):
+
+.. list-table:: Walk loop measured after routing (ps)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - To a condition register
+     - To a counter register
+   * - path
+     - condition of slot 3, state 7, arc 1 to that of slot 2, state 2, arc 3
+     - condition of slot 1, state 1, arc 0 to ``distance_large`` of counter 4
+   * - cells on the path, the launching flop included
      - 28
+     - 22
+   * - clock to Q
+     - 80.0 (SDFHx1, LVT)
+     - 81.2 (SDFHx1, LVT)
+   * - logic and wires
+     - 678.4
+     - 679.1
+   * - launching clock, less the capturing clock and the pessimism given back
+     - 29.1
+     - 23.6
+   * - setup of the capturing flop
+     - 23.4
+     - 16.7
+   * - setup uncertainty
      - 28
      - 28
    * - slack
-     -
-     - 95
-     - 79.6
-     - 72.7
+     - +113.1
+     - +123.3
 
-The measured columns are from the flow run on commit e3c2f46, NUM_COMPARATORS = 9, placed and repaired for
-setup, at SS with ideal clocks. The counter column is the worst loop path of the run's placed-timing report
-(from the condition of slot 3, state 7, arc 0 to ``count_full`` of counter 1), and the condition column the
-worst path between condition registers in the same placed design (slot 4, state 0, arc 1 to slot 2, state 1,
-arc 1). Both keep less than the 95 ps that ECO 1 asks, and so does the worst of the 786 endpoints that ECO 1
-touches, at +65.4 ps (``distance_upper[24]`` of counter 2, from its pending borrow), while paths into the walk
-from the arc registers reach +70.7 ps. After routing, the same run's worst setup slack at SS is +15.2 ps with
-no failing endpoint. The ECO 1 endpoints were not reported after routing.
+Of the 794 registers that ECO 1 reaches, the worst keeps +111.8 ps in the same layout (the condition
+register ``arc_condition[19]``), and none keeps less than 95 ps; on the parasitics that the sign-off
+command extracted, ``make eco1-reserve`` gives the figure of run 007. Synthesis (a path margin) and the
+flow (95 ps more setup uncertainty at these registers' clock pins) aim at the reserve; both name the
+registers in ``constraints/tcu_reserve.tcl``. Placed with ideal clocks, before the repairs after the tree
+and after routing, the worst of them keeps +63.3 ps.

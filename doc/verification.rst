@@ -394,13 +394,14 @@ Mutation testing and code coverage are run by the mutants and coverage checks of
 the RTL with the twelve runs of the top-level bench. ``make function-check`` runs them together with the
 bench check.
 
-The coverage check passed all three of its items in the sign-off run on commit 33f837c. The twelve runs
+The coverage check passed all three of its items in the sign-off run on commit 3cbe162. The twelve runs
 reach at least 90% of the RTL's lines and of its branches. One point, in code that constants switch off, is
 not counted.
 
-The mutants check, run on commit f68190e, caught 28 of the 30 mutants drawn over all modules, where 26 are
-required, and 18 of the 20 drawn in control logic, where 14 are required. The draw follows the text of the
-RTL's expressions and changes when they change, so these figures belong to that commit. The four survivors
+The mutants check, run on commit 3cbe162, caught 29 of the 30 mutants drawn over all modules, where 26 are
+required, and 18 of the 20 drawn in control logic, where 14 are required (the draw also held five mutants
+proved equivalent and one set aside, which do not count). The draw follows the text of the RTL's
+expressions and changes when they change, so these figures belong to that commit. The three survivors
 are listed below with the reason why no test within *Rila-TCU interface* catches them.
 
 .. list-table::
@@ -418,11 +419,6 @@ are listed below with the reason why no test within *Rila-TCU interface* catches
      - In ``tcu_link``, ``close_request_sync`` is stuck at 1 where state ``LINK_CLEAR`` tests it.
      - It shows only for a debug reset shorter than the round trip of about 4 debug and 4 core cycles,
        and the minimum debug reset of *Rila-TCU interface*, Resets, is 8 debug and 24 core cycles.
-   * - all modules
-     - In counter 6, ``distance_wrap`` is set instead of cleared on a counter write.
-     - It flips only ``distance_upper[29]``, which nothing has read since commit 29c4044, so no output
-       changes. Synthesis removes this dead logic. The RTL is kept as written and the mutant is listed
-       here.
    * - control logic
      - In ``tcu_packer``, the carry out of the low three bits of ``LOST_RECORDS`` is inverted in the
        saturation test.

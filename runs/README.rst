@@ -79,4 +79,13 @@ beside this table.
      - 0
      - 80,151
      - IR drop 1.80%
-
+   * - `007 <007_eco1_reserve.rst>`_
+     - 207c31e
+     - GDS, whole sign-off, SIGNOFF PASS; ECO 1 trial to GDS
+     - +44.0 (sign-off)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 79,742
+     - ECO 1 worst +122.2, none under 95

@@ -9,50 +9,56 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ![Layout](doc/layout.png)
 
-*The routed block (457 x 132 um) of commit b1e92cf: the two macro rows along the south edge and the logic strip above. Drawn by `make routed-picture` (flow/picture.tcl).*
+*The routed block (457 x 132 um) of commit 207c31e: the two macro rows along the south edge and the logic strip above. Drawn by `make routed-picture` (flow/picture.tcl).*
 
 ## Status
 
-The base revision passes the sign-off command at the targets: the whole run on commit b1e92cf (run 006)
-ended in **SIGNOFF PASS** (29 checks). The work is not complete, because one of the project's own targets
-is open: the endpoints that ECO 1 touches keep less than the 95 ps reserve (`signoff/pending`). The two
-late changes (ECO 1 and ECO 2) and their revisions are not made yet. Figures come from run 006 unless the
-row names another.
+The base revision passes the sign-off command at the targets: the whole run on commit 207c31e (run 007)
+ended in **SIGNOFF PASS** (28 checks), and the project's own checks pass on the same layout, the ECO 1
+reserve among them. The two late changes (ECO 1 and ECO 2) and their revisions are not made yet; ECO 1
+has been synthesized, placed and routed on a trial basis. Figures come from run 007 unless the row names
+another.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +25.1 ps, no failing endpoint | sign-off slack, run 006 |
-| Hold 10 ps, at SS and FF | +12.5 ps at FF | sign-off slack, run 006 |
-| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +328 ps at SS) | sign-off slack, run 006 |
-| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 14 ps of the mean | sign-off sdc, slack and clocks, run 006 |
+| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +44.0 ps, no failing endpoint | sign-off slack, run 007 |
+| Hold 10 ps, at SS and FF | +14.3 ps at FF | sign-off slack, run 007 |
+| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +356 ps at SS) | sign-off slack, run 007 |
+| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 8.3 ps of the mean | sign-off sdc, slack and clocks, run 007 |
 | Breakpoint within six core cycles of its group | five cycles, checked every cycle | bench, `+test=sequencer` |
-| One 256-bit line a cycle, no loss at 42 bits a record | 253.66 stored record bits a cycle, 0 lost | bench workload, sign-off goals |
-| About 80,000 placed instances, 8 to 28 comparators | 80,151 placed without taps at 9 comparators | run 003 placement |
-| Aspect about 3.5, 55% starting utilization | die 457.3 x 132.0 um, core aspect 3.50, 55.0% at the floorplan | `make check-floorplan` |
-| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 006 |
-| Static IR drop 2% per rail, 1.5 mW per macro | 1.80% (11.3 mV) | sign-off ir, run 006 |
-| SLVT at most 25% of cells | 8.8% | `make check-targets` |
-| Full scan, chains of at most 800 flops | 24 chains of 568 to 578 flops, each flushed | `make scan-check` |
+| One 256-bit line a cycle, no loss at 42 bits a record | 253.65 stored record bits a cycle, 0 lost | bench workload, sign-off goals, run 007 |
+| About 80,000 placed instances, 8 to 28 comparators | 79,742 placed without taps at 8 comparators (83,903 at 9) | run 007 placement |
+| Aspect about 3.5, 55% starting utilization | die 457.3 x 132.3 um, core aspect 3.50, 55.0% at the floorplan | `make check-floorplan` |
+| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 007 |
+| Static IR drop 2% per rail, 1.5 mW per macro | 1.79% (11.3 mV) | sign-off ir, run 007 |
+| SLVT at most 25% of cells | 12.1% | `make check-targets` |
+| Full scan, chains of at most 800 flops | 24 chains of 567 to 570 flops, each flushed | `make check-floorplan`, `make scan-check` |
 | Clock gating on comparators and trace banks | every comparator and bank gated | `make check-targets` |
-| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 006 |
-| Routed netlist equal to the RTL | proved in functional mode | `make equiv`, sign-off equiv and rtl |
-| ECO 1 reserve: 95 ps on every endpoint it touches | +37.2 ps routed, 302 of 786 endpoints under 95 ps | final report of commit b1e92cf, run 006 |
-| Power on the workload | 69.4 mW (leakage 5.0 mW) | sign-off power, run 006 |
+| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 007 |
+| Routed netlist equal to the RTL | proved in functional mode | `make equiv`, sign-off equiv and rtl, run 007 |
+| ECO 1 reserve: 95 ps on every endpoint it touches | 794 registers, worst +122.2 ps, none under 95 ps | `make eco1-reserve` on sign-off's parasitics, run 007 |
+| Power on the workload | 69.7 mW (leakage 5.2 mW) | sign-off power, run 007 |
 
 Closed: the specification and interface, the reference model and bench (twelve runs, coverage and mutants
-pass), the whole RTL at 9 comparators, constraints for both modes, the flow from synthesis to GDS, scan
+pass), the whole RTL at 8 comparators, constraints for both modes, the flow from synthesis to GDS, scan
 insertion and its shift check, the clock tree, routing with no overflow or router violation, timing at
-every corner in both modes, the grid with its drop, DRC and LVS, equivalence, and CI. Open: the ECO 1
-reserve, and the two late changes (ECO 1 and ECO 2) with their revisions and hand-off views. The DRC deck
-judges a sample of windows, so the rest of the die is unchecked by it.
+every corner in both modes, the ECO 1 reserve, the grid with its drop, DRC and LVS, equivalence of the
+routed netlist to the RTL, and CI. Open: the two late changes (ECO 1 and ECO 2) as scripts on the routed
+database, with their revisions and hand-off views; the ECO 1 patch as written repeats its masks for each
+state that starts a part of the walk, so it still has to be sized against the 300 cells that the plan
+allows. The walk of commit 890aafc is not proved equal to the one before it (run 007 says what was tried).
+The DRC deck judges a sample of windows, so the rest of the die is unchecked by it.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
 
 **RTL freeze.** The RTL is frozen at commit 113d515, after the changes that the first placed and routed
 runs, the whole sign-off run and the bench called for. Coverage of the RTL by the bench passes (90% of
 lines and branches) and runs in CI. From here on, an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit. The late changes (ECO 1 and ECO 2) come as patches in
-`eco/` applied to a copy, so that the frozen database can always be rebuilt.
+finding or a failing test, named in its commit. Since the freeze: the walk of commit 890aafc (reason: the
+routed report of b1e92cf left the ECO 1 endpoints under the reserve), the comparator count of 3cbe162
+(the placed counts of run 007), and the counter fix of 2cc0eb4 (a difference found by equivalence). The
+late changes (ECO 1 and ECO 2) come as patches in `eco/` applied to a copy, so that the frozen database
+can always be rebuilt.
 
 ## Documents
 
@@ -78,6 +84,8 @@ to a folder elsewhere; every result is rebuilt from committed files.
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
 | `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks (its steps have been run one by one, not yet together) |
+| `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
+| `make eco1-trial` | ECO 1 on a trial basis: `eco/eco1_trial.patch` on a copy of the RTL, synthesized, placed and routed in `build/tcu/eco1_trial` |
 
 `.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
 commit 113d515 took 43 minutes on this machine (unit benches 14 s, function checks 7 minutes, flow and
