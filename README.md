@@ -35,7 +35,7 @@ another.
 | Full scan, chains of at most 800 flops | 24 chains of 567 to 570 flops, each flushed | `make check-floorplan`, `make scan-check` |
 | Clock gating on comparators and trace banks | every comparator and bank gated | `make check-targets` |
 | DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 007 |
-| Routed netlist equal to the RTL | proved in functional mode | `make equiv`, sign-off equiv and rtl, run 007 |
+| Routed netlist equal to the RTL | proved in functional mode | sign-off equiv and rtl, run 007; `make equiv` in CI on 93bfe3c |
 | ECO 1 reserve: 95 ps on every endpoint it touches | 794 registers, worst +122.2 ps, none under 95 ps | `make eco1-reserve` on sign-off's parasitics, run 007 |
 | Power on the workload | 69.7 mW (leakage 5.2 mW) | sign-off power, run 007 |
 
@@ -88,6 +88,6 @@ to a folder elsewhere; every result is rebuilt from committed files.
 | `make eco1-trial` | ECO 1 on a trial basis: `eco/eco1_trial.patch` on a copy of the RTL, synthesized, placed and routed in `build/tcu/eco1_trial` |
 
 `.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
-commit 113d515 took 43 minutes on this machine (unit benches 14 s, function checks 7 minutes, flow and
-its checks 36 minutes); the constraint checks on the routed layout, 27 of those minutes, have since been
-left to the early run.
+commit 93bfe3c took 20 minutes on this machine (unit benches 9 s, function checks 5 minutes, flow and its
+checks 15 minutes) and passed: the same layout as run 007, the ECO 1 reserve at +122.2 ps on the
+parasitics of its layout and slack checks, and the routed netlist proved equal to the RTL.
