@@ -53,8 +53,8 @@ Runs
      - not routed
 
 With the reserve in the flow, 8 comparators come nearer 80,000 placed cells than 9 at both commits, so the
-build went to 8 (``NUM_COMPARATORS`` is a default of ``rtl/tcu.sv``; with the new walk the bench passed at 8 and
-at 9, and other sizes were not run).
+build went to 8 (``NUM_COMPARATORS`` is a default of ``rtl/tcu.sv``; with the new walk the bench passed at 8, 9
+and 28, and other sizes were not run).
 
 Whole sign-off of 3cbe162 (``signoff run signoff/tcu.toml -j 8 --record``, 30 minutes) ended in SIGNOFF
 PASS (28 checks; setup +40.6 ps at SS, hold +11.9 ps at FF). It was not kept: during that run the
@@ -119,6 +119,16 @@ of the function check on the same RTL.
      - 6,343
    * - Mutants, coverage
      - 29 of 30 and 18 of 20 caught; lines 100%, branches 99.0%
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` on commit 9e5bf65 cloned the repository beside this one, built it to GDS and ran the
+sign-off command and the project's own checks, in 32 minutes. Every step passed (11 of 11): the sign-off
+command ended in SIGNOFF PASS with 29 checks, its record check finding all 17 figures within 2% of the
+row that this run wrote, and ``eco1-reserve``, ``check-floorplan``, ``check-targets``, ``equiv`` and
+``scan-check`` passed with their self-tests. The layout was the same as this run's: worst ECO 1 register
++111.8 ps in the flow's report and +122.2 ps on sign-off's parasitics.
 
 ECO 1 on a trial basis
 ----------------------

@@ -83,7 +83,7 @@ to a folder elsewhere; every result is rebuilt from committed files.
 |---|---|
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks (its steps have been run one by one, not yet together) |
+| `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks (on commit 9e5bf65: 11 of 11 steps passed, SIGNOFF PASS with 29 checks, 32 minutes; run 007) |
 | `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
 | `make eco1-trial` | ECO 1 on a trial basis: `eco/eco1_trial.patch` on a copy of the RTL, synthesized, placed and routed in `build/tcu/eco1_trial` |
 
