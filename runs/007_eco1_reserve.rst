@@ -75,7 +75,9 @@ After the fix, eqcheck found no further difference but gave no proof either (INC
 no relation between the registers was found). The old and new walk differ in states that reset never
 reaches (a state register that is not one-hot), which a proof from reset has to exclude. A bounded check
 and a PDR proof of the same pair by SymbiYosys did not finish (bounded check still at step 5 after 15
-minutes, PDR stopped by hand at 20 minutes). The new walk is therefore not proved equal to run 006's; what
+minutes, PDR stopped by hand at 20 minutes). A register-matched comparison in Yosys (``equiv_make``,
+``equiv_simple``, ``equiv_induct``), with the state register forced one-hot in both copies, was still in
+``equiv_simple`` when its 40-minute limit ended it. The new walk is therefore not proved equal to run 006's; what
 stands is the top-level bench (16 items), the trigger unit bench (with the new case) and the routed
 netlist's proof against the new RTL (sign-off equiv and rtl).
 
