@@ -89,3 +89,9 @@ min = 252
 [[goal]]
 figure = "bench_trace_lost_records"
 max = 0
+
+# Outline at RTL freeze: the synthesized cells and the 32 macros at the
+# 55% starting utilization and a 3.5:1 aspect give 457.3 x 132.3 um.
+[[goal]]
+figure = "die_area_um2"
+max = 61000
