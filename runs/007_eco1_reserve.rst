@@ -64,22 +64,23 @@ Equivalence of the walk with run 006's
 --------------------------------------
 
 The sequencer and the eight counters of 890aafc, in a wrapper of their own, were synthesized and compared
-by eqcheck, from reset, with those of ed329e9 as the golden. It found ``COUNTER_STATUS`` of counter 6
-differing after 628 cycles: the single subtraction that 890aafc used for a THRESHOLD write took the held
-count plus its pending carry as a 33-bit sum, where the true count wraps at 2^32. Commit 2cc0eb4 flips the
-top bit of the difference where that sum wraps, as before, and commit 207c31e adds THRESHOLD writes in
-each cycle around a wrap of the whole count to the trigger unit bench; the bench fails on the counter of
-890aafc (two mismatches at seed 1) and passes on 2cc0eb4. Neither bench had reached the case before.
+by the equivalence checker, from reset, with those of ed329e9 as the golden. It found ``COUNTER_STATUS`` of
+counter 6 differing after 628 cycles: the single subtraction that 890aafc used for a THRESHOLD write took
+the held count plus its pending carry as a 33-bit sum, where the true count wraps at 2^32. Commit 2cc0eb4
+flips the top bit of the difference where that sum wraps, as before, and commit 207c31e adds THRESHOLD
+writes in each cycle around a wrap of the whole count to the trigger unit bench; the bench fails on the
+counter of 890aafc (two mismatches at seed 1) and passes on 2cc0eb4. Neither bench had reached the case
+before.
 
-After the fix, eqcheck found no further difference but gave no proof either (INCONCLUSIVE after 843 s:
-no relation between the registers was found). The old and new walk differ in states that reset never
-reaches (a state register that is not one-hot), which a proof from reset has to exclude. A bounded check
-and a PDR proof of the same pair by SymbiYosys did not finish (bounded check still at step 5 after 15
-minutes, PDR stopped by hand at 20 minutes). A register-matched comparison in Yosys (``equiv_make``,
-``equiv_simple``, ``equiv_induct``), with the state register forced one-hot in both copies, was still in
-``equiv_simple`` when its 40-minute limit ended it. The new walk is therefore not proved equal to run 006's; what
-stands is the top-level bench (16 items), the trigger unit bench (with the new case) and the routed
-netlist's proof against the new RTL (sign-off equiv and rtl).
+After the fix, the equivalence checker found no further difference but gave no proof either: it ended
+without a verdict after 843 s, having found no relation between the registers. The old and new walk differ
+in states that reset never reaches (a state register that is not one-hot), which a proof from reset has to
+exclude. A bounded check and a PDR proof of the same pair by SymbiYosys did not finish (bounded check still
+at step 5 after 15 minutes, PDR stopped by hand at 20 minutes). A register-matched comparison in Yosys
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``), with the state register forced one-hot in both
+copies, was still in ``equiv_simple`` when its 40-minute limit ended it. The new walk is therefore not
+proved equal to run 006's; what stands is the top-level bench (16 items), the trigger unit bench (with the
+new case) and the routed netlist's proof against the new RTL (sign-off equiv and rtl).
 
 Whole sign-off of 207c31e
 -------------------------
@@ -172,3 +173,160 @@ does not show: the trial re-synthesizes and re-places the whole block, while the
 script on the frozen routed database. As written, the patch's masks repeat for each of the eight states
 that start a part, so grafted as it stands it would likely take more than the 300 cells that the plan
 allows; the ECO revision still has to be sized.
+
+Hold buffers
+------------
+
+The routed layout of 207c31e holds 6,343 hold buffers, 7.2% of its 88,533 logic cells. The flow's repair
+names every buffer that it adds for hold ``hold*``. Of these, 4,515 come from the repair after the clock
+tree and 1,828 from the repair on extracted parasitics after routing, as the two stages' logs also report.
+A listing of the cells in ``3_place.odb``, ``4_cts.odb`` and ``5_2_route.odb``, made once and not kept,
+showed no other cell added by routing and no ``hold*`` cell before the tree.
+
+``scripts/hold_buffers.tcl`` reads the database and walks the netlist without timing. From each hold
+buffer it follows the net forward through buffers and inverters (some of the setup repair's inverters sit
+on these paths) to the pins where the path ends, and back to the port or cell output where it starts.
+The clock is the port reached from the end's clock pin back through the tree and its clock gates, and the
+unit is the first part of the end's instance name. An end at a gate input is followed on through the logic
+to the registers and SRAM pins behind it, which give the clock and unit. A buffer whose every end is a scan
+flop's SI pin sits on a scan shift path, which comes from ``scan_in`` or from the previous flop of the
+chain. A buffer with no SI end sits on a functional path, counted at an SRAM pin if any end is one, else at
+a D pin if any end is one, else at a gate input. The script exits with code 1 on a database without hold
+buffers and on any end, start or clock that it has no rule for. It did so on ``3_place.odb`` and on three
+copies of ``6_final.odb`` edited to leave one hold buffer driving nothing, to end a chain at a scan-enable
+pin and to cut an SRAM's clock.
+
+It ran from the project's root in the layout tool that ``LAYOUT_EXE`` names in ``tools/tools.mk``, with two
+threads, on the database of the sign-off above. A second run on ``4_cts.odb`` gave the buffers of the repair
+after the tree, and the last column of the first table below is the difference of the two::
+
+    DB=build/tcu/results/asap7/tcu/base/6_final.odb OUT=build/tcu/hold_buffers.txt \
+        $LAYOUT_EXE -threads 2 -exit scripts/hold_buffers.tcl
+
+OpenROAD 26Q2 does not read this database (schema revision 0.139 against its 0.129). As a cross-check the
+same script ran in OpenROAD on ``6_final.def``, with the cell and SRAM LEFs read in place of ``read_db``,
+and gave the same line for every buffer. No timing is read, so ``6_final.sdc`` is not needed; its clocks
+are the ports ``core_clk`` and ``dbg_clk``.
+
+The build records no commit. Each stamp in ``build/tcu/stamps`` holds a hash of its stage's inputs, and we
+computed these hashes again for the committed trees. The synthesis stamp matches 2cc0eb4, 207c31e and
+every later commit up to 21bff83, whose RTL and flow inputs are the same, and not 3cbe162. Each later stamp
+matches the database that the stage before it left. The database therefore comes from the RTL and flow of
+207c31e, though a change to a file that no stamp lists would not show.
+
+.. list-table:: Hold buffers of ``6_final.odb`` by capture clock and path kind
+   :header-rows: 1
+
+   * - Path kind
+     - core_clk
+     - dbg_clk
+     - All
+     - Added after routing
+   * - Scan shift, from ``scan_in``
+     - 1
+     - 4
+     - 5
+     - 1
+   * - Scan shift, chain link between flops
+     - 3,906
+     - 41
+     - 3,947
+     - 1,377
+   * - Functional, D pins
+     - 1,752
+     - 2
+     - 1,754
+     - 218
+   * - Functional, SRAM pins
+     - 459
+     - 0
+     - 459
+     - 193
+   * - Functional, gate inputs
+     - 73
+     - 42
+     - 115
+     - 13
+   * - Both scan and functional ends
+     - 63
+     - 0
+     - 63
+     - 26
+   * - All
+     - 6,254
+     - 89
+     - 6,343
+     - 1,828
+
+Scan shift paths hold 3,952 of the buffers (62%) and functional paths 2,328 (37%). Over the design, 3,443
+of the 13,654 scan flops have their SI pin behind a chain-link hold buffer. The 63 buffers with both kinds
+of ends sit where one flop output feeds the next flop's SI pin and a functional pin as well, 45 of them
+inside u_ingress; the walk cannot tell which of those ends needed the buffer.
+
+.. list-table:: Functional hold buffers by unit
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - D pins
+     - SRAM pins
+     - Gate inputs
+   * - u_ingress
+     - core_clk
+     - 1,738
+     - 0
+     - 0
+   * - u_trace_buffer
+     - core_clk
+     - 1
+     - 459
+     - 73
+   * - u_packer
+     - core_clk
+     - 10
+     - 0
+     - 0
+   * - u_compressor
+     - core_clk
+     - 3
+     - 0
+     - 0
+   * - u_link
+     - dbg_clk
+     - 2
+     - 0
+     - 42
+   * - u_sequencer, g_counter, g_comparator, u_config
+     - core_clk
+     - 0
+     - 0
+     - 0
+
+Of the D-pin buffers in u_ingress, 1,528 start at the ``ret_record`` ports, and the 42 at u_link's gate
+inputs start at ``link_in_data``. 464 hold buffers end at SRAM (``fakeram_256x64``) pins, the 459 above and
+5 with both kinds of ends, most of them on write data (``wd_in``). Another 79 reach SRAM pins only through
+the gates in front of them (the 73 gate-input buffers of u_trace_buffer and 6 with both kinds of ends).
+
+What this means for an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 is to be a script on the routed database, so the repair that follows it is the routed one, on
+extracted parasitics with a 10 ps hold margin. After this layout's repair every hold check has at least
++14.6 ps at FF in the flow's final report, so that repair adds buffers only where the ECO's own cells or
+wiring bring a path under 10 ps, and each of them counts against the 300 cells.
+
+New flops are where this is likely. Every flop in the design is a scan flop, and a new one stitched into a
+chain makes a new link from the previous flop's QN pin to its SI pin, with no logic between, where clock
+skew alone decides hold. Such links took 576 hold buffers for the 1,160 scan flops of g_counter, 804 for
+the 1,476 of g_comparator and 201 for the 977 of u_sequencer, so an ECO should plan on about one hold
+buffer for every two new flops in a counter and one for every five in the sequencer. The routed repair
+alone put 1,377 of its 1,828 buffers on such links. A flop left off the chains needs no link but is not
+scanned.
+
+New logic in front of the registers that ECO 1 changes is more likely to need setup repair than hold
+repair. No hold buffer sits on a functional path of u_sequencer, g_counter or g_comparator, which suggests
+that their register-to-register paths carry enough logic for hold at this skew, and the ECO's masks and
+selects add to those paths. A new register fed straight from another register, such as a copy of a state
+bit, is the exception: it is a short path like a chain link and should be expected to take hold buffers.
+The functional hold buffers sit at the ``ret_record`` inputs of u_ingress and at the SRAM pins of
+u_trace_buffer, which ECO 1 does not touch.
