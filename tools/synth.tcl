@@ -30,13 +30,27 @@ set_keep_registers
 set_design_rules -same_polarity
 set_flatten_separator /
 
+# An ECO revision keeps its changed logic in modules of their own, so that the ECO script grafts
+# exactly those cells onto the routed database of the revision before.
+if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
+    set_keep_hierarchy -ports {*}$::env(KEEP_MODULES)
+}
+
 read_rtl -top tcu {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/tcu_func.sdc
 
 # ECO 1 reserve: the registers that ECO 1 changes are built for 95 ps of slack beyond the clock's
 # (constraints/tcu_reserve.tcl says why).
 source constraints/tcu_reserve.tcl
-set_path_margin -setup $eco1_reserve_ps -to [eco1_registers] -comment "ECO 1 reserve"
+set_path_margin -setup $eco1_aim_ps -to [eco1_registers] -comment "ECO 1 reserve"
+set_path_margin -setup $eco1_flag_margin_ps -to [eco1_flag_registers] -comment "ECO 1 breakpoint flags"
+
+# An ECO revision's synthesis builds its changed logic for the routed base, whose taps come later
+# than this netlist's estimate has them: the registers behind it get this much more margin.
+if {[info exists ::env(ECO_SYNTH_MARGIN)] && $::env(ECO_SYNTH_MARGIN) ne ""} {
+    set_path_margin -setup [expr {$eco1_aim_ps + $::env(ECO_SYNTH_MARGIN)}] -to [eco1_registers] \
+        -comment "ECO changed logic"
+}
 
 # Stages of the build guide the equivalence check.
 synthesize -stages $report_dir/stages

@@ -6,6 +6,7 @@ export FLOW_HOME PLATFORM_DIR
 
 # Synthesis: gatesyn, run from the project's root (arguments: netlist, report folder, RTL files)
 SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+SYNTHESIZE_IN = gatesyn --run-record $(1)/run.json tools/synth.tcl
 
 # Layout: OpenROAD-flow-scripts with laypnr as its OpenROAD
 LAYOUT_EXE = /usr/local/bin/laypnr
@@ -22,6 +23,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYOUT_EXE) PROJECT_DIR=$(CURDIR) TCU_NETLIST=$(abspath $(NETLIST)) \
     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl \
     ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
+
+# The flow in the build folder of an ECO revision (arguments: folder, revision, netlist)
+FLOW_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) FLOW_VARIANT=$(2) \
+    OPENROAD_EXE=$(LAYOUT_EXE) PROJECT_DIR=$(CURDIR) TCU_NETLIST=$(abspath $(3)) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # Our own layout scripts (OpenROAD Tcl) run in laypnr, which reads the flow's databases.
 LAYOUT = $(LAYOUT_EXE) -threads 8 -exit
