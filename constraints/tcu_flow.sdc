@@ -7,12 +7,17 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 85 [get_clocks dbg_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk dbg_clk}]
 
-# ECO 1 reserve: the registers that ECO 1 changes are timed with 95 ps more setup uncertainty than
-# core_clk's 28 ps, so that placement, the tree's repair and the routed repair keep that slack for the
-# patch. This tightens the flow only; sign-off times these registers at core_clk's own uncertainty,
+# ECO 1 reserve: the registers that ECO 1 changes are timed with 125 ps more setup uncertainty than
+# core_clk's 28 ps, so that placement, the tree's repair and the routed repair keep at least the 95 ps
+# of the reserve for the patch. This tightens the flow only; sign-off times these registers at core_clk's own uncertainty,
 # and the flow's reports take the reserve off again before they give slack.
 source constraints/tcu_reserve.tcl
-set_clock_uncertainty -setup [expr {28 + $eco1_reserve_ps}] [eco1_clock_pins]
+set_clock_uncertainty -setup [expr {28 + $eco1_aim_ps}] [eco1_clock_pins]
+set_clock_uncertainty -setup [expr {28 + $eco1_flag_margin_ps}] [eco1_flag_clock_pins]
+set_max_delay $eco1_tap_ps -ignore_clock_latency -to [eco1_tap_pins]
+set_load $eco1_tap_load_ff [eco1_tap_nets]
+set_load $eco1_open_load_ff [eco1_open_nets]
+set_max_delay $eco2_tap_ps -ignore_clock_latency -to [eco2_tap_pins]
 
 # scan_en and test_mode get no case analysis here, so the flow also times and repairs the shift
 # paths (hold above all) at the functional clocks. Sign-off holds them by case analysis per mode.

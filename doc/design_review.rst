@@ -68,7 +68,7 @@ the plan added rows 13 to 15.
      - The walk exposes its intermediate states and per-slot breakpoint flags, and every endpoint that ECO 1
        touches keeps 95 ps of setup slack.
      - Run 007: the 794 registers that ECO 1 changes keep +111.8 ps after routing at SS, none under 95 ps
-       (``make eco1-reserve`` on sign-off's parasitics); ``make eco1-trial`` synthesizes, places and routes
+       (``make eco1-reserve`` on sign-off's parasitics); the trial build of that run synthesized, placed and routed
        ``eco/eco1_trial.patch`` (run 007). Run 005 was the first, failed, attempt
    * - 8
      - A read mux in the central gap drew 2,048 read wires across the macro rows, where M6 is the only
@@ -121,3 +121,52 @@ the plan added rows 13 to 15.
      - An update that wraps also raises the event, which holds until a group with a valid slot has been
        walked with it. Model and RTL follow the same rule.
      - ``+test=counters`` (count 0xFFFFFFFE, threshold 0xFFFFFFFF, six matches)
+   * - 16
+     - The base with the ECO 1 taps fails the whole-top lint: the late part's count field is no longer read,
+       and the taps that only ECO 1 reads are unused in the base.
+     - serious
+     - The parts keep no count at all, and the read-only taps (``state_after``, ``capture_after``,
+       ``slot_open``) have lint waivers whose reason is that only ECO 1 reads them.
+     - ``make top-lint``
+   * - 17
+     - Working out the counted slots after the last selection costs the walk loop a gate and its taps, which
+       synthesis estimates at 37 ps below the 95 ps reserve at the ECO 1 registers.
+     - serious
+     - The layout aims at 125 ps at those registers, and each part's counted slots are a one-level shift of
+       its first slot's count flag. The reserve is measured on the routed base, not on synthesis's estimate.
+     - ``make eco1-reserve`` on sign-off's parasitics (run 008)
+   * - 18
+     - The floorplan marks every tap dont-touch, among them the states after slots 0 and 2 that select the
+       later slots, so layout cannot buffer them.
+     - kept
+     - The ECO script must find every tap by name in the routed database. The routed base meets setup with
+       them held (+44.6 ps at SS in the flow's report, run 008).
+     - ``flow-check``; run 008
+   * - 19
+     - The 720 ps bound on the taps that the base does not read leaves the stop logic less time than its
+       comment claims, and an unloaded tap gets the smallest driver.
+     - serious
+     - The bound's derivation counts the stop logic and the reset gate (110 ps) against the 900 ps that the
+       registers allow, and each such tap, and each open flag, is built for the load that ECO 1 adds.
+     - Run 008 (ECO 1 closes on the routed base)
+   * - 20
+     - The flag margin at ``bp_req`` and ``bp_slot`` and the taps' bound are not measured on sign-off's
+       terms, and the reports that take the reserve off keep the bound, which ends every path through a tap.
+     - minor
+     - The placed and final reports take the bound off as well. The flag margin and the taps' arrival are
+       left unmeasured by any own check, since ECO 1's own sign-off times the paths through them.
+     - ECO 1 sign-off (run 008)
+   * - 21
+     - ``update_wrap`` drives nothing in the base, so ECO 2 would read a tap that layout builds at the
+       smallest size.
+     - minor
+     - ``wrap_pending`` now takes the wrap from ``update_wrap``, which is the same function, so the tap is
+       read in the base and built for the reserve.
+     - ``+test=counters``; run 008
+   * - 22
+     - The walk budget, Late changes and the flow's description still told of the ECO 1 trial patch and 794
+       reserve registers.
+     - minor
+     - The three passages follow the RTL: the parts' shift in the budget, the masks of ECO 1, and 791
+       registers.
+     - none, documents only

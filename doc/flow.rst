@@ -34,6 +34,8 @@ Target                      What it does                                   Resul
 ``make routed-picture``     layout picture of the final DEF                ``build/tcu/routed.png``
 ``make pin-order``          pins of the final DEF by edge, for neighbours  ``build/tcu/pin_order.txt``
 ``make slack``              sign-off of slack and electrical rules         ``build/signoff_slack/``
+``make handoff``            hand-off views of a revision (``REVISION``)    ``build/handoff/REVISION/``
+``make handoff-update``     the committed views of that revision           ``handoff/REVISION/``
 =========================== ============================================== ================================
 
 Reports named without a folder are under ``build/tcu/reports/asap7/tcu/base/``. ``make slack``
@@ -51,13 +53,19 @@ installation (``/opt/signoff/sdc.tcl``).
 Placement and routing use a third file, ``tcu_flow.sdc``. It has the functional clocks and leaves
 ``scan_en`` and ``test_mode`` free, so that the shift paths are timed and their hold repaired at
 the functional clocks as well. Its scan ports are timed for hold only. It also carries the ECO 1
-reserve: ``tcu_reserve.tcl`` names the 794 registers that ECO 1 changes (the walk's state and state
-number, the capture flags, the arcs' condition registers, and each counter's count, distance, wrap and
-event registers), and ``tcu_flow.sdc`` gives their clock pins 95 ps more setup uncertainty than
-``core_clk``'s 28 ps, so that every repair works for the 95 ps that the specification keeps for ECO 1.
-Synthesis builds the same registers for that reserve with a path margin (``tools/synth.tcl``). The
-placed and routed reports take the reserve off again and give every figure on sign-off's terms, and
-``make eco1-reserve`` measures these registers on the parasitics that the sign-off command extracted.
+reserve: ``tcu_reserve.tcl`` names the 791 registers that ECO 1 changes (the walk's state, the capture
+flags, the arcs' condition registers, and each counter's count, distance, wrap and event registers), and
+``tcu_flow.sdc`` gives their clock pins 125 ps more setup uncertainty than ``core_clk``'s 28 ps, so that
+every repair works for at least the 95 ps that the specification keeps for ECO 1. Synthesis builds the
+same registers with a path margin of 125 ps (``tools/synth.tcl``). The same file readies the taps at
+which the ECOs join the logic: ``bp_req`` and ``bp_slot`` get 270 ps more setup uncertainty, so that the
+breakpoint and open flags come as early as the count flags that ECO 1 masks with them; the taps that the
+base does not read are bounded by a maximum delay from their launching clock (720 ps, and 760 ps for
+the counters' wrap), and they and the open flags are built for the load that ECO 1 puts on them
+(``set_load``). The placed and routed reports take all of this off again and give every figure on
+sign-off's terms, and ``make eco1-reserve`` measures the reserve registers on the parasitics that the
+sign-off command extracted. None of it reaches sign-off, whose constraints are ``tcu_func.sdc`` and
+``tcu_shift.sdc``.
 
 Every exception has a written reason in the file. The crossings between ``core_clk`` and
 ``dbg_clk`` and the two reset pins are bounded by one core period (``set_max_delay

@@ -497,15 +497,30 @@ needed, and no chain ends on a synchronizer's first stage.
 Late changes
 ------------
 
-ECO 1 (a breakpoint stops later slots of its group from advancing the state, counting and being captured)
-touches the walk loop. The walk therefore exposes its six intermediate states and per-slot breakpoint flags.
-Since the counted slots and capture of slots 1 and 2 and of slots 3 to 5 are worked out ahead for each
-state that starts those parts, ECO 1 is a mask inside each part, worked out ahead with it, a block of a
-whole part by a breakpoint before it, and a priority select of the state at the end of the chain
-(``eco/eco1_trial.patch``). Every endpoint that ECO 1 touches keeps at least 95 ps (10% of the period) of
-setup slack, and each milestone synthesizes, places and routes the patch on a trial basis
-(``make eco1-trial``). ECO 2 (a
-packet-writable bit makes counters hold instead of wrapping) uses the reserved bit 7 of ``CTR_CONTROL``.
+Two late functional changes are made to the frozen design as revisions of the block. Revision eco1 is the
+base with ECO 1, and revision eco2 is eco1 with ECO 2. The base revision behaves as this document and
+*Rila-TCU interface* describe it. What each revision changes at the ports and registers is specified in
+*Rila-TCU interface*, Walk after a breakpoint and Counter hold.
+
+In revision eco1 the first breakpoint of a group ends the walk of that group (ECO 1). The slots after it no
+longer move the state, fire actions, count or get captured, and the state after the group is the one after
+the breakpoint. ECO 1 touches the walk loop, so the base is built for it. The walk gives each slot's
+breakpoint flag, the state and capture state after each slot and each counter's count flag of each slot,
+and the counted slots of slots 1 and 2 and of slots 3 to 5 are the count flag of the part's first slot,
+one-hot, moved up by those of the others. ECO 1 then masks the count flags and capture of the slots after
+the first breakpoint and picks the state and capture state after the breakpoint's slot, some 90 cells at
+one place. Every endpoint that ECO 1 touches keeps at least 95 ps (10% of the period) of setup slack in
+the base.
+
+In revision eco2 the reserved bit 7 of ``CTR_CONTROL`` becomes HOLD, which the host sets with a register
+write (ECO 2). A counter with HOLD set stops at 0xFFFF_FFFF instead of wrapping and stays there until
+``COUNT`` is written.
+
+Each ECO is made as a script on the routed database of its start revision, ``flow/eco1.tcl`` on the base
+and ``flow/eco2.tcl`` on eco1. The changes to the RTL, the reference model and the testbench are kept as
+the patches ``eco/eco1.patch`` and ``eco/eco2.patch``, which make applies to copies under ``build/``. The
+base keeps nets at the end of the walk for ECO 1 and in each counter for ECO 2, so that the changed logic
+joins there.
 
 Timing budget of the walk loop
 ------------------------------
@@ -520,8 +535,8 @@ the pessimism that the common part gives back, come on top and are counted in th
 budget.
 
 Gate levels are counted in the RTL as written, with an n-way one-hot selection taken as two levels. The
-path to a condition register has 17 levels, which leaves 41 ps a level; the path to a counter register has
-13 and keeps 163 ps of its budget spare.
+path to a condition register has 18 levels, which leaves 39 ps a level; the path to a counter register has
+14 and keeps 154 ps of its budget spare.
 
 .. list-table:: Walk loop budget at SS (ps), as the RTL is written
    :header-rows: 1
@@ -533,31 +548,31 @@ path to a condition register has 17 levels, which leaves 41 ps a level; the path
      - RTL
    * - first true arc of a slot, in every state (next state, count flags with source and enable)
      - 4
-     - 163
+     - 154
      - ``resolve`` in the sequencer
    * - three selections by the state before a slot (slot 0; slots 1 and 2; slots 3 to 5)
      - 6
-     - 245
+     - 231
      - ``select_step``, ``select_part``
-   * - counted slots of slots 3 to 5, one-hot, from slot 5's flag
-     - 1
-     - 41
-     - ``late_parts``
+   * - counted slots of each part, one-hot: the first slot's count flag moved up by the others'
+     - 2
+     - 77
+     - ``middle_count``, ``late_count``
    * - counter: last selection among the next values (to a counter register)
      - 2
-     - 82
+     - 77
      - ``update`` in the counter
    * - event after the walk, from the counter's need (to a condition register)
      - 2
-     - 82
+     - 77
      - ``at_least``
    * - event term of the arc: the event chosen by the arc's counter
      - 3
-     - 122
+     - 116
      -
    * - condition: comparator term and event term
      - 1
-     - 41
+     - 39
      -
    * - to a condition register
      - 17

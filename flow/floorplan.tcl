@@ -3,6 +3,21 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Taps of the late changes
+# Synthesis keeps the nets at which ECO 1 and ECO 2 join the logic. The layout's repairs may not
+# rebuild or rename them, or the ECO scripts could not find them in the routed database.
+set tap_pattern {^(u_sequencer/(state_after|slot_breakpoint|slot_open|capture_after|count_slot[1-5]|capture_next|capture_on_next)|g_counter\[[0-9]+\]\.u_counter/(read_select|write_select|write_control|walk_need|written_event|update_wrap)|u_config/unit_rdata)(\[[0-9]+\])*$}
+set taps 0
+foreach net [$block getNets] {
+    if {[regexp $tap_pattern [string map {\\ {}} [$net getName]]]} {
+        $net setDoNotTouch 1
+        incr taps
+    }
+}
+if {$taps != 207} {
+    error "floorplan: $taps nets of the late changes' taps, not 207"
+}
+
 # Synthesized area, cells and macros apart
 set cell_area 0.0
 set macro_area 0.0

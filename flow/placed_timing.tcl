@@ -7,6 +7,9 @@ estimate_parasitics -placement
 # slack is on sign-off's terms.
 source constraints/tcu_reserve.tcl
 unset_clock_uncertainty -setup [eco1_clock_pins]
+unset_clock_uncertainty -setup [eco1_flag_clock_pins]
+unset_path_exceptions -setup -to [eco1_tap_pins]
+unset_path_exceptions -setup -to [eco2_tap_pins]
 
 set out $::env(TIMING_OUT)
 file mkdir $out

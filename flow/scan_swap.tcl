@@ -20,12 +20,24 @@ foreach inst [$block getInsts] {
     foreach pin {CLK D QN} {
         lappend connections $pin [[$inst findITerm $pin] getNet]
     }
+
+    # The taps of the late changes are dont-touch nets; a flop on one is rebuilt all the same.
+    set held {}
+    foreach {pin net} $connections {
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] $name]
     foreach {pin net} $connections {
         if {$net ne "NULL"} {
             [$scan_inst findITerm $pin] connect $net
         }
+    }
+    foreach net $held {
+        $net setDoNotTouch 1
     }
     [$scan_inst findITerm SE] connect $scan_enable
     incr swapped

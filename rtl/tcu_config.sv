@@ -329,10 +329,11 @@ module tcu_config
         end
     end
 
-    logic [31:0] local_rdata;
-    logic        local_hit;
-    logic [31:0] unit_rdata;
-    logic        unit_hit;
+    // Synthesis keeps unit_rdata, where a late change to the counters joins the read data.
+    logic [31:0]            local_rdata;
+    logic                   local_hit;
+    (* keep *) logic [31:0] unit_rdata;
+    logic                   unit_hit;
 
     always_comb begin
         unit_rdata = local_rdata;

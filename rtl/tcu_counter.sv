@@ -40,15 +40,23 @@ module tcu_counter
     localparam logic [1:0] OFFSET_STATUS = 2'd3;
 
     // Address decode
-    logic [1:0] offset;
-    logic       selected;
-    logic       write_count;
-    logic       write_threshold;
+    // Synthesis keeps the nets marked keep here and below, so that a late change to the counter (see
+    // the specification, Late changes) can be grafted onto the routed database at them.
+    logic [1:0]           offset;
+    logic                 selected;
+    (* keep *) logic      read_select;
+    (* keep *) logic      write_select;
+    (* keep *) logic      write_control;
+    logic                 write_count;
+    logic                 write_threshold;
 
     assign offset = bus_address[1:0];
     assign selected = bus_valid && bus_address[15:2] == BASE[15:2];
-    assign write_count = selected && bus_write && offset == OFFSET_COUNT;
-    assign write_threshold = selected && bus_write && offset == OFFSET_THRESHOLD;
+    assign read_select = selected && !bus_write;
+    assign write_select = selected && bus_write;
+    assign write_control = write_select && offset == OFFSET_CONTROL;
+    assign write_count = write_select && offset == OFFSET_COUNT;
+    assign write_threshold = write_select && offset == OFFSET_THRESHOLD;
 
     // Configuration registers
     logic        config_clk;
@@ -70,13 +78,13 @@ module tcu_counter
             counter_source <= 1'b0;
             counter_comparator <= '0;
             threshold <= '0;
-        end else if (selected && bus_write) begin
-            if (offset == OFFSET_CONTROL) begin
+        end else begin
+            if (write_control) begin
                 counter_enable <= bus_wdata[0];
                 counter_source <= bus_wdata[1];
                 counter_comparator <= bus_wdata[6:2];
             end
-            if (offset == OFFSET_THRESHOLD) begin
+            if (write_threshold) begin
                 threshold <= bus_wdata;
             end
         end
@@ -99,7 +107,7 @@ module tcu_counter
             bus_rdata <= '0;
         end else begin
             bus_hit <= selected;
-            bus_rdata <= (selected && !bus_write) ? read_value : '0;
+            bus_rdata <= read_select ? read_value : '0;
         end
     end
 
@@ -136,6 +144,7 @@ module tcu_counter
     logic [3:0] wrap_need;
     logic [2:0] event_need;
     logic       wrap_hold;
+    (* keep *) logic [2:0] walk_need;
 
     assign threshold_need = distance_negative ? 3'd0 : (distance_large ? 3'd7 : distance_low);
     assign wrap_need = count_full ? 4'd8 - 4'(count_low) : 4'd8;
@@ -144,12 +153,14 @@ module tcu_counter
 
     // The count flags that set the event after this walk, 0 for always and 7 for never. The sequencer
     // keeps its own copy of the event from the same need and flags.
-    assign counter_need = wrap_hold ? 3'd0 : event_need;
+    assign walk_need = wrap_hold ? 3'd0 : event_need;
+    assign counter_need = walk_need;
 
     // Host writes
     logic [32:0] count_written_distance;
     logic [32:0] threshold_written_distance;
     logic [32:0] written_distance;
+    (* keep *) logic written_event;
 
     assign counter_write = write_count || write_threshold;
     assign count_written_distance = {1'b0, threshold} - {1'b0, bus_wdata};
@@ -158,7 +169,8 @@ module tcu_counter
     assign threshold_written_distance = ({1'b0, bus_wdata} - {1'b0, count_upper, count_low} - {29'd0, count_carry, 3'd0})
         ^ {count_carry && &count_upper, 32'd0};
     assign written_distance = write_count ? count_written_distance : threshold_written_distance;
-    assign counter_written_event = write_count ? bus_wdata >= threshold : count_true >= bus_wdata || wrap_hold;
+    assign written_event = write_count ? bus_wdata >= threshold : count_true >= bus_wdata || wrap_hold;
+    assign counter_written_event = written_event;
 
     // Update for each increment
     // Every register that follows the walk gets its next value for an increment of 0 to 6 from the
@@ -184,6 +196,7 @@ module tcu_counter
     update_t update_by [7];
     update_t written;
     update_t update;
+    (* keep *) logic update_wrap;
 
     // The next step of the wide tests, for a carry or borrow
     assign upper_two_below_full = count_carry ? count_upper == 29'h1FFF_FFFC : count_upper == 29'h1FFF_FFFD;
@@ -250,6 +263,8 @@ module tcu_counter
         end
     end
 
+    assign update_wrap = update.distance_wrap;
+
     // The event resets to 1, since the count and threshold both reset to 0.
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -276,11 +291,11 @@ module tcu_counter
             distance_upper <= counter_write ? written_distance[32:3] : distance_upper_true;
             distance_low <= update.distance_low;
             distance_borrow <= update.distance_borrow;
-            distance_wrap <= update.distance_wrap;
+            distance_wrap <= update_wrap;
             distance_negative <= update.distance_negative;
             distance_large <= update.distance_large;
             distance_one <= update.distance_one;
-            wrap_pending <= update.wrap_pending;
+            wrap_pending <= counter_write ? written.wrap_pending : wrap_hold || update_wrap;
             counter_event <= update.counter_event;
         end
     end

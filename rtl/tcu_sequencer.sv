@@ -3,9 +3,9 @@
 // walk in the same cycle leaves behind. The walk stage then takes the six slots in order: each slot's
 // first true arc moves the state and fires its actions. Every slot resolves its arcs for all eight states
 // at once, so only one-hot selections by the state before a slot run in series, and composing the later
-// slots ahead of time leaves three of them. What the counters need of slots 1 and 2, and of slots 3 to
-// 5, is worked out for each state that starts those slots, so the last selection hands each counter
-// the number of its counted slots in one-hot form, with no adding behind the chain.
+// slots ahead of time leaves three of them. Each counter then gets the number of its counted slots in
+// slots 1 and 2, and in slots 3 to 5, in one-hot form: the count flag of the first slot of the part,
+// moved up by those of the others, with no adding behind the chain.
 module tcu_sequencer
     import tcu_pkg::*;
 #(
@@ -63,26 +63,26 @@ module tcu_sequencer
         logic       enable;
     } arc_t;
 
-    // What the first true arc of a slot does, with its state number in binary too. A counter's count
+    // What the first true arc of a slot does. A counter's count
     // flag is set by the arc's count action where the counter counts actions, and by its comparator's
     // match in the slot where it counts matches; a disabled counter counts nothing.
     typedef struct packed {
         logic [STATES-1:0]   next_state;
-        logic [2:0]          number;
         logic                arm;
         logic                stop;
         logic                breakpoint;
         logic [COUNTERS-1:0] count;
     } step_t;
 
-    // What a part of the chain (slots 1 and 2, or slots 3 to 5) does, for the state that starts it: the
-    // number of slots that each counter counts, one-hot (bit n for n slots), and its effect on capture.
-    // A slot of the part captures if capture is on before the part and pass is set, or if set is set;
-    // pass_end and set_end give capture after the part in the same way.
+    // What a part of the chain (slots 1 and 2, or slots 3 to 5) does to capture, for the state that
+    // starts it. A slot of the part captures if capture is on before the part and pass is set, or if set
+    // is set; pass_after and set_after give capture after the part's first and second slots in the same
+    // way, and pass_end and set_end after the part.
     typedef struct packed {
-        logic [COUNTERS-1:0][3:0] count;
         logic [2:0]               pass;
         logic [2:0]               set;
+        logic [1:0]               pass_after;
+        logic [1:0]               set_after;
         logic                     pass_end;
         logic                     set_end;
     } part_t;
@@ -95,20 +95,18 @@ module tcu_sequencer
         input arc_t [ARCS-1:0]                state_arcs,
         input logic [ARCS-1:0][COUNTERS-1:0]  arc_counts,
         input logic [COUNTERS-1:0]            match_counts,
-        input logic [2:0]                     hold_number
+        input logic [2:0]                     hold_state
     );
         step_t step;
         logic  taken;
 
         step = '0;
-        step.next_state = STATES'(1) << hold_number;
-        step.number = hold_number;
+        step.next_state = STATES'(1) << hold_state;
         taken = 1'b0;
         for (int a = 0; a < ARCS; a++) begin
             if (condition[a] && !taken) begin
                 taken = 1'b1;
                 step.next_state = STATES'(1) << state_arcs[a].next_state;
-                step.number = state_arcs[a].next_state;
                 step.arm = state_arcs[a].arm;
                 step.stop = state_arcs[a].stop;
                 step.breakpoint = state_arcs[a].breakpoint;
@@ -293,13 +291,8 @@ module tcu_sequencer
     step_t [SLOTS-1:0]                    slot_step;
     part_t                                middle;
     part_t                                late;
-    logic [STATES-1:0]                    state_after [SLOTS];
-    logic [SLOTS-1:0]                     slot_breakpoint;
     logic                                 capture_first;
     logic                                 capture_middle;
-    logic [SLOTS-1:0]                     capture_next;
-    logic                                 capture_on_next;
-    logic [2:0]                           seq_state_next;
     logic [2:0]                           bp_slot_next;
 
     assign state_start = restart_pending ? STATES'(1) : state;
@@ -351,18 +344,6 @@ module tcu_sequencer
 
             middle_parts[q] = '0;
             late_parts[q] = '0;
-            for (int k = 0; k < COUNTERS; k++) begin
-                logic [2:0] pair;
-
-                pair = {relative_step[1][q].count[k] && relative_step[2][q].count[k],
-                        relative_step[1][q].count[k] ^ relative_step[2][q].count[k],
-                        !relative_step[1][q].count[k] && !relative_step[2][q].count[k]};
-                middle_parts[q].count[k] = {1'b0, pair};
-                pair = {relative_step[3][q].count[k] && relative_step[4][q].count[k],
-                        relative_step[3][q].count[k] ^ relative_step[4][q].count[k],
-                        !relative_step[3][q].count[k] && !relative_step[4][q].count[k]};
-                late_parts[q].count[k] = relative_step[5][q].count[k] ? {pair, 1'b0} : {1'b0, pair};
-            end
 
             pass = 1'b1;
             set = 1'b0;
@@ -371,6 +352,8 @@ module tcu_sequencer
                 middle_parts[q].set[s-1] = set || relative_step[s][q].arm;
                 set = (set || relative_step[s][q].arm) && !relative_step[s][q].stop;
                 pass = pass && !relative_step[s][q].stop;
+                middle_parts[q].pass_after[s-1] = pass;
+                middle_parts[q].set_after[s-1] = set;
             end
             middle_parts[q].pass_end = pass;
             middle_parts[q].set_end = set;
@@ -382,6 +365,10 @@ module tcu_sequencer
                 late_parts[q].set[s-3] = set || relative_step[s][q].arm;
                 set = (set || relative_step[s][q].arm) && !relative_step[s][q].stop;
                 pass = pass && !relative_step[s][q].stop;
+                if (s < SLOTS - 1) begin
+                    late_parts[q].pass_after[s-3] = pass;
+                    late_parts[q].set_after[s-3] = set;
+                end
             end
             late_parts[q].pass_end = pass;
             late_parts[q].set_end = set;
@@ -402,10 +389,56 @@ module tcu_sequencer
         late = select_part(step[2].next_state, late_parts);
     end
 
-    // Intermediate states and breakpoints, as ECO 1 uses them
+    // Taps for ECO 1
+    // Synthesis keeps these nets, so that a late change to the end of the walk can be grafted onto the
+    // routed database at them. The states and capture after slots 1, 3 and 4 serve only that change.
+    (* keep *) logic [STATES-1:0]         state_after [SLOTS];
+    (* keep *) logic [SLOTS-1:0]          slot_breakpoint;
+    (* keep *) logic [SLOTS-1:1]          slot_open;
+    (* keep *) logic [SLOTS-2:0]          capture_after;
+    (* keep *) logic [COUNTERS-1:0]       count_slot1;
+    (* keep *) logic [COUNTERS-1:0]       count_slot2;
+    (* keep *) logic [COUNTERS-1:0]       count_slot3;
+    (* keep *) logic [COUNTERS-1:0]       count_slot4;
+    (* keep *) logic [COUNTERS-1:0]       count_slot5;
+    logic [COUNTERS-1:0][2:0]             middle_count;
+    logic [COUNTERS-1:0][3:0]             late_count;
+    (* keep *) logic [SLOTS-1:0]          capture_next;
+    (* keep *) logic                      capture_on_next;
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         assign state_after[s] = slot_step[s].next_state;
         assign slot_breakpoint[s] = slot_step[s].breakpoint;
+    end
+
+    assign capture_after[0] = capture_first;
+    assign capture_after[1] = (capture_first && middle.pass_after[0]) || middle.set_after[0];
+    assign capture_after[2] = capture_middle;
+    assign capture_after[3] = (capture_middle && late.pass_after[0]) || late.set_after[0];
+    assign capture_after[4] = (capture_middle && late.pass_after[1]) || late.set_after[1];
+
+    always_comb begin
+        for (int k = 0; k < COUNTERS; k++) begin
+            count_slot1[k] = slot_step[1].count[k];
+            count_slot2[k] = slot_step[2].count[k];
+            count_slot3[k] = slot_step[3].count[k];
+            count_slot4[k] = slot_step[4].count[k];
+            count_slot5[k] = slot_step[5].count[k];
+        end
+    end
+
+    // Counted slots of each part: the first slot's count, one-hot, moved up by those of the others.
+    // ECO 1 masks the slots' count flags, so they stay on this path rather than in the parts.
+    always_comb begin
+        for (int k = 0; k < COUNTERS; k++) begin
+            middle_count[k] = count_slot2[k] ? {count_slot1[k], !count_slot1[k], 1'b0}
+                                             : {1'b0, count_slot1[k], !count_slot1[k]};
+            case ({count_slot4[k], count_slot5[k]})
+                2'b00:   late_count[k] = {2'b00, count_slot3[k], !count_slot3[k]};
+                2'b11:   late_count[k] = {count_slot3[k], !count_slot3[k], 2'b00};
+                default: late_count[k] = {1'b0, count_slot3[k], !count_slot3[k], 1'b0};
+            endcase
+        end
     end
 
     // Capture: on before slot 1 and before slot 3, then each slot and after the group
@@ -424,21 +457,29 @@ module tcu_sequencer
     always_comb begin
         for (int k = 0; k < COUNTERS; k++) begin
             count_first[k] = slot_step[0].count[k];
-            count_middle[k] = middle.count[k][2:0];
-            count_late[k] = late.count[k];
+            count_middle[k] = middle_count[k];
+            count_late[k] = late_count[k];
         end
     end
 
-    // Number of the state after the group
-    assign seq_state_next = slot_step[SLOTS-1].number;
-
-    // Lowest breakpoint slot
+    // Number of the present state
     always_comb begin
+        seq_state = '0;
+        for (int q = 0; q < STATES; q++) begin
+            seq_state |= state[q] ? 3'(q) : 3'd0;
+        end
+    end
+
+    // Lowest breakpoint slot, from the slots that no breakpoint comes before
+    always_comb begin
+        logic open;
+
+        open = !slot_breakpoint[0];
         bp_slot_next = '0;
-        for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (slot_breakpoint[s]) begin
-                bp_slot_next = 3'(s);
-            end
+        for (int s = 1; s < SLOTS; s++) begin
+            slot_open[s] = open;
+            bp_slot_next |= (open && slot_breakpoint[s]) ? 3'(s) : 3'd0;
+            open = open && !slot_breakpoint[s];
         end
     end
 
@@ -446,14 +487,12 @@ module tcu_sequencer
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= STATES'(1);
-            seq_state <= '0;
             capture <= '0;
             capture_on <= 1'b0;
             bp_req <= 1'b0;
             bp_slot <= '0;
         end else begin
             state <= state_after[SLOTS-1];
-            seq_state <= seq_state_next;
             capture <= capture_next;
             capture_on <= capture_on_next;
             bp_req <= slot_breakpoint != '0;

@@ -6,3 +6,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu.sv" -match "*'scan_in'*"
 
 // Arc registers hold 21 bits; bits 31:21 of a write are reserved and dropped.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'bus_wdata'[31:21]*"
+
+// Taps of the late changes: synthesis keeps them for the ECO scripts, and the base reads some of them
+// in part or not at all.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'state_after'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'capture_after'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'slot_open'*"
