@@ -25,7 +25,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest \
-    placed-timing cts route final routed-picture pin-order slack versions eco1-trial FORCE
+    placed-timing cts route final routed-picture pin-order slack versions FORCE
 all: final
 
 # Synthesis
@@ -146,19 +146,6 @@ $(REPORTS)/placed_timing/summary.txt: $(STAMPS)/place flow/placed_timing.tcl | $
 
 placed-timing: $(REPORTS)/placed_timing/summary.txt
 
-# ECO 1 on a trial basis: the patch in eco/ on a copy of the RTL, synthesized, placed and routed in a
-# build of its own with the same flow, and timed at the endpoints that ECO 1 touches.
-ECO1_TRIAL := $(abspath $(BUILD))/eco1_trial
-
-eco1-trial:
-	rm -rf $(ECO1_TRIAL)/rtl
-	mkdir -p $(ECO1_TRIAL)
-	cp -r rtl $(ECO1_TRIAL)/rtl
-	patch -s -d $(ECO1_TRIAL) -p1 < eco/eco1_trial.patch
-	$(MAKE) --no-print-directory BUILD=$(ECO1_TRIAL)/tcu RTL_FILES="$(addprefix $(ECO1_TRIAL)/,$(RTL_FILES))" \
-	    placed-timing final
-	@grep "ECO 1" $(ECO1_TRIAL)/tcu/reports/asap7/tcu/base/6_timing.rpt
-
 # Global route of the placed design, for overflow
 $(STAMPS)/grt: FORCE | $(RESULTS)/3_place.odb
 	$(call stamp,$(RESULTS)/3_place.odb flow/route_check.tcl flow/config.mk)
@@ -222,3 +209,7 @@ include tests/unit/link.mk
 include tests/check.mk
 include tests/scan/scan.mk
 include scripts/signoff.mk
+include eco/eco.mk
+
+# Hand-off views
+include tools/handoff.mk

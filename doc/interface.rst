@@ -173,6 +173,55 @@ walked after the register write is executed. In that group they come before any 
 sets the state to 0 and turns capture off. ARM and STOP act as the actions of the same names with no
 firing slot. Writing ARM and STOP together leaves capture off.
 
+These are the rules of the base revision. Revisions eco1 and eco2 change the walk after a breakpoint, as
+the next section describes.
+
+Walk after a breakpoint
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In revisions eco1 and eco2 (ECO 1) the first breakpoint of a group ends the walk of that group. Let f be
+the lowest slot of the group at which the firing arc has the BREAKPOINT action. Slot f itself is walked as
+in the base. Its arc moves the state and fires all its actions (ARM, STOP, COUNT and BREAKPOINT), the slot
+is captured by the usual rule, and counters with the comparator source count its match.
+
+Slots f+1 to 5 of the group are not walked. No arc is tested at them, so the state does not change and no
+action fires there. A later ARM, STOP, COUNT or second BREAKPOINT in the same group therefore does nothing.
+These slots are not captured, even while capture is on, and counters with the comparator source do not
+count their matches. Because they are not captured, they are not records, and they never enter the loss
+count of an overflow item.
+
+The state and the capture state after the group are those after slot f. STOP at f thus leaves capture off
+after the group, and ARM at f leaves it on. The next group is walked normally from that state. Host
+commands still act before slot 0. While ``CONTROL.SEQ_ENABLE`` is 0 no arc fires, so no slot is held back
+and every valid slot is captured while capture is on.
+
+As an example, let capture be on in state 0, where arc 0 matches comparator 0, fires BREAKPOINT and moves
+to state 1, and let arc 0 of state 1 match comparator 1, fire STOP and move to state 2. A group of six
+valid slots, of which slot 2 matches comparator 0 and slot 4 matches comparator 1, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Result
+     - Base
+     - eco1 and eco2
+   * - ``bp_req``, ``bp_slot``
+     - 1, 2
+     - 1, 2
+   * - captured slots
+     - 0 to 4
+     - 0 to 2
+   * - state after the group
+     - 2
+     - 1
+   * - capture after the group
+     - off
+     - on
+   * - increments of a counter whose comparator matches every slot
+     - 6
+     - 3
+
 Breakpoint timing
 ~~~~~~~~~~~~~~~~~
 
@@ -180,7 +229,10 @@ If at least one slot of a group fires BREAKPOINT, ``bp_req`` is 1 for exactly on
 gives the lowest such slot. For a group sampled at core edge n, ``bp_req`` changes after edge n+4 and is
 sampled by the microcode sequencer at edge n+5. Its latency is therefore five core cycles, one inside the
 sequencer's window of six. Groups that follow keep walking. A breakpoint does not stop the sequencer in
-this revision.
+any revision.
+
+``bp_req`` and ``bp_slot`` are the same in every revision. In eco1 and eco2 a second breakpoint later in
+the same group is not walked and never fires, and ``bp_slot`` gives the first one as in the base.
 
 Event counters
 --------------
@@ -192,7 +244,10 @@ counter adds, for each group, the number of its increments in that group (0 to 6
 * source 1, sequencer: one for each slot at which an arc with COUNT and this counter as its count
   counter fires.
 
-The count wraps modulo 2\ :sup:`32`.
+In revisions eco1 and eco2 only the slots that are walked count (see `Walk after a breakpoint`_). After a
+breakpoint at slot f a counter therefore adds only what slots 0 to f give, a COUNT action at f included.
+
+The count wraps modulo 2\ :sup:`32`, unless HOLD stops it (see `Counter hold`_).
 
 The event of counter k is a level, computed after each group's update:
 
@@ -209,7 +264,49 @@ A host write to ``COUNT`` or ``THRESHOLD`` in the same cycle as an increment win
 lost. The event follows the written values from the next group on. A write to ``COUNT`` clears a pending
 wrap event.
 
-Bit 7 of ``CTR_CONTROL`` is reserved for a later revision and reads 0.
+Counter hold
+~~~~~~~~~~~~
+
+In revision eco2 (ECO 2) bit 7 of ``CTR_CONTROL`` is HOLD, read and write, reset value 0. In the base and
+eco1 revisions the bit is reserved, reads 0 and ignores writes. With HOLD at 0 a counter behaves as in the
+base.
+
+With HOLD at 1, an update that would take the count to 2\ :sup:`32` or beyond leaves ``COUNT`` at
+0xFFFF_FFFF instead of wrapping. The count is then held. It stays at 0xFFFF_FFFF and later increments are
+lost until the host writes ``COUNT``, which releases it. Clearing HOLD does not release a count that is
+already held.
+
+The held update is not a wrap and raises no wrap event. The event follows the level rule, and since
+0xFFFF_FFFF is at or above every threshold, it is 1 after the held update and stays 1 while the count is
+held. A write to ``THRESHOLD`` while the count is held leaves it 1.
+
+HOLD is sampled at each update. A write to ``CTR_CONTROL`` takes effect from the first update after the
+write. Unlike a write to ``COUNT`` or ``THRESHOLD``, a write in the same cycle as an update neither affects
+nor cancels that update. Setting HOLD when ``COUNT`` has reached 0xFFFF_FFFF exactly, without being held,
+makes the next nonzero increment hold there. An update that wrapped before HOLD was set stays wrapped and
+keeps its wrap event.
+
+For example, a counter at 0xFFFF_FFFD with ``THRESHOLD`` 2 that takes three increments in one group gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Result
+     - HOLD 0
+     - HOLD 1
+   * - ``COUNT`` after the group
+     - 0
+     - 0xFFFF_FFFF
+   * - event after the group
+     - 1 (wrap event)
+     - 1
+   * - event once a further group with a valid slot but no increment has been walked
+     - 0
+     - 1
+   * - ``COUNT`` after one more increment
+     - 1
+     - 0xFFFF_FFFF
 
 Trace capture
 -------------
@@ -540,7 +637,8 @@ in the register map.
    * - 0
      - CTR_CONTROL
      - RW
-     - [0] enable. [1] source: 0 comparator, 1 sequencer. [6:2] comparator index. [7] reserved, 0.
+     - [0] enable. [1] source: 0 comparator, 1 sequencer. [6:2] comparator index. [7] HOLD in revision
+       eco2, reserved (reads 0) in the base and eco1.
    * - 1
      - COUNT
      - RW

@@ -1,0 +1,140 @@
+# ECO revisions, included from the top Makefile
+#
+# eco1 is the base with ECO 1, and eco2 is eco1 with ECO 2. Each revision's RTL, model and bench are
+# the base's with the patches applied in order, in build/REVISION/src. Its changed logic is
+# synthesized from that copy, and flow/REVISION.tcl grafts it onto the routed database of the
+# revision before, read with the parasitics that sign-off extracted from that database.
+
+ECO_REVISIONS = eco1 eco2
+ECO_SOURCES = rtl model tb tests design.json
+
+eco1_PATCHES = eco/eco1.patch
+eco1_START = base
+eco1_MODULES = tcu_breakpoint_stop
+eco1_GRAFTED = tcu_breakpoint_stop
+eco1_SIGNOFF_CONFIG = signoff/tcu_eco1.toml
+
+eco2_PATCHES = eco/eco1.patch eco/eco2.patch
+eco2_START = eco1
+eco2_MODULES = tcu_breakpoint_stop tcu_count_hold tcu_read_hold
+eco2_GRAFTED = tcu_count_hold tcu_read_hold
+eco2_SIGNOFF_CONFIG = signoff/tcu_eco2.toml
+
+# Routed results and sign-off output of each revision
+base_RESULTS = $(RESULTS)
+base_SIGNOFF = build/signoff/tcu
+eco1_RESULTS = build/eco1/results/asap7/tcu/eco1
+eco1_SIGNOFF = build/signoff/tcu_eco1
+eco2_RESULTS = build/eco2/results/asap7/tcu/eco2
+eco2_SIGNOFF = build/signoff/tcu_eco2
+
+# The ECO scripts size and buffer on the routed design's parasitics for the first margin, then swap
+# thresholds for the second, and repair hold to the third (ps). A hold margin just under zero pads no
+# end that already meets hold.
+ECO_SIZE_MARGIN = 25
+ECO_SETUP_MARGIN = 20
+ECO_HOLD_MARGIN = -0.1
+
+# The changed logic is built for the routed base, whose taps come later than synthesis's estimate of
+# its own netlist has them: the registers behind it get this much more margin (ps).
+ECO_SYNTH_MARGIN = 200
+
+.PHONY: $(ECO_REVISIONS) $(addsuffix -source,$(ECO_REVISIONS)) $(addsuffix -bench,$(ECO_REVISIONS)) \
+    $(addsuffix -checks,$(ECO_REVISIONS)) $(addsuffix -signoff-run,$(ECO_REVISIONS)) eco-benches
+
+define eco_revision
+
+# Sources: the base's, patched
+build/$(1)/src/stamp: $$($(1)_PATCHES) $$(shell find $$(ECO_SOURCES) -type f) eco/eco.mk
+	rm -rf build/$(1)/src
+	mkdir -p build/$(1)/src
+	cp -r $$(ECO_SOURCES) build/$(1)/src/
+	for patch in $$($(1)_PATCHES); do patch -s -d build/$(1)/src -p1 < $$$$patch || exit 1; done
+	$$(PYTHON) scripts/eco_design build/$(1)/src/design.json build/$(1)/src > build/$(1)/design.json
+	touch $$@
+
+$(1)-source: build/$(1)/src/stamp
+
+$(1)_RTL = $$(shell $$(PYTHON) -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))' 2>/dev/null)
+
+# Synthesis of the revision, with the changed logic in modules of its own
+build/$(1)/stamps/eco_synth: build/$(1)/src/stamp FORCE
+	$$(call stamp,build/$(1)/src/stamp tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc \
+	    constraints/tcu_interface.sdc constraints/tcu_reserve.tcl eco/eco.mk)
+
+build/$(1)/synth/tcu.v: build/$(1)/stamps/eco_synth
+	@mkdir -p build/$(1)/synth
+	KEEP_MODULES="$$($(1)_MODULES)" ECO_SYNTH_MARGIN=$$(ECO_SYNTH_MARGIN) \
+	    $$(call SYNTHESIZE_IN,build/$(1)/synth) $$@.tmp build/$(1)/synth $$($(1)_RTL) \
+	    > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	mv $$@.tmp $$@
+
+build/$(1)/graft.tcl: build/$(1)/synth/tcu.v scripts/eco_cells
+	$$(PYTHON) scripts/eco_cells $$< $$($(1)_GRAFTED) --prefix $(1) --out $$@
+
+# The ECO script on the routed database of the revision before, then the flow's final report and GDS
+ECO_INPUTS_$(1) = $$($$($(1)_START)_RESULTS)/6_final.odb $$($$($(1)_START)_RESULTS)/6_final.sdc \
+    $$($$($(1)_START)_RESULTS)/scan_chains.txt $$($$($(1)_START)_SIGNOFF)/parasitics/SS.spef \
+    $$($$($(1)_START)_SIGNOFF)/parasitics/FF.spef build/$(1)/graft.tcl flow/$(1).tcl flow/eco_graft.tcl flow/eco_swap.tcl \
+    flow/config.mk flow/final_report.tcl flow/clock_report.tcl constraints/tcu_reserve.tcl tools/tools.mk eco/eco.mk
+
+build/$(1)/stamps/eco: build/$(1)/graft.tcl FORCE
+	$$(call stamp,$$(ECO_INPUTS_$(1)))
+
+build/$(1)/final.gds: build/$(1)/stamps/eco
+	rm -rf $$($(1)_RESULTS) build/$(1)/reports build/$(1)/logs
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($$($(1)_START)_RESULTS)/6_final.odb $$($(1)_RESULTS)/eco_start.odb
+	cp $$($$($(1)_START)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/eco_start.sdc
+	$$(call FLOW_IN,build/$(1),$(1),build/$(1)/synth/tcu.v) RUN_SCRIPT=$$(CURDIR)/flow/$(1).tcl \
+	    RUN_LOG_NAME_STEM=$(1) ECO_GRAFT=$$(abspath build/$(1)/graft.tcl) \
+	    ECO_SPEF_SLOW=$$(abspath $$($$($(1)_START)_SIGNOFF)/parasitics/SS.spef) \
+	    ECO_SPEF_FAST=$$(abspath $$($$($(1)_START)_SIGNOFF)/parasitics/FF.spef) \
+	    ECO_CHAINS_IN=$$(abspath $$($$($(1)_START)_RESULTS)/scan_chains.txt) \
+	    ECO_SIZE_MARGIN=$$(ECO_SIZE_MARGIN) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) run > build/$(1)/eco.log 2>&1 \
+	    || { tail -20 build/$(1)/eco.log; exit 1; }
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_RESULTS)/6_final.sdc
+	$$(call FLOW_IN,build/$(1),$(1),build/$(1)/synth/tcu.v) do-6_report > build/$(1)/report.log 2>&1 \
+	    || { tail -20 build/$(1)/report.log; exit 1; }
+	$$(call FLOW_IN,build/$(1),$(1),build/$(1)/synth/tcu.v) RUN_SCRIPT=$$(CURDIR)/flow/eco_swap.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_swap ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) run > build/$(1)/swap.log 2>&1 \
+	    || { tail -20 build/$(1)/swap.log; exit 1; }
+	$$(call FLOW_IN,build/$(1),$(1),build/$(1)/synth/tcu.v) do-6_report do-gds > build/$(1)/final.log 2>&1 \
+	    || { tail -20 build/$(1)/final.log; exit 1; }
+	cp $$($(1)_RESULTS)/6_final.def build/$(1)/final.def
+	cp $$($(1)_RESULTS)/6_final.odb build/$(1)/$(1).odb
+	cp $$($(1)_RESULTS)/6_final.v build/$(1)/final.v
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+	@cat build/$(1)/reports/asap7/tcu/$(1)/eco_cells.rpt | head -2
+	@cat build/$(1)/reports/asap7/tcu/$(1)/6_timing.rpt
+
+build/$(1)/final.def: build/$(1)/final.gds
+
+$(1): build/$(1)/final.gds
+
+# The revision's bench on its RTL, by the sign-off command
+$(1)-bench: build/$(1)/src/stamp
+	signoff run $$($(1)_SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff_$(1)_bench
+
+# Own checks of the revision: targets, scan, equivalence
+$(1)-checks: build/$(1)/final.gds
+	$$(PYTHON) scripts/check_targets --def build/$(1)/final.def --netlist build/$(1)/final.v \
+	    --clock-report build/$(1)/reports/asap7/tcu/$(1)/6_clock_tree.rpt --parameters $$(addprefix build/$(1)/src/,rtl/tcu.sv rtl/tcu_pkg.sv)
+	$$(PYTHON) scripts/check_floorplan --def build/$(1)/final.def --netlist build/$(1)/synth/tcu.v --settings flow/config.mk
+	$$(MAKE) --no-print-directory scan-check SCAN_BUILD=build/$(1)/scan SCAN_CHAIN_LIST=$$($(1)_RESULTS)/scan_chains.txt \
+	    SCAN_NETLIST=build/$(1)/final.v
+	$$(EQUIV) build/$(1)/equiv build/$(1)/final.v build/$(1)/synth/stages $$($(1)_RTL)
+
+# The sign-off command on the revision's layout
+$(1)-signoff-run: build/$(1)/final.gds
+	@status=0; signoff run $$($(1)_SIGNOFF_CONFIG) -j 8 > build/signoff_$(1).log 2>&1 || status=$$$$?; \
+	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_$(1).log; \
+	verdict=$$$$(grep '^SIGNOFF ' build/signoff_$(1).log | tail -1); \
+	echo "$$$${verdict:-no verdict from the sign-off command, exit $$$$status}"; \
+	case "$$$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
+
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+eco-benches: eco1-bench eco2-bench

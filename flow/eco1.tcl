@@ -1,0 +1,38 @@
+# ECO 1 on the routed database of the base revision: the first breakpoint of a group stops the slots
+# after it. The cells of tcu_breakpoint_stop, synthesized from the patched RTL, join the walk's taps.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source $::env(PROJECT_DIR)/flow/eco_graft.tcl
+
+# The stop module's outputs take over the walk's last state, capture and count flags; its inputs read
+# the same taps, which keep their drivers.
+proc replaced_net {instance bit} {
+    set port $bit
+    regexp {^(\w+)\[(\d+)\]$} $bit -> port index
+    switch -regexp -matchvar slot $port {
+        {^stopped_state$} { return "u_sequencer/state_after\[5\]\[$index\]" }
+        {^stopped_capture$} { return "u_sequencer/capture_next\[$index\]" }
+        {^stopped_capture_on$} { return "u_sequencer/capture_on_next" }
+        {^stopped_slot([1-5])$} { return "u_sequencer/count_slot[lindex $slot 1]\[$index\]" }
+    }
+    error "eco1: no net for $instance $bit"
+}
+
+# The reserve, the breakpoint flags' margin and the taps' bound of the base are spent here: the
+# revision is timed on sign-off's terms.
+source $::env(PROJECT_DIR)/constraints/tcu_reserve.tcl
+unset_clock_uncertainty -setup [eco1_clock_pins]
+unset_clock_uncertainty -setup [eco1_flag_clock_pins]
+unset_path_exceptions -setup -to [eco1_tap_pins]
+unset_path_exceptions -setup -to [eco2_tap_pins]
+# New flops of core_clk enter chains 0 to 21, which shift on that clock (flow/scan_stitch.tcl).
+set ::eco_chains_of_clock {}
+for {set chain 0} {$chain < 22} {incr chain} {
+    lappend ::eco_chains_of_clock $chain
+}
+eco_begin [eco1_registers]
+source $::env(ECO_GRAFT)
+set ::eco_grafted [llength [eco_graft $eco_cells $eco_ports replaced_net]]
+set removed [eco_sweep $::eco_replaced_nets]
+eco_finish $removed

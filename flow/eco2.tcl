@@ -1,0 +1,43 @@
+# ECO 2 on the routed database of revision eco1: CTR_CONTROL bit 7 (HOLD) holds a counter at the top
+# instead of wrapping. The cells of tcu_count_hold in each counter and of tcu_read_hold in the
+# configuration unit, synthesized from the patched RTL, join the counters' taps and the read data.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source $::env(PROJECT_DIR)/flow/eco_graft.tcl
+
+# Each counter's hold logic takes over the event need and the written event that the counter
+# leaves; its read flags are new nets into the read data, which takes over the units' read data.
+proc replaced_net {instance bit} {
+    set port $bit
+    regexp {^(\w+)\[(\d+)\]$} $bit -> port index
+    regexp {^(.*)/u_count_hold$} $instance -> counter
+    switch -glob $instance/$port {
+        */u_count_hold/held_need { return "$counter/walk_need\[$index\]" }
+        */u_count_hold/held_written_event { return "$counter/written_event" }
+        */u_count_hold/read_held_count { return "" }
+        */u_count_hold/read_hold { return "" }
+        u_config/u_read_hold/held_rdata { return "u_config/unit_rdata\[$index\]" }
+    }
+    error "eco2: no net for $instance $bit"
+}
+
+# The registers whose next value changes: those of the counters and the read data
+proc eco2_registers {} {
+    return [concat [get_cells {g_counter*u_counter/*}] [get_cells {u_config/return_data*}]]
+}
+
+# The base's bound on the counters' wrap taps is spent here.
+source $::env(PROJECT_DIR)/constraints/tcu_reserve.tcl
+unset_path_exceptions -setup -to [eco2_tap_pins]
+
+# New flops of core_clk enter chains 0 to 21, which shift on that clock (flow/scan_stitch.tcl).
+set ::eco_chains_of_clock {}
+for {set chain 0} {$chain < 22} {incr chain} {
+    lappend ::eco_chains_of_clock $chain
+}
+eco_begin [eco2_registers]
+source $::env(ECO_GRAFT)
+set ::eco_grafted [llength [eco_graft $eco_cells $eco_ports replaced_net]]
+set removed [eco_sweep $::eco_replaced_nets]
+eco_finish $removed
