@@ -44,12 +44,14 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
 
 # Whole sign-off
 # A fresh checkout of the committed design is built to GDS, and the sign-off command, our own
-# checks and their self-tests run there, each logged under build/signoff_steps of the checkout.
+# checks and their self-tests run there, each logged under build/signoff_steps of the checkout. Then
+# ECO 1 and ECO 2 are made on the routed databases, each with its sign-off run and own checks.
 # The sign-off command compares the project with files at a path relative to its parent folder,
 # so the checkout stands beside this one.
 SIGNOFF_CHECKOUT ?= $(abspath ../$(notdir $(CURDIR))-signoff)
 SIGNOFF_STEPS = signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
-    check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest
+    check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest \
+    eco1 eco1-signoff-run eco1-checks eco2 eco2-signoff-run eco2-checks
 
 signoff:
 	@if [ "$(SIGNOFF_CHECKOUT)" = "$(CURDIR)" ]; then echo "signoff: SIGNOFF_CHECKOUT is this tree"; exit 1; fi

@@ -37,4 +37,5 @@ check:
 	scripts/run_checks build/check \
 	    unit:"$(MAKE) --no-print-directory unit" \
 	    function:"$(MAKE) --no-print-directory function-check" \
+	    eco:"$(MAKE) --no-print-directory eco-benches" \
 	    flow:"$(MAKE) --no-print-directory flow-check"
