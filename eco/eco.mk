@@ -120,7 +120,7 @@ $(1)-bench: build/$(1)/src/stamp
 $(1)-checks: build/$(1)/final.gds
 	$$(PYTHON) scripts/check_targets --def build/$(1)/final.def --netlist build/$(1)/final.v \
 	    --clock-report build/$(1)/reports/asap7/tcu/$(1)/6_clock_tree.rpt --parameters $$(addprefix build/$(1)/src/,rtl/tcu.sv rtl/tcu_pkg.sv)
-	$$(PYTHON) scripts/check_floorplan --def build/$(1)/final.def --netlist build/$(1)/synth/tcu.v --settings flow/config.mk
+	$$(PYTHON) scripts/check_floorplan --def build/$(1)/final.def --netlist $$(NETLIST) --settings flow/config.mk
 	$$(MAKE) --no-print-directory scan-check SCAN_BUILD=build/$(1)/scan SCAN_CHAIN_LIST=$$($(1)_RESULTS)/scan_chains.txt \
 	    SCAN_NETLIST=build/$(1)/final.v
 	$$(EQUIV) build/$(1)/equiv build/$(1)/final.v build/$(1)/synth/stages $$($(1)_RTL)
