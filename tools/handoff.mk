@@ -1,6 +1,6 @@
 # Hand-off views of a revision (make handoff REVISION=base, eco1 or eco2) in build/handoff/REVISION.
 # laypnr writes the timing models, the abstract, the netlists and the constraints from the routed
-# database, on the parasitics of the sign-off run that judged the revision's layout; the layout, the
+# database, on the parasitics that the sign-off command extracts from its final DEF; the layout, the
 # database and those parasitics are copied. make handoff-update puts the abstract, the models and the
 # pin order into handoff/REVISION for committing.
 
@@ -8,40 +8,37 @@
 
 REVISION ?= base
 
-# Revisions: routed database (and the flow's SDC beside it), final DEF and GDS, routed netlist, and
-# the sign-off command's output folder
+# Revisions: routed database (and the flow's SDC beside it), final DEF and GDS, and routed netlist.
+# The parasitics come from the sign-off command's extraction of the final DEF (make handoff-parasitics).
 HANDOFF_DATABASE_base = $(RESULTS)/6_final.odb
 HANDOFF_DATABASE_SDC_base = $(RESULTS)/6_final.sdc
 HANDOFF_DEF_base = $(BUILD)/final.def
 HANDOFF_GDS_base = $(BUILD)/final.gds
 HANDOFF_NETLIST_base = $(RESULTS)/6_final.v
-HANDOFF_SIGNOFF_base = build/signoff/tcu
 
 HANDOFF_DATABASE_eco1 = build/eco1/eco1.odb
 HANDOFF_DEF_eco1 = build/eco1/final.def
 HANDOFF_GDS_eco1 = build/eco1/final.gds
 HANDOFF_NETLIST_eco1 = build/eco1/final.v
-HANDOFF_SIGNOFF_eco1 = build/signoff/tcu_eco1
 
 HANDOFF_DATABASE_eco2 = build/eco2/eco2.odb
 HANDOFF_DEF_eco2 = build/eco2/final.def
 HANDOFF_GDS_eco2 = build/eco2/final.gds
 HANDOFF_NETLIST_eco2 = build/eco2/final.v
-HANDOFF_SIGNOFF_eco2 = build/signoff/tcu_eco2
 
 HANDOFF_DATABASE = $(HANDOFF_DATABASE_$(REVISION))
 HANDOFF_DATABASE_SDC = $(HANDOFF_DATABASE_SDC_$(REVISION))
 HANDOFF_DEF = $(HANDOFF_DEF_$(REVISION))
 HANDOFF_GDS = $(HANDOFF_GDS_$(REVISION))
 HANDOFF_NETLIST = $(HANDOFF_NETLIST_$(REVISION))
-HANDOFF_SIGNOFF = $(HANDOFF_SIGNOFF_$(REVISION))
+HANDOFF_SIGNOFF = $(HANDOFF_PARASITICS)
 
-# Modes, and the corners that sign-off extracted for: SS and FF, and TT where it is there
+# Modes, and the corners that sign-off extracts for
 HANDOFF_MODES = func shift
 HANDOFF_SDC_func = constraints/tcu_func.sdc
 HANDOFF_SDC_shift = constraints/tcu_shift.sdc
 HANDOFF_CONSTRAINTS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(mode))) constraints/tcu_interface.sdc
-HANDOFF_CORNERS = $(filter $(basename $(notdir $(wildcard $(HANDOFF_SIGNOFF)/parasitics/*.spef))),SS FF TT)
+HANDOFF_CORNERS = SS FF TT
 
 # Kit libraries of a corner, as the flow and sign-off read them; the SRAM has a typical view only.
 handoff_libraries = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -63,12 +60,12 @@ HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MO
 # Inputs of the revision. The final DEF must be the file that the sign-off run judged, so that its
 # parasitics belong to this layout, and so must the GDS where that run read it. The stamp changes only
 # with the content of the inputs.
-$(HANDOFF_WORK)/inputs.txt: FORCE
+$(HANDOFF_WORK)/inputs.txt: handoff-parasitics FORCE
 	@test -n "$(HANDOFF_DATABASE)" || { echo "handoff: no revision $(REVISION)"; exit 1; }
 	@mkdir -p $(dir $@)
 	@$(PYTHON) scripts/check_handoff inputs --report $(HANDOFF_SIGNOFF)/report.json --if-named $(HANDOFF_GDS) $(HANDOFF_DEF) \
 	    > $(HANDOFF_WORK)/inputs.log 2>&1 || { cat $(HANDOFF_WORK)/inputs.log; exit 1; }
-	@for corner in SS FF; do test -f $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef \
+	@for corner in $(HANDOFF_CORNERS); do test -f $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef \
 	    || { echo "handoff: no $$corner parasitics in $(HANDOFF_SIGNOFF)"; exit 1; }; done
 	@{ echo "$(REVISION) $(HANDOFF_SIGNOFF) $(HANDOFF_CORNERS)"; sha256sum $(HANDOFF_DATABASE) $(HANDOFF_DATABASE_SDC) \
 	    $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SIGNOFF)/parasitics/*.spef; } > $@.new
