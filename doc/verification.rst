@@ -168,21 +168,22 @@ for the whole length of each case.
    * - ``+test=counters +seed=5``
      - Directed scripts with their expected breakpoints: an event one group later, fed by matches and by
        count actions, an event behind an empty group, a wrap that holds the event until a valid group is
-       walked (two variants), a COUNT write that clears a pending wrap, an event at the threshold, and a
-       disabled counter that keeps its count and event. A COUNT write during counting must win. Then each
-       counter in turn is disabled, an arc breaks on its event, and its THRESHOLD and then its COUNT are
-       rewritten with the values they hold while workload groups run. The pairs of COUNT and THRESHOLD are
-       (FFFF_FFFE, FFFF_FFFF), (FFFF_FFFF, FFFF_FFFF), (0, 0), (0, 1) and a random pair with the count at or
-       one below the threshold, and the breakpoints are checked group by group. In 80 rounds counter k
-       counts a comparator that matches data bit k, so each counter takes its own slot pattern from the
-       same group, which has one invalid slot in most rounds. In the first 64 rounds each counter meets
-       every pattern, starting as many increments short of the wrap or of the threshold as the pattern has
-       set bits, or one more. In the last 16 every count starts at FFFF_FFFF. A group that may add matches
-       and one that matches nothing, which releases a held wrap event, follow each pattern group, and the
-       counters are read back after each round. Four rounds of random counters and programs that use
-       events follow, and the trace is checked. Random counters start small, near the wrap, just below a
-       carry into an upper bit or anywhere, with thresholds of FFFF_FFFF, random or a little above the
-       count.
+       walked (two variants), a COUNT write that clears a pending wrap, a wrap in each counter in turn that
+       must keep the event behind empty groups and then while the counter is disabled, with the count read
+       back, an event at the threshold, and a disabled counter that keeps its count and event. A COUNT write
+       during counting must win. Then each counter in turn is disabled, an arc breaks on its event, and its
+       THRESHOLD and then its COUNT are rewritten with the values they hold while workload groups run. The
+       pairs of COUNT and THRESHOLD are (FFFF_FFFE, FFFF_FFFF), (FFFF_FFFF, FFFF_FFFF), (0, 0), (0, 1) and a
+       random pair with the count at or one below the threshold, and the breakpoints are checked group by
+       group. In 80 rounds counter k counts a comparator that matches data bit k, so each counter takes its
+       own slot pattern from the same group, which has one invalid slot in most rounds. In the first 64
+       rounds each counter meets every pattern, starting as many increments short of the wrap or of the
+       threshold as the pattern has set bits, or one more. In the last 16 every count starts at FFFF_FFFF. A
+       group that may add matches and one that matches nothing, which releases a held wrap event, follow
+       each pattern group, and the counters are read back after each round. Four rounds of random counters
+       and programs that use events follow, and the trace is checked. Random counters start small, near the
+       wrap, just below a carry into an upper bit or anywhere, with thresholds of FFFF_FFFF, random or a
+       little above the count.
    * - ``+test=sequencer +seed=6``
      - A breakpoint in each slot with the earlier slots valid and invalid, the lowest of two, and none on an
        invalid slot. A chain of states that arms, stops, does both, counts and breaks, with the captured
@@ -398,11 +399,15 @@ The coverage check passed all three of its items in the sign-off run on commit 3
 reach at least 90% of the RTL's lines and of its branches. One point, in code that constants switch off, is
 not counted.
 
-The mutants check, run on commit 3cbe162, caught 29 of the 30 mutants drawn over all modules, where 26 are
-required, and 18 of the 20 drawn in control logic, where 14 are required (the draw also held five mutants
-proved equivalent and one set aside, which do not count). The draw follows the text of the RTL's
-expressions and changes when they change, so these figures belong to that commit. The three survivors
-are listed below with the reason why no test within *Rila-TCU interface* catches them.
+The sign-off run of the base at commit 9c642bc caught 28 of the 30 mutants drawn over all modules, where 26
+are required, and 18 of the 20 drawn in control logic, where 14 are required. The draw also held three
+mutants proved equivalent over all modules, and two proved equivalent and one set aside in control logic,
+which do not count. The draw follows the text of the RTL's expressions and changes when they change, so these
+figures belong to that commit. The four survivors of that run are listed below by their number in the draw.
+Survivor 20 showed a gap in the counters run, which the case of a wrap in each counter now closes. The
+mutants check run again on the same RTL with that case caught it, and gave 29 of 30 over all modules and 18
+of 20 in control logic with the same mutants proved equivalent and set aside. No test within
+*Rila-TCU interface* catches the other three, for the reasons given.
 
 .. list-table::
    :header-rows: 1
@@ -411,15 +416,22 @@ are listed below with the reason why no test within *Rila-TCU interface* catches
    * - Draw
      - Mutant
      - Why it survives
-   * - all modules
+   * - 15, all modules
      - The reset value of ``bus_hit`` in counter 6 is inverted.
      - The wrong value lasts one cycle after reset. ``tcu_config`` reads ``bus_hit`` only together with its
        own return-valid flag, which the same reset clears, so no port sees it.
-   * - control logic
+   * - 20, all modules
+     - In counter 2, ``counter_write`` is stuck at 1 where it selects the next ``wrap_pending``, so a wrap
+       in a walk leaves no pending wrap behind.
+     - It survived the run on commit 9c642bc, because the only case that let a wrapped counter rest before
+       its event was observed used counter 3. The counters run now wraps each counter in turn and keeps the
+       event through empty groups and while the counter is disabled, and the mutants check run again caught
+       the mutant in ``+test=counters +seed=5``.
+   * - 103, control logic
      - In ``tcu_link``, ``close_request_sync`` is stuck at 1 where state ``LINK_CLEAR`` tests it.
      - It shows only for a debug reset shorter than the round trip of about 4 debug and 4 core cycles,
        and the minimum debug reset of *Rila-TCU interface*, Resets, is 8 debug and 24 core cycles.
-   * - control logic
+   * - 104, control logic
      - In ``tcu_packer``, the carry out of the low three bits of ``LOST_RECORDS`` is inverted in the
        saturation test.
      - It shows only when ``LOST_RECORDS`` nears its top value, after about 4.3 billion lost records,

@@ -1737,6 +1737,74 @@ module tcu_tb;
       end
     endtask
 
+    // Each counter wraps in the walk of one group and then rests, first behind empty groups and then
+    // disabled while valid groups pass. The new count lies below the threshold, so only the held wrap
+    // keeps the event up. An arc that breaks on the event at micro-PC 0x4444 shows it to the walk.
+    task automatic counter_wrap_rests();
+      bit [31:0] start;
+      bit [31:0] threshold;
+      bit [15:0] address;
+      bit [15:0] pc;
+      bit [3:0] expected [$];
+      clear_arcs();
+      set_comparator(4, 1, 0, 64'h0, 64'h0, 16'd0, 16'd0);
+      match_pc(7, 16'h4444);
+      for (int k = 0; k < COUNTERS; k++) begin
+        start = 32'hFFFF_FFFA + 32'(k % 6);
+        threshold = k % 2 == 0 ? 32'hFFFF_FFFF : 32'h0000_1000;
+        address = COUNTER_BASE + 16'(4 * k);
+        pc = 16'h1000 + 16'(k) * 16'h0100;
+        set_counter(k, 1, 0, 4, start, threshold);
+        set_arc(0, 0, arc_word(1, 7, 1, k, 0, 0, 0, 0, 1, 0));
+        idle_groups(4);
+        check_register_block(address, 4);
+
+        // Wrap, then empty groups
+        script.push_back(plain_group(6'h3F, pc));
+        expected = '{4'b0000};
+        run_script($sformatf("counter %0d wraps", k), expected);
+        idle_groups(12);
+        check_register_block(address, 4);
+        if (model.counter_count[k] != start + 32'd6 || !model.counter_event[k])
+          error($sformatf("model: counter %0d holds no wrap event behind empty groups", k));
+        script.push_back(set_slot(plain_group(6'h3F, pc + 16'h0010), 4, {16'h4444, 48'h0}));
+        script.push_back(set_slot(plain_group(6'h3F, pc + 16'h0020), 2, {16'h4444, 48'h0}));
+        expected = '{4'b1100, 4'b0000};
+        run_script($sformatf("counter %0d wrap event behind empty groups", k), expected);
+        idle_groups(8);
+        check_register_block(address, 4);
+
+        // Wrap, then disabled while valid groups pass
+        set_counter(k, 1, 0, 4, start, threshold);
+        idle_groups(4);
+        script.push_back(plain_group(6'h3F, pc + 16'h0030));
+        expected = '{4'b0000};
+        run_script($sformatf("counter %0d wraps again", k), expected);
+        idle_groups(4);
+        write_register(address, {25'd0, 5'd4, 1'b0, 1'b0});
+        idle_groups(4);
+        check_register_block(address, 4);
+        script.push_back(set_slot(plain_group(6'h3F, pc + 16'h0040), 1, {16'h4444, 48'h0}));
+        script.push_back(set_slot(plain_group(6'h3F, pc + 16'h0050), 3, {16'h4444, 48'h0}));
+        expected = '{4'b1001, 4'b1011};
+        run_script($sformatf("counter %0d wrap event while disabled", k), expected);
+        idle_groups(8);
+        check_register_block(address, 4);
+        if (model.counter_count[k] != start + 32'd6 || !model.counter_event[k])
+          error($sformatf("model: disabled counter %0d loses its wrap event", k));
+        write_register(address, {25'd0, 5'd4, 1'b0, 1'b1});
+        idle_groups(4);
+        script.push_back(set_slot(plain_group(6'h3F, pc + 16'h0060), 5, {16'h4444, 48'h0}));
+        script.push_back(set_slot(plain_group(6'h3F, pc + 16'h0070), 0, {16'h4444, 48'h0}));
+        expected = '{4'b1101, 4'b0000};
+        run_script($sformatf("counter %0d wrap event released", k), expected);
+        idle_groups(8);
+        check_register_block(address, 4);
+        if (model.counter_event[k]) error($sformatf("model: counter %0d keeps its wrap event after a walk", k));
+        write_register(address, 32'd0);
+      end
+    endtask
+
     // Events one group later, behind an empty group, on a wrap, and with host writes
     task automatic run_counters();
       group_t group;
@@ -1845,6 +1913,9 @@ module tcu_tb;
       write_register(COUNTER_BASE + 13, 32'd5);
       idle_groups(4);
       check_register_block(COUNTER_BASE + 12, 4);
+
+      // A wrap in every counter, held while the counter rests
+      counter_wrap_rests();
 
       // Exact crossing, and a disabled counter keeping its count and event
       clear_arcs();
