@@ -20,8 +20,11 @@ eco2_MODULES = tcu_breakpoint_stop tcu_count_hold tcu_read_hold
 eco2_GRAFTED = tcu_count_hold tcu_read_hold
 eco2_SIGNOFF_CONFIG = signoff/tcu_eco2.toml
 
-# Routed results and sign-off output of each revision
+# Routed results, netlist and sign-off output of each revision
 base_RESULTS = $(RESULTS)
+base_NETLIST = $(RESULTS)/6_final.v
+eco1_NETLIST = build/eco1/final.v
+eco2_NETLIST = build/eco2/final.v
 base_SIGNOFF = build/signoff/tcu
 eco1_RESULTS = build/eco1/results/asap7/tcu/eco1
 eco1_SIGNOFF = build/signoff/tcu_eco1
@@ -40,7 +43,8 @@ ECO_HOLD_MARGIN = -0.1
 ECO_SYNTH_MARGIN = 200
 
 .PHONY: $(ECO_REVISIONS) $(addsuffix -source,$(ECO_REVISIONS)) $(addsuffix -bench,$(ECO_REVISIONS)) \
-    $(addsuffix -checks,$(ECO_REVISIONS)) $(addsuffix -signoff-run,$(ECO_REVISIONS)) eco-benches
+    $(addsuffix -checks,$(ECO_REVISIONS)) $(addsuffix -signoff-run,$(ECO_REVISIONS)) \
+    $(addsuffix -endpoints,$(ECO_REVISIONS)) $(addsuffix -bench-before,$(ECO_REVISIONS)) eco-benches
 
 define eco_revision
 
@@ -59,7 +63,7 @@ $(1)_RTL = $$(shell $$(PYTHON) -c 'import json; print(" ".join(json.load(open("b
 
 # Synthesis of the revision, with the changed logic in modules of its own
 build/$(1)/stamps/eco_synth: build/$(1)/src/stamp FORCE
-	$$(call stamp,build/$(1)/src/stamp tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc \
+	$$(call stamp,$$($(1)_RTL) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc \
 	    constraints/tcu_interface.sdc constraints/tcu_reserve.tcl eco/eco.mk)
 
 build/$(1)/synth/tcu.v: build/$(1)/stamps/eco_synth
@@ -74,11 +78,19 @@ build/$(1)/graft.tcl: build/$(1)/synth/tcu.v scripts/eco_cells
 
 # The ECO script on the routed database of the revision before, then the flow's final report and GDS
 ECO_INPUTS_$(1) = $$($$($(1)_START)_RESULTS)/6_final.odb $$($$($(1)_START)_RESULTS)/6_final.sdc \
-    $$($$($(1)_START)_RESULTS)/scan_chains.txt $$($$($(1)_START)_SIGNOFF)/parasitics/SS.spef \
-    $$($$($(1)_START)_SIGNOFF)/parasitics/FF.spef build/$(1)/graft.tcl flow/$(1).tcl flow/eco_graft.tcl flow/eco_swap.tcl \
+    $$($$($(1)_START)_RESULTS)/scan_chains.txt build/$(1)/start_parasitics.txt build/$(1)/graft.tcl flow/$(1).tcl flow/eco_graft.tcl flow/eco_swap.tcl \
     flow/config.mk flow/final_report.tcl flow/clock_report.tcl constraints/tcu_reserve.tcl tools/tools.mk eco/eco.mk
 
-build/$(1)/stamps/eco: build/$(1)/graft.tcl FORCE
+# The start revision's parasitics by content: a sign-off run writes its date into each SPEF, which
+# alone does not make the ECO again.
+build/$(1)/start_parasitics.txt: FORCE
+	@mkdir -p $$(dir $$@)
+	@for corner in SS FF; do spef=$$($$($(1)_START)_SIGNOFF)/parasitics/$$$$corner.spef; \
+	    test -f $$$$spef || { echo "$(1): no $$$$spef; run the sign-off command on $$($(1)_START) first"; exit 1; }; \
+	    echo "$$$$spef $$$$(grep -v '^\*DATE ' $$$$spef | sha256sum)"; done > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/stamps/eco: build/$(1)/graft.tcl build/$(1)/start_parasitics.txt FORCE
 	$$(call stamp,$$(ECO_INPUTS_$(1)))
 
 build/$(1)/final.gds: build/$(1)/stamps/eco
@@ -112,6 +124,41 @@ build/$(1)/final.def: build/$(1)/final.gds
 
 $(1): build/$(1)/final.gds
 
+# The revision's bench must fail on the RTL of its start revision: the patched bench and model, with
+# the start's RTL in place of the patched one, by the sign-off command's bench check alone
+$(1)_START_RTL = $$(if $$(filter base,$$($(1)_START)),rtl,build/$$($(1)_START)/src/rtl)
+
+$(1)-bench-before: build/$(1)/src/stamp $$(if $$(filter base,$$($(1)_START)),,build/$$($(1)_START)/src/stamp)
+	rm -rf build/$(1)/before
+	mkdir -p build/$(1)/before
+	cp -r build/$(1)/src build/$(1)/before/src
+	cp $$($(1)_START_RTL)/*.sv build/$(1)/before/src/rtl/
+	$$(PYTHON) scripts/eco_design build/$(1)/before/src/design.json build/$(1)/before/src > build/$(1)/before/design.json
+	printf '%s\n' 'include = "signoff/tcu.limits.toml"' 'design = "build/$(1)/before/design.json"' '' \
+	    '[[macro]]' 'name = "fakeram_256x64"' > build/$(1)/before/tcu_$(1)_before.toml
+	@status=0; signoff run build/$(1)/before/tcu_$(1)_before.toml -j 4 --only bench --out build/signoff_$(1)_before \
+	    > build/$(1)/before/bench.log 2>&1 || status=$$$$?; \
+	grep -E '^(PASS|FAIL|ERROR) +bench|^ +fail ' build/$(1)/before/bench.log | cut -c1-160; \
+	if [ $$$$status -eq 1 ] && grep -q '^FAIL  bench' build/$(1)/before/bench.log; then \
+	    echo "$(1)-bench-before: the bench of $(1) fails on the RTL of $$($(1)_START), as it should"; \
+	else echo "$(1)-bench-before: the bench of $(1) did not fail on the RTL of $$($(1)_START) (exit $$$$status)"; exit 1; fi
+
+# Worst setup at SS and hold at FF at the registers that the ECO changes, before (on the start
+# revision) and after, each on the parasitics of its own sign-off run
+$(1)-endpoints:
+	@for stage in before after; do \
+	    if [ $$$$stage = before ]; then netlist=$$($$($(1)_START)_NETLIST); signoff=$$($$($(1)_START)_SIGNOFF); \
+	    else netlist=$$($(1)_NETLIST); signoff=$$($(1)_SIGNOFF); fi; \
+	    for corner in SS FF; do \
+	        if [ $$$$corner = SS ]; then check=max; libs="$$(EQUIV_LIBS)"; else check=min; libs="$$(subst _SS_,_FF_,$$(EQUIV_LIBS))"; fi; \
+	        test -f $$$$signoff/parasitics/$$$$corner.spef || { echo "$(1)-endpoints: no $$$$signoff/parasitics/$$$$corner.spef"; exit 1; }; \
+	        LIBS="$$$$libs" NETLIST=$$$$netlist SPEF=$$$$signoff/parasitics/$$$$corner.spef CHECK=$$$$check REVISION=$(1) \
+	            OUT=build/$(1)/endpoints_$$$${stage}_$$$$corner.rpt sta -no_init -no_splash -exit scripts/eco_endpoints.tcl \
+	            > build/$(1)/endpoints_$$$${stage}_$$$$corner.log 2>&1 || { tail -5 build/$(1)/endpoints_$$$${stage}_$$$$corner.log; exit 1; }; \
+	        echo "$$$$stage, $$$$corner: $$$$(grep '^eco-endpoints:' build/$(1)/endpoints_$$$${stage}_$$$$corner.log)"; \
+	    done; \
+	done
+
 # The revision's bench on its RTL, by the sign-off command
 $(1)-bench: build/$(1)/src/stamp
 	signoff run $$($(1)_SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff_$(1)_bench
@@ -137,4 +184,4 @@ endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
-eco-benches: eco1-bench eco2-bench
+eco-benches: eco1-bench eco2-bench eco1-bench-before eco2-bench-before

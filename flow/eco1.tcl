@@ -26,13 +26,4 @@ unset_clock_uncertainty -setup [eco1_clock_pins]
 unset_clock_uncertainty -setup [eco1_flag_clock_pins]
 unset_path_exceptions -setup -to [eco1_tap_pins]
 unset_path_exceptions -setup -to [eco2_tap_pins]
-# New flops of core_clk enter chains 0 to 21, which shift on that clock (flow/scan_stitch.tcl).
-set ::eco_chains_of_clock {}
-for {set chain 0} {$chain < 22} {incr chain} {
-    lappend ::eco_chains_of_clock $chain
-}
-eco_begin [eco1_registers]
-source $::env(ECO_GRAFT)
-set ::eco_grafted [llength [eco_graft $eco_cells $eco_ports replaced_net]]
-set removed [eco_sweep $::eco_replaced_nets]
-eco_finish $removed
+eco_run [eco1_registers] replaced_net

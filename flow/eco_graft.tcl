@@ -369,12 +369,7 @@ proc eco_repair_setup {{moves {}}} {
             $inst setPlacementStatus NONE
         }
     }
-    eco_place
-    global_connect
-    eco_unroute [eco_changed_nets]
-    eco_mark_unrouted
-    global_route -end_incremental
-    eco_route
+    eco_reroute
 }
 
 # After the setup rounds: cells on paths still under the margin swap to the fastest threshold of their
@@ -396,12 +391,7 @@ proc eco_repair {} {
             $inst setPlacementStatus NONE
         }
     }
-    eco_place
-    global_connect
-    eco_unroute [eco_changed_nets]
-    eco_mark_unrouted
-    global_route -end_incremental
-    eco_route
+    eco_reroute
 }
 
 # Cells on the paths that still miss the setup margin after the route swap to the fastest threshold
@@ -437,6 +427,16 @@ proc eco_setup_miss {} {
     set worst [worst_slack -max]
     puts "eco: worst setup slack $worst"
     return [expr {$worst < 0}]
+}
+
+# The cells without a place go to free sites, and the touched nets are routed again.
+proc eco_reroute {} {
+    eco_place
+    global_connect
+    eco_unroute [eco_changed_nets]
+    eco_mark_unrouted
+    global_route -end_incremental
+    eco_route
 }
 
 proc eco_route {} {
@@ -733,4 +733,18 @@ proc eco_finish {removed} {
     close $summary
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+# An ECO round on the changed logic of the graft script: new flops of core_clk enter chains 0 to 21,
+# which shift on that clock (flow/scan_stitch.tcl).
+proc eco_run {registers replaced_net} {
+    set ::eco_chains_of_clock {}
+    for {set chain 0} {$chain < 22} {incr chain} {
+        lappend ::eco_chains_of_clock $chain
+    }
+    eco_begin $registers
+    source $::env(ECO_GRAFT)
+    set ::eco_grafted [llength [eco_graft $eco_cells $eco_ports $replaced_net]]
+    set removed [eco_sweep $::eco_replaced_nets]
+    eco_finish $removed
 }

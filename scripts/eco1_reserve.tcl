@@ -4,14 +4,7 @@
 # and ECO1_RESERVE_PS may replace the reserve (the self-test asks for more than the layout keeps).
 # The sign-off command judges the whole design's slack but not these registers apart: this stands in.
 
-foreach library $::env(LIBS) {
-    read_liberty $library
-}
-read_verilog $::env(NETLIST)
-link_design tcu
-read_sdc constraints/tcu_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+source scripts/sta_routed.tcl
 
 source constraints/tcu_reserve.tcl
 # A self-test asks for more than the layout keeps.
