@@ -1,6 +1,7 @@
 # Sign-off of the committed design and the targets that the sign-off command does not measure
 
-.PHONY: check-targets check-targets-selftest signoff signoff-run eco1-reserve eco1-reserve-selftest
+.PHONY: check-targets check-targets-selftest signoff signoff-run eco1-reserve eco1-reserve-selftest \
+    handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-selftest
 
 # Threshold, clock gating and clock tree targets
 check-targets: $(BUILD)/final.def
@@ -42,16 +43,64 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
 	esac; \
 	exit $$status
 
+# Parasitics of a revision for its hand-off views: the sign-off command's extraction alone, in a
+# folder of its own, so that the views are built before the whole run that compares them with the
+# committed ones. The extraction is skipped while its report still names the final DEF as it is.
+HANDOFF_CONFIG_base = signoff/tcu.toml
+HANDOFF_CONFIG_eco1 = signoff/tcu_eco1.toml
+HANDOFF_CONFIG_eco2 = signoff/tcu_eco2.toml
+HANDOFF_PARASITICS = build/signoff_views/$(REVISION)
+
+handoff-parasitics:
+	@test -n "$(HANDOFF_CONFIG_$(REVISION))" || { echo "handoff-parasitics: no revision $(REVISION)"; exit 1; }
+	@if $(PYTHON) scripts/check_handoff inputs --report $(HANDOFF_PARASITICS)/report.json $(HANDOFF_DEF) > /dev/null 2>&1 \
+	    && test -f $(HANDOFF_PARASITICS)/parasitics/SS.spef && test -f $(HANDOFF_PARASITICS)/parasitics/FF.spef; then \
+	    echo "handoff-parasitics: $(HANDOFF_PARASITICS) belongs to $(HANDOFF_DEF)"; \
+	else \
+	    signoff run $(HANDOFF_CONFIG_$(REVISION)) -j 8 --only parasitics --out $(HANDOFF_PARASITICS) \
+	        > build/signoff_views_$(REVISION).log 2>&1 || { tail -5 build/signoff_views_$(REVISION).log; exit 1; }; \
+	    grep -E '^(PASS|FAIL) ' build/signoff_views_$(REVISION).log; \
+	fi
+
+handoff-base handoff-eco1 handoff-eco2:
+	$(MAKE) --no-print-directory handoff REVISION=$(patsubst handoff-%,%,$@)
+
+# The views' check must fail on an abstract whose pin bp_req has another name, and on a sign-off
+# report that names another final DEF.
+HANDOFF_SELFTEST = build/handoff_selftest
+
+handoff-selftest:
+	@test -f build/handoff/base/check.txt || { echo "handoff-selftest: make handoff-base first"; exit 1; }
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@sed 's/^\(  PIN \|  END \)bp_req$$/\1bp_request/' build/handoff/base/tcu.lef > $(HANDOFF_SELFTEST)/tcu.lef
+	@status=0; $(PYTHON) scripts/check_handoff views --def $(BUILD)/final.def --lef $(HANDOFF_SELFTEST)/tcu.lef \
+	    --model build/handoff/base/tcu_SS_func.lib build/handoff/base/work/ports_SS_func.txt \
+	    --netlist build/handoff/base/netlist/tcu.v --physical-netlist build/handoff/base/netlist/tcu_physical.v \
+	    --routed-netlist $(RESULTS)/6_final.v > $(HANDOFF_SELFTEST)/views.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL .*missing \['bp_req'\]" $(HANDOFF_SELFTEST)/views.txt \
+	    && grep -q "^FAIL .*extra \['bp_request'\]" $(HANDOFF_SELFTEST)/views.txt; then \
+	    echo "handoff-selftest: the views' check fails on a renamed pin, as it should"; \
+	else cat $(HANDOFF_SELFTEST)/views.txt; echo "handoff-selftest: the views' check did not fail (exit $$status)"; exit 1; fi
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["inputs"] = {path: "0" * 64 for path in report["inputs"]}; json.dump(report, open(sys.argv[2], "w"))' \
+	    build/signoff_views/base/report.json $(HANDOFF_SELFTEST)/report.json
+	@status=0; $(PYTHON) scripts/check_handoff inputs --report $(HANDOFF_SELFTEST)/report.json $(BUILD)/final.def \
+	    > $(HANDOFF_SELFTEST)/inputs.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL .*final.def: the file that sign-off judged" $(HANDOFF_SELFTEST)/inputs.txt; then \
+	    echo "handoff-selftest: the inputs' check fails on another DEF's report, as it should"; \
+	else cat $(HANDOFF_SELFTEST)/inputs.txt; echo "handoff-selftest: the inputs' check did not fail (exit $$status)"; exit 1; fi
+
 # Whole sign-off
-# A fresh checkout of the committed design is built to GDS, and the sign-off command, our own
-# checks and their self-tests run there, each logged under build/signoff_steps of the checkout. Then
-# ECO 1 and ECO 2 are made on the routed databases, each with its sign-off run and own checks.
+# A fresh checkout of the committed design is built to GDS with its hand-off views, and the sign-off
+# command, our own checks and their self-tests run there, each logged under build/signoff_steps of the
+# checkout. Then ECO 1 and ECO 2 are made on the routed databases, each with its views, its sign-off
+# run and own checks.
 # The sign-off command compares the project with files at a path relative to its parent folder,
 # so the checkout stands beside this one.
 SIGNOFF_CHECKOUT ?= $(abspath ../$(notdir $(CURDIR))-signoff)
-SIGNOFF_STEPS = signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
+SIGNOFF_STEPS = handoff-base handoff-selftest signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
     check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest \
-    eco1 eco1-signoff-run eco1-checks eco2 eco2-signoff-run eco2-checks
+    eco1 handoff-eco1 eco1-signoff-run eco1-checks eco2 handoff-eco2 eco2-signoff-run eco2-checks
 
 signoff:
 	@if [ "$(SIGNOFF_CHECKOUT)" = "$(CURDIR)" ]; then echo "signoff: SIGNOFF_CHECKOUT is this tree"; exit 1; fi

@@ -54,3 +54,16 @@ reason = "Gray-coded FIFO pointers, of which one bit changes a step; each FIFO h
 scheme = "qualified"
 from = ["u_link.u_request_fifo.storage", "u_link.u_response_fifo.storage"]
 reason = "a FIFO word is written before the write pointer that covers it crosses, and held until the read pointer frees it"
+
+# Hand-off views committed as generated files (make handoff REVISION=base, then make handoff-update)
+[[rebuilt]]
+committed = "handoff/base/tcu.lef"
+built = "build/handoff/base/tcu.lef"
+
+[[rebuilt]]
+committed = "handoff/base/tcu_*.lib"
+built = "build/handoff/base/tcu_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/pin_order.txt"
+built = "build/handoff/base/pin_order.txt"

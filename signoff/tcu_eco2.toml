@@ -69,3 +69,16 @@ reason = "Gray-coded FIFO pointers, of which one bit changes a step; each FIFO h
 scheme = "qualified"
 from = ["u_link.u_request_fifo.storage", "u_link.u_response_fifo.storage"]
 reason = "a FIFO word is written before the write pointer that covers it crosses, and held until the read pointer frees it"
+
+# Hand-off views committed as generated files (make handoff REVISION=eco2, then make handoff-update)
+[[rebuilt]]
+committed = "handoff/eco2/tcu.lef"
+built = "build/handoff/eco2/tcu.lef"
+
+[[rebuilt]]
+committed = "handoff/eco2/tcu_*.lib"
+built = "build/handoff/eco2/tcu_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco2/pin_order.txt"
+built = "build/handoff/eco2/pin_order.txt"
