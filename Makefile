@@ -25,7 +25,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest \
-    placed-timing cts route final routed-picture pin-order slack versions FORCE
+    placed-timing cts route final routed-picture overview-picture pin-order slack versions FORCE
 all: final
 
 # Synthesis
@@ -119,13 +119,30 @@ $(BUILD)/final.def: $(BUILD)/final.gds
 final: $(BUILD)/final.gds
 
 $(STAMPS)/routed-picture: FORCE | $(BUILD)/final.def
-	$(call stamp,$(BUILD)/final.def flow/picture.tcl)
+	$(call stamp,$(BUILD)/final.def flow/picture.tcl flow/picture_load.tcl)
 
 $(BUILD)/routed.png: $(STAMPS)/routed-picture
 	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.5 $(PICTURE) flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
 
 routed-picture: $(BUILD)/routed.png
+
+$(STAMPS)/overview-picture: FORCE | $(BUILD)/final.def
+	$(call stamp,$(BUILD)/final.def flow/overview_picture.tcl flow/picture_load.tcl)
+
+# Drawn at twice the width, where cells show, then halved; 32 levels a channel keep the file small
+$(BUILD)/overview.png: $(STAMPS)/overview-picture
+	DEF=$(BUILD)/final.def IMAGE=$(BUILD)/overview_full.png WIDTH=2800 $(PICTURE) flow/overview_picture.tcl \
+	    > $(BUILD)/overview_picture.log 2>&1 || { tail -20 $(BUILD)/overview_picture.log; exit 1; }
+	$(PYTHON_EXE) -c 'import struct, sys, numpy, klayout.lay as lay; \
+	    full = lay.PixelBuffer.read_png(sys.argv[1]); width, height = full.width() // 2, full.height() // 2; \
+	    pixels = numpy.frombuffer(full.to_bytes()[8:], numpy.uint8).reshape(full.height(), full.width(), 4); \
+	    pixels = pixels[:2 * height, :2 * width].reshape(height, 2, width, 2, 4).mean(axis=(1, 3)); \
+	    pixels = (numpy.round(pixels / 8) * 8).clip(0, 255).astype(numpy.uint8); \
+	    lay.PixelBuffer.from_bytes(struct.pack("<II", width, height) + pixels.tobytes()).write_png(sys.argv[2])' \
+	    $(BUILD)/overview_full.png $@
+
+overview-picture: $(BUILD)/overview.png
 
 # Pin order of the final DEF for the neighbours
 $(BUILD)/pin_order.txt: $(BUILD)/final.def scripts/pin_order
@@ -168,7 +185,7 @@ $(BUILD)/placed.def: $(STAMPS)/place | $(RESULTS)/3_place.odb
 placed-def: $(BUILD)/placed.def
 
 $(STAMPS)/picture: FORCE | $(BUILD)/placed.def
-	$(call stamp,$(BUILD)/placed.def flow/picture.tcl flow/congestion_picture.tcl)
+	$(call stamp,$(BUILD)/placed.def flow/picture.tcl flow/picture_load.tcl flow/congestion_picture.tcl)
 
 $(BUILD)/placed.png: $(STAMPS)/picture
 	DEF=$(BUILD)/placed.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1

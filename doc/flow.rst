@@ -32,6 +32,7 @@ Target                      What it does                                   Resul
 ``make route``              global and detailed route, repair, fillers     ``5_route.odb``, ``5_route_summary.rpt``
 ``make final``              extraction, timing, final DEF and GDS          ``build/tcu/final.def``, ``final.gds``
 ``make routed-picture``     layout picture of the final DEF                ``build/tcu/routed.png``
+``make overview-picture``   macros, logic and pin groups of the final DEF  ``build/tcu/overview.png``
 ``make pin-order``          pins of the final DEF by edge, for neighbours  ``build/tcu/pin_order.txt``
 ``make slack``              sign-off of slack and electrical rules         ``build/signoff_slack/``
 ``make handoff``            hand-off views of a revision (``REVISION``)    ``build/handoff/REVISION/``
@@ -211,6 +212,49 @@ configuration reads them.
 edge, layer, position along the edge in um (x on the north and south edges, y on the east and
 west ones) and port bit, in order along each edge. It stops on a pin that it cannot read or that
 does not touch the die's boundary.
+
+ECO revisions
+-------------
+
+The late changes (*Rila-TCU design specification*, Late changes) are made as scripts on a routed database,
+not by building the block again. Revision eco1 starts from the base's ``6_final.odb`` and revision
+eco2 from eco1's. ``eco/eco.mk`` copies the RTL, reference model and bench to ``build/REVISION/src``
+and applies the patches there (``eco/eco1.patch``, then ``eco/eco2.patch`` for eco2). The patched RTL
+is synthesized with the changed logic kept in modules of its own, ``tcu_breakpoint_stop`` for ECO 1
+and ``tcu_count_hold`` and ``tcu_read_hold`` for ECO 2, and ``scripts/eco_cells`` turns the cells of
+those modules into a Tcl list with their pin connections. The base keeps the nets at which the
+modules join (taps in the sequencer, each counter and the configuration unit), with dont-touch set
+by the floorplan step, so every input of the changed logic already exists in the routed database.
+
+``flow/eco1.tcl`` and ``flow/eco2.tcl`` name the nets that each module output replaces, and
+``flow/eco_graft.tcl`` does the rest in one session:
+
+#. Read the start database with the parasitics that the sign-off command extracted from it, at SS
+   and FF, and report the changed registers' worst paths (``eco_before.rpt``).
+#. Create the new cells and nets, and move the loads of each replaced net onto the new output.
+   Cells in front of the taps keep their loads, and the script stops if one of them drives anything
+   else up to the taps. Gates left without loads are removed.
+#. Swap new flops to scan flops, place new cells on free sites near their pins with every other
+   cell locked, join each new flop to the clock leaf of the nearest register of its unit, and stitch
+   it into the nearest chain of its clock, at most 800 flops a chain. The chain list of the revision
+   is written for ``make scan-check``.
+#. Remove the wires of every touched net and route them incrementally.
+#. Where setup misses on the extracted layout, size and buffer the paths through the changed logic
+   (``repair_timing`` with registers and clock cells held) and route again, then swap cells on
+   paths under 20 ps of setup slack to SLVT, which leaves every wire as it is. Hold misses at FF get
+   delay cells in a round of their own.
+#. Put the fillers back and write ``6_1_fill.odb``, from which the flow's final report and GDS steps
+   run. A last threshold swap on the final report's parasitics (``flow/eco_swap.tcl``) is followed by
+   the final report and GDS again.
+
+Floorplan, pins, macros, grid and clock tree are not touched. The sign-off configurations
+``signoff/tcu_eco1.toml`` and ``signoff/tcu_eco2.toml`` hold each revision to its start by the frozen
+check (ports, pins and their order, outline, clock tree and the M8 and M9 grid), and limit the cells
+that the ECO adds or moves to 300. ``make eco1`` and ``make eco2`` build the revisions into
+``build/eco1`` and ``build/eco2``, ``make eco1-checks`` and ``make eco2-checks`` run the target,
+floorplan and scan checks and the equivalence check on them, and ``make eco1-bench`` and ``make
+eco2-bench`` run each revision's bench. An ECO is redone when the content of its inputs changes,
+where a SPEF's date line does not count.
 
 Results
 -------

@@ -1,19 +1,3 @@
 # Picture of a DEF of tcu, with the supply wiring left out so the cells and macros show
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_def $::env(DEF)
-
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} continue
-    foreach wire [$net getSWires] {
-        odb::dbSWire_destroy $wire
-    }
-    foreach pin [$net getBTerms] {
-        odb::dbBTerm_destroy $pin
-    }
-}
+source flow/picture_load.tcl
 save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}] $::env(IMAGE)
