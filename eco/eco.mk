@@ -174,7 +174,7 @@ $(1)-checks: build/$(1)/final.gds
 
 # The sign-off command on the revision's layout
 $(1)-signoff-run: build/$(1)/final.gds
-	@status=0; signoff run $$($(1)_SIGNOFF_CONFIG) -j 8 > build/signoff_$(1).log 2>&1 || status=$$$$?; \
+	@status=0; signoff run $$($(1)_SIGNOFF_CONFIG) -j 8 $$(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
 	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_$(1).log; \
 	verdict=$$$$(grep '^SIGNOFF ' build/signoff_$(1).log | tail -1); \
 	echo "$$$${verdict:-no verdict from the sign-off command, exit $$$$status}"; \

@@ -29,10 +29,13 @@ eco1-reserve-selftest: $(BUILD)/final.def
 	    echo "eco1-reserve-selftest: the check fails at a reserve of 400 ps, as it should"; \
 	else tail -5 $(BUILD)/eco1_reserve_selftest.log; echo "eco1-reserve-selftest: the check did not fail (exit $$status)"; exit 1; fi
 
-# The sign-off command on the layout of this tree
-# SIGNOFF OPEN passes here, since every miss that it leaves stands in signoff/pending.
+# The sign-off command on the layout of this tree. SIGNOFF_FLAGS = --release applies the release
+# bars, as make signoff does. SIGNOFF OPEN passes here, since every miss that it leaves stands in
+# signoff/pending; a release run allows none.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
-	@status=0; signoff run signoff/tcu.toml -j 8 > build/signoff_run.log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/tcu.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_run.log 2>&1 || status=$$?; \
 	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_run.log; \
 	verdict=$$(grep '^SIGNOFF ' build/signoff_run.log | tail -1); \
 	echo "$${verdict:-no verdict from the sign-off command, exit $$status}"; \
@@ -92,7 +95,7 @@ handoff-selftest:
 
 # Whole sign-off
 # A fresh checkout of the committed design is built to GDS with its hand-off views, and the sign-off
-# command, our own checks and their self-tests run there, each logged under build/signoff_steps of the
+# command (with the release bars), our own checks and their self-tests run there, each logged under build/signoff_steps of the
 # checkout. Then ECO 1 and ECO 2 are made on the routed databases, each with its views, its sign-off
 # run and own checks.
 # The sign-off command compares the project with files at a path relative to its parent folder,
@@ -111,4 +114,4 @@ signoff:
 	    echo "signoff: the changes not committed in $(CURDIR) are left out"; fi
 	$(MAKE) --no-print-directory -C $(SIGNOFF_CHECKOUT) final placed-def
 	cd $(SIGNOFF_CHECKOUT) && scripts/run_checks build/signoff_steps \
-	    $(foreach step,$(SIGNOFF_STEPS),$(step):"$(MAKE) --no-print-directory $(step)")
+	    $(foreach step,$(SIGNOFF_STEPS),$(step):"$(MAKE) --no-print-directory SIGNOFF_FLAGS=--release $(step)")
