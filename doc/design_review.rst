@@ -69,7 +69,8 @@ the plan added rows 13 to 15.
        touches keeps 95 ps of setup slack.
      - Run 007: the 794 registers that ECO 1 changes keep +111.8 ps after routing at SS, none under 95 ps
        (``make eco1-reserve`` on sign-off's parasitics); the trial build of that run synthesized, placed and routed
-       ``eco/eco1_trial.patch`` (run 007). Run 005 was the first, failed, attempt
+       ``eco/eco1_trial.patch`` (run 007). Run 005 was the first, failed, attempt. Run 008 made ECO 1 as a
+       script on the routed base (117 cells added and moved) and signed the revision off at +22.8 ps
    * - 8
      - A read mux in the central gap drew 2,048 read wires across the macro rows, where M6 is the only
        horizontal signal layer.

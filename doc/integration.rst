@@ -5,12 +5,39 @@ One ``tcu`` stands in each core tile between the reorder buffer (north) and the 
 This page gives what the tile needs to place, connect, time and bring up the block. Port functions,
 packets and registers are in *Rila-TCU interface*.
 
+Revisions
+---------
+
+The block comes in three revisions with the same outline, pins, pin order, grid and clock tree, so
+any of them drops into the same place in the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - Made from
+   * - ``base``
+     - as *Rila-TCU interface* describes the base revision
+     - the RTL, through the whole flow
+   * - ``eco1``
+     - the first breakpoint of a group ends the walk of that group (Walk after a breakpoint)
+     - a script on the routed database of ``base``
+   * - ``eco2``
+     - ``eco1``, and ``CTR_CONTROL`` bit 7 (HOLD) stops a counter at 0xFFFF_FFFF (Counter hold)
+     - a script on the routed database of ``eco1``
+
+Software tells them apart only by behaviour, since ``ID`` is the same in all three. A tile that needs
+either change takes ``eco2``, which holds both. ``eco1`` serves where the counter hold must not be
+present, and ``base`` where neither change is wanted. The results of each revision are under
+`Results`_.
+
 Placement and pins
 ------------------
 
-The block is a hard macro with its long edges facing the neighbours. Signal pins are on M5 on the north and
-south edges and on M4 on the west edge. Power enters on M9 at both ends of every strap, on the north and
-south edges, where the tile's grid continues. No signal crosses M8 or M9 over the block.
+The block is a hard macro of 458.136 x 132.3 um with its long edges facing the neighbours. Signal pins are
+on M5 on the north and south edges and on M4 on the west edge. No signal crosses M8 or M9 over the block,
+and the east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +56,37 @@ south edges, where the tile's grid continues. No signal crosses M8 or M9 over th
        ``scan_out``
      - tile clock, reset and test distribution
 
-The pin order along each edge is written by the flow into ``build/tcu/pin_order.txt`` (edge, layer,
-position and port bit), which the neighbours use to order their own pins.
+.. list-table:: Pins by edge (all revisions)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge
+     - Pitch
+   * - North
+     - M5
+     - 394
+     - 3.900 to 454.236 um
+     - 1.104 or 1.152 um
+   * - South
+     - M5
+     - 68
+     - 212.988 to 245.148 um, at the centre
+     - 0.480 um
+   * - West
+     - M4
+     - 54
+     - 87.900 to 130.428 um (y)
+     - 0.768 or 0.816 um
+
+The retirement inputs run along the north edge slot by slot, each slot's ``ret_valid`` bit ahead of its
+record, and ``bp_req`` and ``bp_slot`` stand at the centre of that edge. The pin order along each edge
+(edge, layer, position and port bit) is committed with the block's abstract and timing models in
+``handoff/REVISION/pin_order.txt``, and the neighbours order their own pins by it. The three files list
+the same pins at the same places, and the sign-off command's frozen check holds eco1 and eco2 to the
+pins and pin order of the revision that each starts from. *Hand-off views* describes the views and the
+rest of the hand-off.
 
 Timing budgets
 --------------
@@ -56,14 +112,66 @@ Timing budgets
 
 Budgets count from the mean arrival of the clock at the block's registers, so the tile balances its clock
 to the block's clock pins as it would to any other sink. Every port is characterized with a BUFx4 driver
-and a 4 fF load.
+and a 4 fF load. The timing models leave that driver out, so that the tile's own driver is counted once.
+
+Clock insertion delay
+---------------------
+
+The tile's clock plan must allow for the delay from each clock pin to the block's registers. The mean
+arrival at the registers below is what the port budgets count from. The tree is the same in every
+revision, and the figures of the three sign-off runs differ by less than 0.1 ps.
+
+.. list-table:: Mean clock arrival at the registers and skew, from the sign-off runs
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Skew at SS
+   * - core_clk
+     - 415.8 ps
+     - 313.8 ps
+     - 255.6 ps
+     - 18 ps
+   * - dbg_clk
+     - 241.6 ps
+     - 182.0 ps
+     - 148.0 ps
+     - 6 ps
+
+Every register on a port path is within 8.1 ps of its clock's mean at every corner. The SRAM clock pins
+are balanced with the registers that launch their inputs, within 15 ps at SS and FF.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 42 for ``VDD`` and 43 for ``VSS``, 10.8 um apart for each net,
+which end 1.071 um inside the north and south edges. The tile's grid joins them at both ends, on the
+north and south edges. The sign-off runs feed 42 straps of each net at both ends (the 168 points of
+``power.sources`` in the sign-off configurations), leaving out the easternmost ``VSS`` strap. Fed there, the block's own static drop on the
+workload is 1.73% of the supply on each rail, inside the 2% that the specification gives it, with every
+SRAM macro taken at 1.5 mW. The tile's drop up to those points comes on top. Power on the workload is
+about 70 mW at SS, of which 53 mW are the SRAM macros' own figure.
 
 Clocks and resets
 -----------------
 
 core_clk and dbg_clk are asynchronous. The two resets may be asserted and released in any order and at
 any time, each for at least its minimum length. At power-on both are asserted together. ``test_mode`` and
-``scan_en`` are 0 in functional use and both 1 during scan shift.
+``scan_en`` are 0 in functional use and both 1 during scan shift. Each reset enters its domain through a
+two-flop synchronizer, which ``test_mode`` bypasses, so the tile drives the resets from its own reset
+logic and needs no synchronizer of its own.
+
+Scan
+----
+
+Every flop is a scan flop on one of 24 chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 21 shift
+on core_clk and chains 22 and 23 on dbg_clk, at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. The
+chains hold 566 to 574 flops in base and eco1. The 32 flops that eco2 adds join the nearest chains of
+core_clk, most of them chain 1, so its chains hold 566 to 600 flops. The chain
+list of each revision is written by the flow (``scan_chains.txt`` beside its database) and ``make
+scan-check`` shifts a pattern through every chain of the routed netlist.
 
 Breakpoint handshake
 --------------------
@@ -78,3 +186,74 @@ Bring-up
 After reset the host reads ``ID`` to learn the comparator count, clears ``STATUS.CORE_RESET``, writes the
 comparators, arcs and counters, and sets ``CONTROL.SEQ_ENABLE``. Trace is read with TRACE_READ from the
 oldest surviving sync line, which ``TRACE_STATUS`` locates.
+
+Results
+-------
+
+Each revision passed a whole run of the sign-off command (run 008). The table is written from those runs'
+reports by ``scripts/results_table``. The frozen figures count the standard cells that each ECO changed
+against the revision that it starts from, fill and taps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base
+     - eco1
+     - eco2
+   * - Sign-off verdict
+     - PASS, 28 checks passed
+     - PASS, 29 checks passed
+     - PASS, 30 checks passed
+   * - Setup at SS, func
+     - +62.2 ps
+     - +22.8 ps
+     - +33.3 ps
+   * - Setup at SS, shift
+     - +395.3 ps
+     - +395.3 ps
+     - +395.3 ps
+   * - Hold at FF, func
+     - +12.8 ps
+     - +8.4 ps
+     - +1.5 ps
+   * - Hold at FF, shift
+     - +12.8 ps
+     - +8.4 ps
+     - +1.5 ps
+   * - Static IR drop
+     - 1.73%
+     - 1.73%
+     - 1.73%
+   * - Power on the workload
+     - 69.6 mW
+     - 69.7 mW
+     - 69.7 mW
+   * - Equivalence, netlist to RTL
+     - proved
+     - proved
+     - proved
+   * - Cells added
+     - n/a
+     - 87
+     - 246
+   * - Cells moved
+     - n/a
+     - 30
+     - 46
+   * - Added and moved (limit 300)
+     - n/a
+     - 117
+     - 292
+   * - Cells resized
+     - n/a
+     - 359
+     - 320
+   * - Cells removed
+     - n/a
+     - 0
+     - 0
+
+Slack at SS and FF, power and the hand-off models count paths through the SRAM macros on the macro's
+typical view, derated by 10%, so wherever such a path sets a figure, that figure is an estimate.
+

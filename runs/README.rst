@@ -89,3 +89,13 @@ beside this table.
      - 0
      - 79,742
      - ECO 1 worst +122.2, none under 95
+   * - `008 <008_eco_revisions.rst>`_
+     - e249bc8; eco1, eco2 patches
+     - GDS, whole sign-off of base, eco1 and eco2, SIGNOFF PASS each
+     - +62.2, +22.8, +33.3 (sign-off)
+     - 0
+     - +12.8, +8.4, +1.5 (FF)
+     - 0
+     - 0
+     - 80,342 (base)
+     - ECO cells 117 and 292 of 300

@@ -9,56 +9,79 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ![Layout](doc/layout.png)
 
-*The routed block (457 x 132 um) of commit 207c31e: the two macro rows along the south edge and the logic strip above. Drawn by `make routed-picture` (flow/picture.tcl).*
+*The final layout (458 x 132 um) of commit 9c642bc with the routing hidden: the two rows of 16 SRAM macros along the south edge (mirrored macros brighter), the channels between the macro pairs, the logic strip above, and the pin groups with their layers. Drawn by `make overview-picture` (flow/overview_picture.tcl).*
 
 ## Status
 
-The base revision passes the sign-off command at the targets: the whole run on commit 207c31e (run 007)
-ended in **SIGNOFF PASS** (28 checks), and the project's own checks pass on the same layout, the ECO 1
-reserve among them. The two late changes (ECO 1 and ECO 2) and their revisions are not made yet; ECO 1
-has been synthesized, placed and routed on a trial basis. Figures come from run 007 unless the row names
-another.
+All three revisions of the block pass the sign-off command at the targets. The base revision, and the
+two late changes made as scripts on its routed database, ECO 1 (revision eco1) and ECO 1 with ECO 2
+(revision eco2), each ended a whole sign-off run in **SIGNOFF PASS** (run 008), each ECO within its
+300 added and moved cells and each routed netlist proved equal to its RTL. The figures below come from
+the runs of run 008 on the layouts of commit 9c642bc, which the scripts of commit 8cd217c rebuild byte
+for byte; `scripts/results_table` writes the first table from those runs' reports.
+
+| Figure | base | eco1 | eco2 |
+|---|---|---|---|
+| Sign-off verdict | PASS, 28 checks passed | PASS, 29 checks passed | PASS, 30 checks passed |
+| Setup at SS, func | +62.2 ps | +22.8 ps | +33.3 ps |
+| Setup at SS, shift | +395.3 ps | +395.3 ps | +395.3 ps |
+| Hold at FF, func | +12.8 ps | +8.4 ps | +1.5 ps |
+| Hold at FF, shift | +12.8 ps | +8.4 ps | +1.5 ps |
+| Static IR drop | 1.73% | 1.73% | 1.73% |
+| Power on the workload | 69.6 mW | 69.7 mW | 69.7 mW |
+| Equivalence, netlist to RTL | proved | proved | proved |
+| Cells added | n/a | 87 | 246 |
+| Cells moved | n/a | 30 | 46 |
+| Added and moved (limit 300) | n/a | 117 | 292 |
+| Cells resized | n/a | 359 | 320 |
+| Cells removed | n/a | 0 | 0 |
+
+Targets of the specification against the measured results (all three revisions unless a row says):
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +44.0 ps, no failing endpoint | sign-off slack, run 007 |
-| Hold 10 ps, at SS and FF | +14.3 ps at FF | sign-off slack, run 007 |
-| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +356 ps at SS) | sign-off slack, run 007 |
-| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 8.3 ps of the mean | sign-off sdc, slack and clocks, run 007 |
+| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +62.2 / +22.8 / +33.3 ps, no failing endpoint | sign-off slack, run 008 |
+| Hold 10 ps, at SS and FF | +12.8 / +8.4 / +1.5 ps at FF | sign-off slack, run 008 |
+| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +395 ps at SS) | sign-off slack, run 008 |
+| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 8.1 ps of the mean | sign-off sdc, slack and clocks, run 008 |
 | Breakpoint within six core cycles of its group | five cycles, checked every cycle | bench, `+test=sequencer` |
-| One 256-bit line a cycle, no loss at 42 bits a record | 253.65 stored record bits a cycle, 0 lost | bench workload, sign-off goals, run 007 |
-| About 80,000 placed instances, 8 to 28 comparators | 79,742 placed without taps at 8 comparators (83,903 at 9) | run 007 placement |
-| Aspect about 3.5, 55% starting utilization | die 457.3 x 132.3 um, core aspect 3.50, 55.0% at the floorplan | `make check-floorplan` |
-| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 007 |
-| Static IR drop 2% per rail, 1.5 mW per macro | 1.79% (11.3 mV) | sign-off ir, run 007 |
-| SLVT at most 25% of cells | 12.1% | `make check-targets` |
-| Full scan, chains of at most 800 flops | 24 chains of 567 to 570 flops, each flushed | `make check-floorplan`, `make scan-check` |
+| One 256-bit line a cycle, no loss at 42 bits a record | 253.65 stored record bits a cycle, 0 lost | bench workload, sign-off goals, run 008 |
+| About 80,000 placed instances, 8 to 28 comparators | 80,342 placed without taps at 8 comparators (base) | run 008 placement |
+| Outline at RTL freeze, die at most 61,000 um2 | 458.1 x 132.3 um, 60,611 um2 | sign-off goals, run 008 |
+| Aspect about 3.5, 55% starting utilization | core aspect 3.50, 55.0% at the floorplan | `make check-floorplan` |
+| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 008 |
+| Static IR drop 2% per rail, 1.5 mW per macro | 1.73% (10.9 mV) | sign-off ir, run 008 |
+| SLVT at most 25% of cells | 14.1% / 14.4% / 14.5% | `make check-targets`, `make eco1-checks`, `make eco2-checks` |
+| Full scan, chains of at most 800 flops | 24 chains of 566 to 574 flops (eco2: 566 to 600), each flushed | `make check-floorplan`, `make scan-check` |
 | Clock gating on comparators and trace banks | every comparator and bank gated | `make check-targets` |
-| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 007 |
-| Routed netlist equal to the RTL | proved in functional mode | sign-off equiv and rtl, run 007; `make equiv` in CI on 93bfe3c |
-| ECO 1 reserve: 95 ps on every endpoint it touches | 794 registers, worst +122.2 ps, none under 95 ps | `make eco1-reserve` on sign-off's parasitics, run 007 |
-| Power on the workload | 69.7 mW (leakage 5.2 mW) | sign-off power, run 007 |
+| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 008 |
+| Routed netlist equal to the RTL | proved in functional mode | sign-off equiv and rtl, run 008; `make equiv`, `make eco1-checks`, `make eco2-checks` |
+| ECO 1 reserve: 95 ps on every endpoint it touches (base) | 791 registers, worst +102.4 ps | `make eco1-reserve` on sign-off's parasitics, run 008 |
+| Each ECO adds or moves at most 300 cells | eco1 117, eco2 292 | sign-off frozen and goals, run 008 |
+| Power on the workload | 69.6 / 69.7 / 69.7 mW | sign-off power, run 008 |
+
+Timing through the SRAM macros at SS and FF, and the SS and FF timing models of the hand-off, rest on the
+macro's typical view, derated by 10%, and are estimates.
 
 Closed: the specification and interface, the reference model and bench (twelve runs, coverage and mutants
 pass), the whole RTL at 8 comparators, constraints for both modes, the flow from synthesis to GDS, scan
 insertion and its shift check, the clock tree, routing with no overflow or router violation, timing at
-every corner in both modes, the ECO 1 reserve, the grid with its drop, DRC and LVS, equivalence of the
-routed netlist to the RTL, and CI. Open: the two late changes (ECO 1 and ECO 2) as scripts on the routed
-database, with their revisions and hand-off views; the ECO 1 patch as written repeats its masks for each
-state that starts a part of the walk, so it still has to be sized against the 300 cells that the plan
-allows. The walk of commit 890aafc is not proved equal to the one before it (run 007 says what was tried).
-The DRC deck judges a sample of windows, so the rest of the die is unchecked by it.
+every corner in both modes, the grid with its drop, DRC and LVS, equivalence of the routed netlist to the
+RTL, ECO 1 and ECO 2 as scripts on the routed database with their revisions signed off, the hand-off views
+of all three revisions (`handoff/`), and CI. Open: the release (`signoff run --release` on each
+configuration and a release record). The walk of commit 890aafc is not proved equal to the one before it
+(run 007 says what was tried). The DRC deck judges a sample of windows, so the rest of the die is unchecked
+by it. The GDS holds the time it was written, so two builds of the same layout differ in their hash.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
 
 **RTL freeze.** The RTL is frozen at commit 113d515, after the changes that the first placed and routed
-runs, the whole sign-off run and the bench called for. Coverage of the RTL by the bench passes (90% of
-lines and branches) and runs in CI. From here on, an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit. Since the freeze: the walk of commit 890aafc (reason: the
-routed report of b1e92cf left the ECO 1 endpoints under the reserve), the comparator count of 3cbe162
-(the placed counts of run 007), and the counter fix of 2cc0eb4 (a difference found by equivalence). The
-late changes (ECO 1 and ECO 2) come as patches in `eco/` applied to a copy, so that the frozen database
-can always be rebuilt.
+runs, the whole sign-off run and the bench called for. From there on, an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit. Since the freeze: the walk of commit
+890aafc (reason: the routed report of b1e92cf left the ECO 1 endpoints under the reserve), the comparator
+count of 3cbe162 (the placed counts of run 007), the counter fix of 2cc0eb4 (a difference found by
+equivalence) and the taps of e249bc8 (the graft of ECO 1 onto the routed base, run 008). The late changes
+come as patches in `eco/` applied to a copy, so that the frozen database can always be rebuilt.
 
 ## Documents
 
@@ -70,6 +93,7 @@ can always be rebuilt.
 | [doc/verification.rst](doc/verification.rst) | Reference model, testbench runs, unit benches |
 | [doc/flow.rst](doc/flow.rst) | Floorplan, power grid, scan, clock tree and routing scripts |
 | [doc/design_review.rst](doc/design_review.rst) | Review of the plan and the test or run that covers each finding |
+| [handoff/README.rst](handoff/README.rst) | Hand-off views of each revision: abstract, timing models and pin order |
 | [runs/README.rst](runs/README.rst) | Table and records of the runs |
 | [tools/README.rst](tools/README.rst) | Tools, versions and which tool runs each step |
 
@@ -83,9 +107,14 @@ to a folder elsewhere; every result is rebuilt from committed files.
 |---|---|
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks (on commit 9e5bf65: 11 of 11 steps passed, SIGNOFF PASS with 29 checks, 32 minutes; run 007) |
+| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each and the project's own checks, and fails on any failure |
 | `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
-| `make eco1-trial` | ECO 1 on a trial basis: `eco/eco1_trial.patch` on a copy of the RTL, synthesized, placed and routed in `build/tcu/eco1_trial` |
+| `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2` |
+| `make eco1-checks` / `make eco2-checks` | Targets, floorplan, scan and equivalence checks of a revision |
+| `make eco1-bench` / `make eco2-bench` | A revision's bench on its patched RTL; `-bench-before` shows it failing on the RTL before the change |
+| `make eco1-endpoints` / `make eco2-endpoints` | Worst setup at SS and hold at FF at the registers that the ECO changes, before and after |
+| `make handoff REVISION=...` | The hand-off views of a revision in `build/handoff/REVISION`; `make handoff-update` copies the committed views to `handoff/REVISION` |
+| `make overview-picture` | The picture above, from the final DEF |
 
 `.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
 commit 93bfe3c took 20 minutes on this machine (unit benches 9 s, function checks 5 minutes, flow and its
