@@ -99,3 +99,13 @@ beside this table.
      - 0
      - 80,342 (base)
      - ECO cells 117 and 292 of 300
+   * - `009 <009_release_1_0.rst>`_
+     - 6563e90 (release 1.0)
+     - make signoff from a clean checkout, all three revisions, SIGNOFF PASS each with the release bars
+     - +62.2, +22.8, +33.3 (sign-off)
+     - 0
+     - +12.8, +8.4, +1.5 (FF)
+     - 0
+     - 0
+     - 80,342 (base)
+     - same layouts as run 008

@@ -13,12 +13,15 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ## Status
 
-All three revisions of the block pass the sign-off command at the targets. The base revision, and the
+**Release 1.0 is commit 6563e90** (run 009): `make signoff` from a clean checkout of that commit built
+all three revisions with their hand-off views and ended each sign-off run, with the release bars, in
+SIGNOFF PASS. All three revisions of the block pass the sign-off command at the targets. The base revision, and the
 two late changes made as scripts on its routed database, ECO 1 (revision eco1) and ECO 1 with ECO 2
 (revision eco2), each ended a whole sign-off run in **SIGNOFF PASS** (run 008), each ECO within its
 300 added and moved cells and each routed netlist proved equal to its RTL. The figures below come from
 the runs of run 008 on the layouts of commit 9c642bc, which the scripts of commit 8cd217c rebuild byte
-for byte; `scripts/results_table` writes the first table from those runs' reports.
+for byte; `scripts/results_table` writes the first table from those runs' reports. The release runs of run 009
+gave the same figures, with the rebuilt and record checks passing on top (30, 31 and 31 checks).
 
 | Figure | base | eco1 | eco2 |
 |---|---|---|---|
@@ -68,10 +71,11 @@ pass), the whole RTL at 8 comparators, constraints for both modes, the flow from
 insertion and its shift check, the clock tree, routing with no overflow or router violation, timing at
 every corner in both modes, the grid with its drop, DRC and LVS, equivalence of the routed netlist to the
 RTL, ECO 1 and ECO 2 as scripts on the routed database with their revisions signed off, the hand-off views
-of all three revisions (`handoff/`), and CI. Open: the release (`signoff run --release` on each
-configuration and a release record). The walk of commit 890aafc is not proved equal to the one before it
+of all three revisions (`handoff/`), release 1.0, and CI. Nothing is open at the sign-off command. The walk of commit 890aafc is not proved equal to the one before it
 (run 007 says what was tried). The DRC deck judges a sample of windows, so the rest of the die is unchecked
-by it. The GDS holds the time it was written, so two builds of the same layout differ in their hash.
+by it. The GDS holds the time it was written, so two builds of the same layout differ in their hash. eco2 keeps
+the thinnest margins: hold at FF +1.5 ps beyond the 10 ps uncertainty, and 292 of its 300 cells, so a
+further change on it has little room.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -107,7 +111,7 @@ to a folder elsewhere; every result is rebuilt from committed files.
 |---|---|
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each and the project's own checks, and fails on any failure |
+| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and fails on any failure (commit 6563e90: 21 of 21 steps passed, 100 minutes; run 009) |
 | `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
 | `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2` |
 | `make eco1-checks` / `make eco2-checks` | Targets, floorplan, scan and equivalence checks of a revision |
@@ -117,6 +121,7 @@ to a folder elsewhere; every result is rebuilt from committed files.
 | `make overview-picture` | The picture above, from the final DEF |
 
 `.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
-commit 93bfe3c took 20 minutes on this machine (unit benches 9 s, function checks 5 minutes, flow and its
-checks 15 minutes) and passed: the same layout as run 007, the ECO 1 reserve at +122.2 ps on the
-parasitics of its layout and slack checks, and the routed netlist proved equal to the RTL.
+commit 6563e90 took 21 minutes on this machine and passed 4 of 4 steps: unit benches (10 s), function
+checks (4.5 minutes), the benches of eco1 and eco2 on their RTL and on the RTL before each change (1.5
+minutes), and the flow and its checks (15 minutes), where the ECO 1 reserve stood at +102.4 ps and the
+routed netlist was proved equal to the RTL.
