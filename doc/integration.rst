@@ -148,8 +148,8 @@ Power
 
 The block's supply pins are its M9 straps, 42 for ``VDD`` and 43 for ``VSS``, 10.8 um apart for each net,
 which end 1.071 um inside the north and south edges. The tile's grid joins them at both ends, on the
-north and south edges. The sign-off runs feed 42 straps of each net at both ends (the 168 points of
-``power.sources`` in the sign-off configurations), leaving out the easternmost ``VSS`` strap. Fed there, the block's own static drop on the
+north and south edges. The sign-off runs feed every strap of both nets at both ends (the 170 points of
+``power.sources`` in the sign-off configurations, which ``make power-sources`` lists from the floorplan). Fed there, the block's own static drop on the
 workload is 1.73% of the supply on each rail, inside the 2% that the specification gives it, with every
 SRAM macro taken at 1.5 mW. The tile's drop up to those points comes on top. Power on the workload is
 about 70 mW at SS, of which 53 mW are the SRAM macros' own figure.

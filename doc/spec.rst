@@ -11,10 +11,8 @@ reads back trace and status. What is seen at the ports and registers is specifie
 
 The block is hardened flat as one level, ``tcu``, in ASAP7. The comparator count ``NUM_COMPARATORS`` sets its
 size (planned 24, accepted 8 to 28). Throughput does not depend on it. This build has 8 comparators, the count
-whose placed design comes nearest the planned 80,000 cells. Placed without taps, the RTL and flow of commit
-207c31e (the walk as now built, and the ECO 1 reserve in synthesis and layout) gave 79,742 cells at 8
-comparators and 83,903 at 9, and those of commit 3aa2bc8 80,657 and 81,707 (run 007). The RTL before them gave 80,151 cells at 9 comparators, 83,036 at 11,
-86,044 at 14 and 89,536 at 16 (see *Runs*).
+whose placed design comes nearest the planned 80,000 cells. The placed counts at each comparator count that
+were tried are kept in *Runs*.
 
 Targets
 -------
