@@ -72,7 +72,7 @@ place: $(RESULTS)/3_place.odb
 
 # Clock tree: trunks, tree, constraints read again with the tree built, repair, detailed placement
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/parasitics.tcl flow/clock_tree.tcl flow/post_cts.tcl \
-    flow/clock_report.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
+    flow/scan_restitch.tcl flow/clock_report.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
     constraints/tcu_reserve.tcl tools/tools.mk
 
 $(STAMPS)/cts: FORCE | $(RESULTS)/3_place.odb

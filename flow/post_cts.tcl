@@ -4,6 +4,13 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan chains by leaf
+# Stitched again here, where each flop's leaf and insertion delay are known, so that hold repair
+# sees the new links.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 
