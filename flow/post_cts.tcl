@@ -11,6 +11,13 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
+# Delay cells for hold
+# The platform keeps every xp67 cell out of use, its delay cells too, which left hold repair here
+# with BUFx2 and BUFx4 alone. HB4xp67 gives about three times the delay of a BUFx2 at FF, and the
+# routed repair, which runs without the platform's list, already turned many buffers into HB1xp67
+# and HB2xp67.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 repair_timing_helper
 detailed_placement
 
