@@ -64,7 +64,7 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/tcu_flow.sdc
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # Repair at both corners, after the tree and after detailed routing
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
