@@ -13,10 +13,28 @@ estimate_parasitics -placement
 
 # Delay cells for hold
 # The platform keeps every xp67 cell out of use, its delay cells too, which left hold repair here
-# with BUFx2 and BUFx4 alone. HB4xp67 gives about three times the delay of a BUFx2 at FF, and the
-# routed repair, which runs without the platform's list, already turned many buffers into HB1xp67
-# and HB2xp67.
+# with BUFx2 and BUFx4 alone. HB4xp67 gives about two and a half times the delay of a BUFx2 at FF,
+# and the routed repair, which runs without the platform's list, already turned many buffers into
+# HB1xp67 and HB2xp67.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Retirement inputs
+# Each ret_* path needs about 50 ps of hold delay at FF: the port counts from the early arrival at
+# the register nearest the mean, and the ingress register captures at its late arrival. The buffer
+# that the flow put on each port becomes the largest delay cell, so hold repair adds fewer cells.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set port_delay_cells 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match ret_* [$bterm getName]]} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        $buffer swapMaster $delay_master
+        incr port_delay_cells
+    }
+}
+puts "Retirement inputs: $port_delay_cells port buffers made HB4xp67"
 
 repair_timing_helper
 detailed_placement
