@@ -1,7 +1,6 @@
 # Scan chains of tcu stitched again with the clock tree built, by leaf and place
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 set chain_ports {}
 for {set chain 0} {$chain < 22} {incr chain} {
