@@ -125,11 +125,26 @@ flop is rebuilt under its own name as the scan twin of its edge, size and thresh
 ``scan_en``. ASAP7's SDFH has only QN, so the chains invert at every flop.
 
 After a first global placement (``flow/scan_stitch.tcl``) the flops are sorted by the clock port
-behind their clock pin. Chains 0 to 21 shift on ``core_clk`` and chains 22 and 23 on ``dbg_clk``,
-as the constraints time them. Each domain is cut into vertical stripes of equal count, one per
-chain, and each stripe is walked in 10 um bands of alternating direction. A synchronizer's second
-stage follows its first stage in the chain, so a first stage feeds only its second stage and no
-chain ends on it. The order of every chain is written to ``scan_chains.txt`` beside the databases.
+behind their clock pin. Chains 0 to 21 shift on ``core_clk`` and chains 22 and 23 on ``dbg_clk``, as
+the constraints time them. Each domain is cut into vertical stripes of equal count, one per chain,
+and each stripe is walked in 10 um bands of alternating direction. A synchronizer's second stage
+follows its first stage in the chain, so a first stage feeds only its second stage and no chain ends
+on it. This first stitch stays, because the placer and the placed checks want whole chains, but it
+is made before the tree, so neighbours on a chain often sit on different leaves.
+
+After the clock tree (``flow/scan_restitch.tcl``, from ``flow/post_cts.tcl`` before the repair) the
+chains are stitched again by leaf, the clock net at a flop's clock pin. Each leaf's insertion delay
+is the mean early arrival at its flops. The leaves of each clock domain are dealt whole to its
+chains from west to east, and a leaf at the border of two chains moves over where that brings their
+lengths closer. Each chain takes its leaves latest first, so the clock reaches every flop no later
+than the one before it, and within a leaf the flops follow the nearest neighbour. A synchronizer's
+second stage still follows its first stage. The old SI connections are taken off, with the cells
+that served them alone, and each SI joins the net at the previous flop's QN pin. The chain ports
+keep the buffers that the flow put on them. The new order replaces ``scan_chains.txt``, and
+``scan_chains.rpt`` gains the count of leaves in each chain. ``make check-floorplan`` reads the
+placed DEF, so it checks the first stitch, and ``make scan-check`` checks the routed chains against
+the new list.
+
 The flow's own repair builds the buffer tree of ``scan_en``.
 
 Clock tree
@@ -164,15 +179,26 @@ which the grid analysis of the final report needs.
 Repair
 ------
 
-The flow repairs at two corners, slow and fast, each with its macros' view. After the tree, setup
-is repaired to no margin and hold to a margin of 15 ps (``HOLD_SLACK_MARGIN``). The SRAM pins
-take their hold time of 50 ps from the macro's Liberty, with its arcs derated by 10%. After
-detailed routing the layout is extracted, and setup and hold are repaired again on the extracted
-parasitics, to margins of 15 ps and 10 ps, with the changed nets routed again
-(``tools/routed_repair.tcl``). Global routing runs without repair: the repair cells added to a
-finished global route left it a track over capacity here and there, and the clock tree's delays
-at global route came out up to 30 ps longer than extracted, branch against branch up to 10 ps
-apart. Hold buffers added at either step are named ``hold*``.
+The flow repairs at two corners, slow and fast, each with its macros' view. After the tree, setup is
+repaired to no margin and hold to a margin of 10 ps (``HOLD_SLACK_MARGIN``). The SRAM pins take
+their hold time of 50 ps from the macro's Liberty, with its arcs derated by 10%. After detailed
+routing the layout is extracted, and setup and hold are repaired again on the extracted parasitics,
+to margins of 15 ps and 5 ps, with the changed nets routed again (``tools/routed_repair.tcl``).
+Global routing runs without repair: the repair cells added to a finished global route left it a
+track over capacity here and there, and the clock tree's delays at global route came out up to 30 ps
+longer than extracted, branch against branch up to 10 ps apart. Hold buffers added at either step
+are named ``hold*``.
+
+The hold margins come on top of the 10 ps hold uncertainty of the constraints. At 15 ps after the
+tree, links within a leaf, which stand at about +14 ps at FF, each took a buffer. With 5 ps after
+routing the flow's routed report gives +10.0 ps of hold at FF (run 010).
+
+The platform's list of cells not to use names every xp67 cell, its delay cells HB1xp67 to HB4xp67
+among them, so ``flow/post_cts.tcl`` releases these four before the hold repair after the tree. The
+routed repair runs without that list. Every ``ret_*`` input needs about 50 ps of hold delay at FF,
+since its budget counts from the early arrival at the register nearest the mean and its ingress
+register captures at its late arrival. The buffer that the flow put on each of these ports is made
+an HB4xp67 before the repair, so that it gives most of that delay itself.
 
 Routing
 -------

@@ -109,3 +109,13 @@ beside this table.
      - 0
      - 80,342 (base)
      - same layouts as run 008
+   * - `010 <010_scan_by_leaf.rst>`_
+     - 8b1f000 (RTL of release 1.0)
+     - GDS, sign-off of slack, electrical rules and clocks
+     - +43.8 (sign-off)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - not run
+     - 80,342 placed, as 1.0
+     - hold buffers 1,168 (1.0: 5,591)
