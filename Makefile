@@ -25,7 +25,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place grt placed-def picture congestion-picture power-sources early check-floorplan check-floorplan-selftest \
-    placed-timing cts route final routed-picture overview-picture pin-order slack versions FORCE
+    placed-timing cts route leakage final routed-picture overview-picture pin-order slack versions FORCE
 all: final
 
 # Synthesis
@@ -101,15 +101,33 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_route.odb
 
-# Final report, DEF and GDS, copied to the paths that the sign-off configuration names
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/parasitics.tcl flow/final_report.tcl flow/clock_report.tcl \
+# Leakage recovery: cells with setup slack to spare move to a slower threshold, on the routed wires
+LEAKAGE_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/parasitics.tcl flow/leakage_recovery.tcl tools/tools.mk
+
+$(STAMPS)/leakage: FORCE | $(RESULTS)/5_route.odb
+	$(call stamp,$(LEAKAGE_INPUTS))
+
+$(RESULTS)/5_4_leakage.odb: $(STAMPS)/leakage
+	rm -f $@
+	$(FLOW) RUN_SCRIPT=$(CURDIR)/flow/leakage_recovery.tcl RUN_LOG_NAME_STEM=5_4_leakage run > $(BUILD)/leakage.log 2>&1 \
+	    || { tail -20 $(BUILD)/leakage.log; exit 1; }
+	@test -f $@ || { echo "leakage recovery wrote no $@"; exit 1; }
+	@sed -n '/^step/,/^$$/p' $(REPORTS)/5_4_leakage.rpt
+
+leakage: $(RESULTS)/5_4_leakage.odb
+
+# Final report, DEF and GDS, copied to the paths that the sign-off configuration names. The flow's
+# fill step would copy 5_route.odb, so the database of the leakage stage takes its place.
+FINAL_INPUTS = $(RESULTS)/5_4_leakage.odb flow/config.mk flow/parasitics.tcl flow/final_report.tcl flow/clock_report.tcl \
     tools/tools.mk
 
-$(STAMPS)/final: FORCE | $(RESULTS)/5_route.odb
+$(STAMPS)/final: FORCE | $(RESULTS)/5_4_leakage.odb
 	$(call stamp,$(FINAL_INPUTS))
 
 $(BUILD)/final.gds: $(STAMPS)/final
-	$(FLOW) do-finish do-gds
+	cp $(RESULTS)/5_4_leakage.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(FLOW) do-6_final.sdc do-6_report elapsed do-gds
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.gds $@
 	@cat $(REPORTS)/6_timing.rpt

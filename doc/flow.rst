@@ -30,6 +30,7 @@ Target                      What it does                                   Resul
 ``make check-floorplan``    floorplan and scan targets                     one line per item
 ``make cts``                clock trunks and tree, repair with the tree    ``4_cts.odb``, ``4_clock_tree.rpt``
 ``make route``              global and detailed route, repair, fillers     ``5_route.odb``, ``5_route_summary.rpt``
+``make leakage``            threshold swaps by slack on the routed wires   ``5_4_leakage.odb``, ``5_4_leakage.rpt``
 ``make final``              extraction, timing, final DEF and GDS          ``build/tcu/final.def``, ``final.gds``
 ``make routed-picture``     layout picture of the final DEF                ``build/tcu/routed.png``
 ``make overview-picture``   macros, logic and pin groups of the final DEF  ``build/tcu/overview.png``
@@ -196,6 +197,41 @@ and detailed routing left 16 such violations.
 Antenna repair runs after global and detailed routing, and the technology LEF of ASAP7 has no
 antenna rules, so it finds nothing. ``5_route_summary.rpt`` gives the overflow of the last global
 route, the violations left by detailed routing and the antenna count. Fillers close the rows.
+
+Leakage recovery
+----------------
+
+After routing and the routed repair, ``flow/leakage_recovery.tcl`` moves cells with setup slack to
+spare to a slower threshold (``make leakage``). The three thresholds of a cell share footprint and
+pins, so the swap changes no wire and needs no routing. The script extracts the routed layout, reads
+the parasitics at both corners and swaps in two steps, SLVT to LVT and then LVT to RVT, each in order
+of the leakage that a swap saves at the slow corner. After each swap it reads the slack at the cell's
+pins and at the drivers of its inputs, and undoes the swap if a setup slack at SS falls under 20 ps
+or a hold slack at FF under 10 ps, or if a pin that was already under either loses slack. Cells
+whose own setup slack is under 20 ps are left as they are. Clock tree cells and clock gates keep
+their threshold, so that the tree's delays, slew and skew stay as built.
+
+The setup margin comes from the base of commit 8b1f000, timed by OpenSTA under the functional
+constraints once on the flow's extraction and once on the SS parasitics of the sign-off command. No
+endpoint had more than 20 ps less slack on sign-off's parasitics, the worst being SRAM write data at
+the ends of long channel wires, and no endpoint under 200 ps of flow slack more than 8 ps less. The
+swaps run under the flow's constraints, so the registers that ECO 1 changes keep their aim of 125 ps
+and the margin on top. The bounds on the ECO taps would end every path at a tap and hide the base's
+own paths through the taps that it reads, such as each counter's wrap on its way to its wrap
+register. The script therefore turns each bound into a latest arrival at its tap, less the margin,
+takes the bounds off, and checks the taps' arrivals after every swap in their fan-in.
+
+A swap also moves slack by tenths of a ps beyond the pins that it touched, and a register's clock
+pin moves the clock at the other registers of its leaf. After both steps, every endpoint that ends
+under its margin and under its slack before gets the swapped cells of its worst path back to their
+first threshold, or else the swapped registers on the leaves of its start and end, until none is
+left. On the base of commit 8b1f000 this restored 269 of 10,228 swapped cells. The stage stops with
+an error if an endpoint is still under its margin and its slack before, if a tap arrives after its
+bound less the margin, or if the ECO 1 registers lost slack under the margin.
+
+The stage writes ``5_4_leakage.odb``, from which the final report and the GDS are made, and
+``5_4_leakage.rpt`` with the swaps by step and kind of cell, the cells and their leakage by
+threshold, and the worst slacks and the endpoints under the margins before and after.
 
 Final layout
 ------------
