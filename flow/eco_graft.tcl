@@ -543,48 +543,95 @@ proc eco_clock_leaves {} {
     }
 }
 
-# Each new flop enters the scan chain of the nearest scan flop of its clock's chains, just before
-# it; the chain list of the revision follows.
+# Each new flop enters the chain that passes nearest it among the scan flops of its own clock leaf,
+# next to one of them. The flops of a leaf lie together, so the new flops spread over the chains
+# as the leaves do, and every link that a new flop makes stays on its leaf or takes the place of a
+# link that already crossed leaves. The chain list of the revision follows.
 proc eco_stitch {chain_in chain_out chains_of_clock max_length} {
     set block [ord::get_db_block]
     set chains {}
+    set chain_of {}
     set file [open $chain_in]
     while {[gets $file line] >= 0} {
         if {![regexp {^chain (\d+) (\S+) (\S+) (.*)$} $line -> chain scan_in scan_out members]} {
             error "eco: chain list line not understood: [string range $line 0 60]"
         }
         # Names keep their escapes, as the chain list writes them.
-        dict set chains $chain [list $scan_in $scan_out [regexp -all -inline {\S+} $members]]
+        set members [regexp -all -inline {\S+} $members]
+        dict set chains $chain [list $scan_in $scan_out $members]
+        foreach member $members {
+            dict set chain_of $member $chain
+        }
     }
     close $file
+    dict for {chain entry} $chains {
+        dict set start_lengths $chain [llength [lindex $entry 2]]
+    }
+
     foreach name $::eco_flops {
         set flop [$block findInst $name]
+        set leaf [[$flop findITerm CLK] getNet]
         lassign [$flop getLocation] x y
+
+        # The nearest scan flop of the leaf in a chain of the flop's clock that has room
         set best ""
-        dict for {chain entry} $chains {
+        foreach iterm [$leaf getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $flop || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set member [$inst getName]
+            if {![dict exists $chain_of $member]} continue
+            set chain [dict get $chain_of $member]
             if {$chain ni $chains_of_clock} continue
-            lassign $entry scan_in scan_out members
-            if {[llength $members] >= $max_length} continue
-            foreach member $members {
-                set inst [$block findInst $member]
-                if {$inst eq "NULL"} {
-                    error "eco: chain $chain lists $member, which is not in the database"
-                }
-                if {![dict exists $::eco_start_cells [$inst getName]]} continue
-                lassign [$inst getLocation] mx my
-                set distance [expr {abs($mx - $x) + abs($my - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $inst
-                    set best_member $member
-                    set best_chain $chain
-                    set best_distance $distance
-                }
+            if {[llength [lindex [dict get $chains $chain] 2]] >= $max_length} continue
+            lassign [$inst getLocation] mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_chain $chain
+                set best_distance $distance
             }
         }
         if {$best eq ""} {
-            error "eco: no chain takes $name"
+            error "eco: no chain of its clock with room passes leaf [$leaf getName] of $name"
         }
-        set scan_net [[$best findITerm SI] getNet]
+
+        # Before or after that flop: beside a second flop of the leaf if there is one, else where
+        # the chain's wire grows least. A synchronizer's first stage keeps its second behind it.
+        lassign [dict get $chains $best_chain] scan_in scan_out members
+        set at [lsearch -exact $members [$best getName]]
+        set choices {}
+        foreach place [list $at [expr {$at + 1}]] {
+            if {$place >= [llength $members]} continue
+            set after [$block findInst [lindex $members $place]]
+            set before ""
+            if {$place > 0} {
+                set before [$block findInst [lindex $members [expr {$place - 1}]]]
+            }
+            if {$before ne "" && [string match {*/stage_0*} [string map {\\/ /} [$before getName]]]} continue
+            set same_leaf 0
+            set growth 0
+            foreach neighbour [list $before $after] {
+                if {$neighbour eq ""} continue
+                if {[[$neighbour findITerm CLK] getNet] eq $leaf} {
+                    incr same_leaf
+                }
+                lassign [$neighbour getLocation] nx ny
+                incr growth [expr {abs($nx - $x) + abs($ny - $y)}]
+            }
+            if {$before ne ""} {
+                lassign [$before getLocation] bx by
+                lassign [$after getLocation] ax ay
+                incr growth [expr {-abs($bx - $ax) - abs($by - $ay)}]
+            }
+            lappend choices [list $place [expr {-$same_leaf}] $growth]
+        }
+        if {[llength $choices] == 0} {
+            error "eco: $name finds no place beside [$best getName] in chain $best_chain"
+        }
+        set place [lindex [lsort -integer -index 1 [lsort -integer -index 2 $choices]] 0 0]
+        set next [$block findInst [lindex $members $place]]
+
+        set scan_net [[$next findITerm SI] getNet]
         set output [[$flop findITerm QN] getNet]
         if {$output eq "NULL"} {
             set output [odb::dbNet_create $block "$name/QN"]
@@ -594,21 +641,25 @@ proc eco_stitch {chain_in chain_out chains_of_clock max_length} {
         $scan_net setDoNotTouch 0
         $output setDoNotTouch 0
         [$flop findITerm SI] connect $scan_net
-        [$best findITerm SI] disconnect
-        [$best findITerm SI] connect $output
+        [$next findITerm SI] disconnect
+        [$next findITerm SI] connect $output
         foreach {net state} $held {
             $net setDoNotTouch $state
         }
         lappend ::eco_touched_nets [$scan_net getName] [$output getName]
-        lassign [dict get $chains $best_chain] scan_in scan_out members
-        set at [lsearch -exact $members $best_member]
-        dict set chains $best_chain [list $scan_in $scan_out [linsert $members $at $name]]
-        puts "eco: $name enters chain $best_chain before [$best getName]"
+        dict set chains $best_chain [list $scan_in $scan_out [linsert $members $place $name]]
+        dict set chain_of $name $best_chain
+        puts "eco: $name enters chain $best_chain before [$next getName], beside [$best getName] of leaf [$leaf getName]"
     }
+
     set file [open $chain_out w]
     dict for {chain entry} $chains {
         lassign $entry scan_in scan_out members
         puts $file "chain $chain $scan_in $scan_out [join $members]"
+        set added [expr {[llength $members] - [dict get $start_lengths $chain]}]
+        if {$added} {
+            puts "eco: chain $chain takes $added new flops, [llength $members] in all"
+        }
     }
     close $file
 }
