@@ -32,8 +32,8 @@ eco2_RESULTS = build/eco2/results/asap7/tcu/eco2
 eco2_SIGNOFF = build/signoff/tcu_eco2
 
 # The ECO scripts size and buffer on the routed design's parasitics for the first margin, then swap
-# thresholds for the second, and repair hold to the third (ps). A hold margin just under zero pads no
-# end that already meets hold.
+# thresholds for the second, and repair hold to the third (ps), each on the paths through the cells
+# that the ECO adds or moves. A hold margin just under zero pads no end that already meets hold.
 ECO_SIZE_MARGIN = 25
 ECO_SETUP_MARGIN = 20
 ECO_HOLD_MARGIN = -0.1

@@ -313,9 +313,9 @@ proc eco_place {} {
 }
 
 # The new cells come sized for synthesis's estimate of the taps. After a first route they are sized
-# and buffered again on extracted parasitics, together with the logic on the paths that they join.
-# Registers and the clock tree are held. What changed is placed and routed again in an incremental
-# round; cells that grew move to the nearest free sites.
+# and buffered again on extracted parasitics, together with the logic on the paths through the ECO's
+# own cells. Registers, the clock tree and all off those paths are held. What changed is placed and
+# routed again in an incremental round; cells that grew move to the nearest free sites.
 proc eco_repair_setup {{moves {}}} {
     set block [ord::get_db_block]
     set taps {}
@@ -345,9 +345,11 @@ proc eco_repair_setup {{moves {}}} {
     }
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     global_route -start_incremental
+    set outside [eco_hold_outside [eco_scope max slow $::env(ECO_SIZE_MARGIN)]]
     set sequence [expr {[llength $moves] ? [list -sequence $moves] : {}}]
     repair_timing -setup -skip_gate_cloning -skip_pin_swap -skip_remap -skip_buffer_removal \
         -setup_margin $::env(ECO_SIZE_MARGIN) {*}$sequence
+    eco_release $outside
     foreach inst $held {
         $inst setDoNotTouch 0
     }
@@ -372,35 +374,37 @@ proc eco_repair_setup {{moves {}}} {
     eco_reroute
 }
 
-# After the setup rounds: cells on paths still under the margin swap to the fastest threshold of their
-# footprint, with no change to any wire, and hold misses get delay cells, which are placed and routed
-# in an incremental round of their own.
+# After the setup rounds: cells on the ECO's paths still under the margin swap to the fastest
+# threshold of their footprint, with no change to any wire, and the ECO's paths under the hold
+# margin get delay cells, which are placed and routed in an incremental round of their own.
 proc eco_repair {} {
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     eco_vt_swap 4
+    set own [llength [eco_own_paths min fast $::env(ECO_HOLD_MARGIN)]]
     with_output_to_variable ends [list report_checks -path_delay min -scenes fast -format end -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]
-    set misses [regexp -all {VIOLATED} $ends]
-    puts "eco: $misses hold misses after the route"
-    if {$misses == 0} return
+    puts "eco: $own ends under the hold margin on the ECO's paths, [regexp -all {VIOLATED} $ends] hold misses in all"
+    if {$own == 0} return
 
     global_route -start_incremental
+    set outside [eco_hold_outside [eco_scope min fast $::env(ECO_HOLD_MARGIN)]]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+    eco_release $outside
     foreach inst [eco_new_cells] {
         if {[string match hold* [$inst getName]]} {
             $inst setPlacementStatus NONE
         }
     }
     eco_reroute
+    eco_hold_report
 }
 
-# Cells on the paths that still miss the setup margin after the route swap to the fastest threshold
-# of the same footprint. The wires stay, since the pins do.
+# Cells on the ECO's paths that still miss the setup margin swap to the fastest threshold of the same
+# footprint. The wires stay, since the pins do.
 proc eco_vt_swap {rounds} {
     set db [ord::get_db]
     for {set round 0} {$round < $rounds} {incr round} {
-        set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
-            -slack_max $::env(ECO_SETUP_MARGIN)]
+        set ends [eco_own_paths max slow $::env(ECO_SETUP_MARGIN)]
         set swapped 0
         foreach end $ends {
             foreach point [get_property $end points] {
@@ -416,17 +420,139 @@ proc eco_vt_swap {rounds} {
                 incr swapped
             }
         }
-        puts "eco: round [expr {$round + 1}] of threshold swaps: [llength $ends] ends under the margin, $swapped cells swapped"
+        puts "eco: round [expr {$round + 1}] of threshold swaps: [llength $ends] ends under the margin on the ECO's paths, $swapped cells swapped"
         if {$swapped == 0} break
     }
 }
 
-# True when setup misses on extracted parasitics at the slow corner
+# The ECO's own cells: those it added, and cells of the start that it moved. A later session reads
+# them from the file that eco_finish writes.
+proc eco_own_cells {} {
+    set block [ord::get_db_block]
+    if {![info exists ::eco_start_places]} {
+        set file [open $::env(RESULTS_DIR)/eco_own_cells.txt]
+        set names [split [string trim [read $file]] \n]
+        close $file
+        return [lmap name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: own cell $name is not in the database"
+            }
+            set inst
+        }]
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set name [$inst getName]
+        if {[dict exists $::eco_start_places $name] && [$inst getLocation] eq [dict get $::eco_start_places $name]} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# For each endpoint, its worst paths under the slack that pass through, start at or end at one of
+# the ECO's own cells (delay max at the slow scene, or min at the fast one), at most count of them
+proc eco_own_paths {delay scene slack {count 1}} {
+    set through {}
+    set registers {}
+    foreach inst [eco_own_cells] {
+        set cell [sta::find_instance [$inst getName]]
+        if {$cell eq "NULL" || $cell eq ""} {
+            error "eco: timing has no cell [$inst getName]"
+        }
+        if {[[$inst getMaster] isSequential]} {
+            lappend registers $cell
+        } else {
+            lappend through $cell
+        }
+    }
+    set options [list -path_delay $delay -scenes $scene -slack_max $slack -group_path_count 1000000 \
+        -endpoint_path_count $count -unique_paths_to_endpoint]
+    set paths {}
+    foreach selection [list [list -through $through] [list -from $registers] [list -to $registers]] {
+        if {[llength [lindex $selection 1]] == 0} continue
+        foreach path [find_timing_paths {*}$options {*}$selection] {
+            set end [get_full_name [get_property $path endpoint]]
+            dict lappend paths $end [list [get_property $path slack] $path]
+        }
+    }
+    set worst {}
+    dict for {end list} $paths {
+        foreach entry [lrange [lsort -real -index 0 $list] 0 [expr {$count - 1}]] {
+            lappend worst [lindex $entry 1]
+        }
+    }
+    return $worst
+}
+
+# Cells and nets of the ECO's paths under the slack, up to 100 an endpoint, and the ECO's own cells.
+# The other loads of those nets are in reach too, since a smaller load is often what speeds a path.
+proc eco_scope {delay scene slack} {
+    set scope {}
+    foreach inst [eco_own_cells] {
+        dict set scope $inst 1
+    }
+    set paths [eco_own_paths $delay $scene $slack 100]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            dict set scope [$iterm getInst] 1
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $scope $net]} continue
+            dict set scope $net 1
+            foreach load [$net getITerms] {
+                dict set scope [$load getInst] 1
+            }
+        }
+    }
+    puts "eco: [llength $paths] paths under $slack ps through the ECO's cells ($delay), [dict size $scope] cells and nets in reach of the repair"
+    return $scope
+}
+
+# Dont-touch on every cell and signal net outside the scope; returns those newly held.
+proc eco_hold_outside {scope} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $scope $inst] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $scope $net] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    return $held
+}
+
+proc eco_release {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+# Hold on the ECO's paths and elsewhere after the hold round
+proc eco_hold_report {} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    set worst ""
+    foreach path [eco_own_paths min fast 1000] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    puts "eco: worst hold slack on the ECO's paths $worst, in all [worst_slack -min]"
+}
+
+# True when setup misses on the ECO's paths, on extracted parasitics at the slow corner
 proc eco_setup_miss {} {
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-    set worst [worst_slack -max]
-    puts "eco: worst setup slack $worst"
-    return [expr {$worst < 0}]
+    set misses [llength [eco_own_paths max slow 0]]
+    puts "eco: $misses setup misses on the ECO's paths, worst setup slack in all [worst_slack -max]"
+    return [expr {$misses > 0}]
 }
 
 # The cells without a place go to free sites, and the touched nets are routed again.
@@ -782,6 +908,9 @@ proc eco_finish {removed} {
         puts $summary "  removed $name"
     }
     close $summary
+    set file [open $::env(RESULTS_DIR)/eco_own_cells.txt w]
+    puts $file [join [lmap inst [eco_own_cells] {$inst getName}] \n]
+    close $file
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }

@@ -1,5 +1,6 @@
-# Last step of an ECO round: on the final report's parasitics, cells on paths under the setup margin
-# swap to the fastest threshold of their footprint, with no change to any wire.
+# Last step of an ECO round: on the final report's parasitics, cells on the ECO's paths under the
+# setup margin swap to the fastest threshold of their footprint, with no change to any wire. The
+# ECO's own cells come from the list that the ECO script wrote.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
