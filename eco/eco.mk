@@ -33,10 +33,16 @@ eco2_SIGNOFF = build/signoff/tcu_eco2
 
 # The ECO scripts size and buffer on the routed design's parasitics for the first margin, then swap
 # thresholds for the second, and repair hold to the third (ps), each on the paths through the cells
-# that the ECO adds or moves. A hold margin just under zero pads no end that already meets hold.
+# that the ECO adds or moves.
 ECO_SIZE_MARGIN = 25
 ECO_SETUP_MARGIN = 20
-ECO_HOLD_MARGIN = -0.1
+
+# Hold is repaired to 5 ps beyond the constraints' 10 ps uncertainty. The last threshold swap comes
+# after the hold round, and a swap to SLVT takes 2 to 5 ps from a common gate at FF (the kit's FF
+# tables), so a short path through one swapped cell still meets hold. The rest covers the difference
+# between the flow's extraction and sign-off's, which put eco1's worst hold in run 010 at 8.1 and
+# 8.0 ps.
+ECO_HOLD_MARGIN = 5
 
 # The changed logic is built for the routed base, whose taps come later than synthesis's estimate of
 # its own netlist has them: the registers behind it get this much more margin (ps).
