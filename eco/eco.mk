@@ -40,8 +40,8 @@ ECO_SETUP_MARGIN = 20
 # Hold is repaired to 5 ps beyond the constraints' 10 ps uncertainty. The last threshold swap comes
 # after the hold round, and a swap to SLVT takes 2 to 5 ps from a common gate at FF (the kit's FF
 # tables), so a short path through one swapped cell still meets hold. The rest covers the difference
-# between the flow's extraction and sign-off's, which put eco1's worst hold in run 010 at 8.1 and
-# 8.0 ps.
+# between the flow's extraction and sign-off's, 0.1 to 0.7 ps at the worst hold ends of eco1 and
+# eco2 in run 010.
 ECO_HOLD_MARGIN = 5
 
 # The changed logic is built for the routed base, whose taps come later than synthesis's estimate of

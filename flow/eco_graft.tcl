@@ -452,10 +452,13 @@ proc eco_own_cells {} {
 }
 
 # For each endpoint, its worst paths under the slack that pass through, start at or end at one of
-# the ECO's own cells (delay max at the slow scene, or min at the fast one), at most count of them
+# the ECO's own cells (delay max at the slow scene, or min at the fast one), at most count of them.
+# For hold, paths into the other registers of a clock leaf that a new flop joined count too: the
+# new load makes that leaf's clock later, which takes hold slack from every path it captures.
 proc eco_own_paths {delay scene slack {count 1}} {
     set through {}
     set registers {}
+    set leaves {}
     foreach inst [eco_own_cells] {
         set cell [sta::find_instance [$inst getName]]
         if {$cell eq "NULL" || $cell eq ""} {
@@ -463,14 +466,32 @@ proc eco_own_paths {delay scene slack {count 1}} {
         }
         if {[[$inst getMaster] isSequential]} {
             lappend registers $cell
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                dict set leaves [$clock getNet] 1
+            }
         } else {
             lappend through $cell
+        }
+    }
+    set captured {}
+    if {$delay eq "min"} {
+        foreach leaf [dict keys $leaves] {
+            foreach iterm [$leaf getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} continue
+                set cell [sta::find_instance [$inst getName]]
+                if {$cell ni $registers} {
+                    lappend captured $cell
+                }
+            }
         }
     }
     set options [list -path_delay $delay -scenes $scene -slack_max $slack -group_path_count 1000000 \
         -endpoint_path_count $count -unique_paths_to_endpoint]
     set paths {}
-    foreach selection [list [list -through $through] [list -from $registers] [list -to $registers]] {
+    foreach selection [list [list -through $through] [list -from $registers] [list -to $registers] \
+        [list -to $captured]] {
         if {[llength [lindex $selection 1]] == 0} continue
         foreach path [find_timing_paths {*}$options {*}$selection] {
             set end [get_full_name [get_property $path endpoint]]
