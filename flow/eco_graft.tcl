@@ -532,7 +532,7 @@ proc eco_scope {delay scene slack} {
     return $scope
 }
 
-# Dont-touch on every cell and signal net outside the scope; returns those newly held.
+# Dont-touch on every cell and signal net outside the scope, returning those newly held
 proc eco_hold_outside {scope} {
     set block [ord::get_db_block]
     set held {}
@@ -707,6 +707,9 @@ proc eco_stitch {chain_in chain_out chains_of_clock max_length} {
         set members [regexp -all -inline {\S+} $members]
         dict set chains $chain [list $scan_in $scan_out $members]
         foreach member $members {
+            if {[$block findInst $member] eq "NULL"} {
+                error "eco: chain $chain lists $member, which is not in the database"
+            }
             dict set chain_of $member $chain
         }
     }
