@@ -235,17 +235,29 @@ by the floorplan step, so every input of the changed logic already exists in the
    Cells in front of the taps keep their loads, and the script stops if one of them drives anything
    else up to the taps. Gates left without loads are removed.
 #. Swap new flops to scan flops, place new cells on free sites near their pins with every other
-   cell locked, join each new flop to the clock leaf of the nearest register of its unit, and stitch
-   it into the nearest chain of its clock, at most 800 flops a chain. The chain list of the revision
-   is written for ``make scan-check``.
+   cell locked, and join each new flop to the clock leaf of the nearest register of its unit. Each
+   new flop then enters the chain that passes nearest it among the scan flops of that leaf, beside
+   one of them, at most 800 flops a chain. A link from a new flop thus stays on its leaf or takes the
+   place of a link that already crossed leaves. The chain list of the revision is written for
+   ``make scan-check``.
 #. Remove the wires of every touched net and route them incrementally.
-#. Where setup misses on the extracted layout, size and buffer the paths through the changed logic
-   (``repair_timing`` with registers and clock cells held) and route again, then swap cells on
-   paths under 20 ps of setup slack to SLVT, which leaves every wire as it is. Hold misses at FF get
-   delay cells in a round of their own.
-#. Put the fillers back and write ``6_1_fill.odb``, from which the flow's final report and GDS steps
-   run. A last threshold swap on the final report's parasitics (``flow/eco_swap.tcl``) is followed by
-   the final report and GDS again.
+#. Repair the paths through the cells that the ECO added or moved, and no others. For each endpoint
+   the script takes the worst paths that pass through such a cell, start at a new flop or end at one.
+   Where setup misses on them, ``repair_timing`` sizes and buffers with dont-touch on every cell and
+   net off those paths (the other loads of their nets aside), and on registers and clock cells, and
+   the script routes again. Cells on those paths under 20 ps of setup slack then swap to SLVT, which
+   leaves every wire as it is. Those paths under 5 ps of hold slack at FF, beyond the constraints'
+   10 ps uncertainty, get delay cells in a round of their own. For hold, the paths captured on a
+   clock leaf that a new flop joined count as the ECO's too, since the new load makes that clock
+   later. The margin is there for the last threshold swap, which comes after the hold round and
+   takes 2 to 5 ps from a common gate at FF, and for the difference between the flow's extraction
+   and sign-off's (0.1 to 0.7 ps at the worst hold ends of run 010). A path that the ECO does not
+   touch is not repaired, and its slack moves only as far as rerouted wires, resized loads and
+   loaded clock leaves move it.
+#. Put the fillers back, list the ECO's own cells (``eco_own_cells.txt``) and write ``6_1_fill.odb``,
+   from which the flow's final report and GDS steps run. A last threshold swap on the ECO's paths, on
+   the final report's parasitics (``flow/eco_swap.tcl``), is followed by the final report and GDS
+   again.
 
 Floorplan, pins, macros, grid and clock tree are not touched. The sign-off configurations
 ``signoff/tcu_eco1.toml`` and ``signoff/tcu_eco2.toml`` hold each revision to its start by the frozen

@@ -109,3 +109,13 @@ beside this table.
      - 0
      - 80,342 (base)
      - same layouts as run 008
+   * - `010 <010_eco_scope.rst>`_
+     - 8b1f000; eco1, eco2 patches
+     - eco1 and eco2 to GDS, sign-off slack, electrical and frozen
+     - +29.8, +26.9 (sign-off, eco1, eco2)
+     - 0
+     - +8.0, +6.5 (FF)
+     - not measured
+     - not run
+     - 87,916 (eco2)
+     - ECO cells 123 and 230 of 300; chains 566 to 594
