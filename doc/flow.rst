@@ -313,7 +313,7 @@ by the floorplan step, so every input of the changed logic already exists in the
    clock leaf that a new flop joined count as the ECO's too, since the new load makes that clock
    later. The margin is there for the last threshold swap, which comes after the hold round and
    takes 2 to 5 ps from a common gate at FF, and for the difference between the flow's extraction
-   and sign-off's (0.1 to 0.7 ps at the worst hold ends of run 010). A path that the ECO does not
+   and sign-off's (0.1 to 0.7 ps at the worst hold ends of run 011). A path that the ECO does not
    touch is not repaired, and its slack moves only as far as rerouted wires, resized loads and
    loaded clock leaves move it.
 #. Put the fillers back, list the ECO's own cells (``eco_own_cells.txt``) and write ``6_1_fill.odb``,

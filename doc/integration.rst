@@ -169,7 +169,7 @@ Scan
 Every flop is a scan flop on one of 24 chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 21 shift
 on core_clk and chains 22 and 23 on dbg_clk, at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. The
 chains hold 566 to 574 flops in base and eco1. Each of the 32 flops that eco2 adds joins a chain that passes its
-own clock leaf, 25 of them chain 2 and 7 chain 1, so its chains hold 566 to 594 flops (run 010). The chain
+own clock leaf, 25 of them chain 2 and 7 chain 1, so its chains hold 566 to 594 flops (run 011). The chain
 list of each revision is written by the flow (``scan_chains.txt`` beside its database) and ``make
 scan-check`` shifts a pattern through every chain of the routed netlist.
 
