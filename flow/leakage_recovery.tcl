@@ -44,13 +44,28 @@ foreach cell [get_fanin -to $taps -only_cells] {
     dict set tap_fanin [[sta::sta_to_db_inst $cell] getName] 1
 }
 
-# Clock tree cells keep their threshold, so that the tree's delays, slew and skew stay as built.
+# Clock tree cells and registers keep their threshold, so that the tree's delays, slew and skew stay
+# as built (a register's clock pin loads its leaf).
 set clock_cells [dict create]
 foreach net [sta::find_all_clk_nets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             dict set clock_cells [[$iterm getInst] getName] 1
         }
+    }
+}
+
+# Endpoints under the setup margin before any swap keep their whole fan-in cone as it is, since the
+# restores after the swaps would otherwise take back most of a cone for a few tenths of a ps.
+set critical_cells [dict create]
+set critical_ends {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $setup_margin] {
+    lappend critical_ends [get_property $path endpoint]
+}
+if {[llength $critical_ends]} {
+    foreach cell [get_fanin -to $critical_ends -only_cells] {
+        dict set critical_cells [[sta::sta_to_db_inst $cell] getName] 1
     }
 }
 
@@ -133,11 +148,12 @@ proc pin_slack {pin delay} {
 # touched pin falls under the setup or the hold margin, or loses slack that it already lacked.
 set original [dict create]
 proc slower_step {from to} {
-    global db clock_cells setup_margin hold_margin tap_arrivals tap_fanin original
+    global db clock_cells critical_cells setup_margin hold_margin tap_arrivals tap_fanin original
     set candidates {}
     foreach inst [logic_cells] {
         lassign [threshold_of [$inst getMaster]] base threshold
         if {$threshold ne $from || [$inst isDoNotTouch] || [dict exists $clock_cells [$inst getName]]} continue
+        if {[dict exists $critical_cells [$inst getName]] || [[$inst getMaster] isSequential]} continue
         set slower [$db findMaster ${base}_ASAP7_75t_$to]
         if {$slower eq "NULL"} continue
         set saving [expr {[leakage_of $inst [$inst getMaster]] - [leakage_of $inst $slower]}]
@@ -224,7 +240,8 @@ proc restore {inst} {
 # Whole-design check: a swap also moves slack by tenths of a ps beyond the pins that it touched, and a
 # register's clock pin moves the clock at the other registers of its leaf. Where an endpoint ends
 # under its margin and under its slack before, the swapped cells of its worst path get their first
-# threshold back, or else the swapped registers on the leaves of its start and end.
+# threshold back, or else those of its whole fan-in cone, or else the swapped registers on the leaves
+# of its start and end.
 proc restore_paths {delay scene margin before} {
     set restored 0
     foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
@@ -238,6 +255,11 @@ proc restore_paths {delay scene margin before} {
         set count 0
         foreach point [get_property $path points] {
             incr count [restore [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]]
+        }
+        if {$count == 0} {
+            foreach cell [get_fanin -to [get_property $path endpoint] -only_cells] {
+                incr count [restore [sta::sta_to_db_inst $cell]]
+            }
         }
         if {$count == 0} {
             foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
