@@ -297,6 +297,7 @@ module tcu
     ) u_config (
         .clk               (core_clk),
         .rst               (core_rst[SOUTH]),
+        .scan_en           (scan_en),
         .request_data      (request_data),
         .request_valid     (request_valid),
         .request_level     (request_level),
@@ -357,7 +358,8 @@ module tcu
         .response_level    (response_level),
         .write_active      (write_active),
         .link_hold         (link_hold),
-        .link_behind_reset (link_behind_reset)
+        .link_behind_reset (link_behind_reset),
+        .scan_en           (scan_en)
     );
 
 endmodule

@@ -7,6 +7,8 @@ module tcu_async_fifo #(
     parameter int WIDTH = 32,
     parameter int DEPTH = 16
 ) (
+    input  logic                  scan_en,
+
     input  logic                  write_clk,
     input  logic                  write_rst,
     input  logic                  write_push,
@@ -48,7 +50,7 @@ module tcu_async_fifo #(
     logic [LEVEL_BITS-1:0] read_pointer_next;
     logic [LEVEL_BITS-1:0] read_gray;
     logic [LEVEL_BITS-1:0] read_gray_sync;
-    logic [WIDTH-1:0]      storage [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0] storage;
 
     // Each half has its own reset in its own domain, and the synchronizer of the other half's pointer
     // resets with it. We assume that both halves are held in reset together before either is released, as
@@ -69,9 +71,25 @@ module tcu_async_fifo #(
         end
     end
 
-    always_ff @(posedge write_clk) begin
-        if (write_push) begin
-            storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+    // Storage
+    // A word's gate is open while the write pointer stands at it, a registered enable, and the push
+    // still selects the data. Gates opened by the push alone freed the select cells, and the placer filled
+    // that space with the sequencer, away from its counters. The array is packed: unpacked and written
+    // under a clock a word, it reads as a memory that the sign-off command's provers cannot model.
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+        logic word_clk;
+
+        tcu_clock_gate u_clock_gate (
+            .clk         (write_clk),
+            .enable      (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(word)),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            if (write_push) begin
+                storage[word] <= write_data;
+            end
         end
     end
 

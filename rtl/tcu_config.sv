@@ -13,6 +13,7 @@ module tcu_config
 ) (
     input  logic                                    clk,
     input  logic                                    rst,
+    input  logic                                    scan_en,
 
     // Link, core side
     input  logic [31:0]                             request_data,
@@ -258,15 +259,30 @@ module tcu_config
     end
 
     // Packet fields and access counters
-    always_ff @(posedge clk) begin
-        if (header_load) begin
-            header_opcode <= request_data[31:28];
-            header_count_field <= request_data[27:24];
-            header_address <= request_data[15:0];
-        end
+    logic header_clk;
+    logic packet_clk;
+
+    tcu_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (header_load),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+        header_opcode <= request_data[31:28];
+        header_count_field <= request_data[27:24];
+        header_address <= request_data[15:0];
     end
 
-    always_ff @(posedge clk) begin
+    tcu_clock_gate u_packet_gate (
+        .clk         (clk),
+        .enable      (packet_load || read_reload || issue || line_done),
+        .test_enable (scan_en),
+        .gated_clk   (packet_clk)
+    );
+
+    always_ff @(posedge packet_clk) begin
         if (packet_load) begin
             packet_address <= header_address;
             packet_count <= header_count;
@@ -297,9 +313,21 @@ module tcu_config
     end
 
     // Trace line buffer
+    logic line_clk;
+
+    tcu_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (line_load),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+        line_buffer <= read_data;
+    end
+
     always_ff @(posedge clk) begin
         if (line_load) begin
-            line_buffer <= read_data;
             line_word <= '0;
         end else if (response_push && decode_state == DECODE_TRACE_PUSH) begin
             line_word <= line_word + 3'd1;
@@ -321,12 +349,19 @@ module tcu_config
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue) begin
-            bus_write <= issue_write;
-            bus_address <= access_address;
-            bus_wdata <= request_data;
-        end
+    logic issue_clk;
+
+    tcu_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+        bus_write <= issue_write;
+        bus_address <= access_address;
+        bus_wdata <= request_data;
     end
 
     // Synthesis keeps unit_rdata, where a late change to the counters joins the read data.
@@ -344,7 +379,18 @@ module tcu_config
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The units answer only in the cycle after an access and clear their answer in the next, so the
+    // return registers take it in the cycles of bus_valid_delayed and return_valid alone.
+    logic return_clk;
+
+    tcu_clock_gate u_return_gate (
+        .clk         (clk),
+        .enable      (rst || bus_valid_delayed || return_valid),
+        .test_enable (scan_en),
+        .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
         return_data <= unit_rdata;
         return_hit <= unit_hit;
     end
@@ -382,7 +428,17 @@ module tcu_config
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The gate stays open in the cycle after an access, which clears the read data again.
+    logic local_clk;
+
+    tcu_clock_gate u_local_gate (
+        .clk         (clk),
+        .enable      (rst || local_select || local_hit),
+        .test_enable (scan_en),
+        .gated_clk   (local_clk)
+    );
+
+    always_ff @(posedge local_clk) begin
         if (rst) begin
             local_hit <= 1'b0;
             local_rdata <= '0;

@@ -31,7 +31,10 @@ module tcu_link
     output logic [$clog2(RESPONSE_DEPTH):0]  response_level,
     input  logic                             write_active,
     output logic                             link_hold,
-    output logic                             link_behind_reset
+    output logic                             link_behind_reset,
+
+    // Test
+    input  logic                             scan_en
 );
 
     localparam int REQUEST_LEVEL_BITS = $clog2(REQUEST_DEPTH) + 1;
@@ -319,6 +322,7 @@ module tcu_link
         .WIDTH (32),
         .DEPTH (REQUEST_DEPTH)
     ) u_request_fifo (
+        .scan_en     (scan_en),
         .write_clk   (dbg_clk),
         .write_rst   (debug_fifo_rst),
         .write_push  (request_push),
@@ -337,6 +341,7 @@ module tcu_link
         .WIDTH (32),
         .DEPTH (RESPONSE_DEPTH)
     ) u_response_fifo (
+        .scan_en     (scan_en),
         .write_clk   (core_clk),
         .write_rst   (link_behind_reset),
         .write_push  (response_push),

@@ -135,11 +135,18 @@ module tcu_trace_buffer
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic read_clk;
+
+    tcu_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_return),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         for (int slice = 0; slice < SLICES; slice++) begin
-            if (read_return) begin
-                read_data[slice*SLICE_BITS +: SLICE_BITS] <= channel_low[slice] | channel_high[slice];
-            end
+            read_data[slice*SLICE_BITS +: SLICE_BITS] <= channel_low[slice] | channel_high[slice];
         end
     end
 

@@ -12,3 +12,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'bus_wdata'[3
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'state_after'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'capture_after'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tcu_sequencer.sv" -match "*'slot_open'*"
+
+// Each FIFO word has its own clock gate, so each word of the storage array is written by a block of its
+// own.
+lint_off -rule MULTIDRIVEN -file "*rtl/tcu_async_fifo.sv" -match "*_fifo.storage'"

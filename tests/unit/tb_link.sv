@@ -99,7 +99,8 @@ module tb_link;
         .response_level    (response_level),
         .write_active      (write_active),
         .link_hold         (link_hold),
-        .link_behind_reset (link_behind_reset)
+        .link_behind_reset (link_behind_reset),
+        .scan_en           (1'b0)
     );
 
     tcu_config #(
@@ -108,6 +109,7 @@ module tb_link;
     ) u_config (
         .clk               (core_clk),
         .rst               (core_rst[0]),
+        .scan_en           (1'b0),
         .request_data      (request_data),
         .request_valid     (request_valid),
         .request_level     (request_level),
