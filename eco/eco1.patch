@@ -232,7 +232,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
    int seed;
    real core_period;
    real dbg_phase;
-@@ -2085,6 +2098,301 @@
+@@ -2156,6 +2169,301 @@
        end
      endtask
  
@@ -534,7 +534,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -2814,25 +3122,54 @@
+@@ -2885,25 +3193,54 @@
      debug_recovering = 0;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -21,7 +21,7 @@ diff -ruN eco1/rtl/tcu.sv eco2/rtl/tcu.sv
          );
      end
  
-@@ -313,6 +317,8 @@
+@@ -314,6 +318,8 @@
          .bus_wdata         (bus_wdata),
          .bus_rdata         (bus_rdata),
          .bus_hit           (bus_hit),
@@ -33,7 +33,7 @@ diff -ruN eco1/rtl/tcu.sv eco2/rtl/tcu.sv
 diff -ruN eco1/rtl/tcu_config.sv eco2/rtl/tcu_config.sv
 --- eco1/rtl/tcu_config.sv
 +++ eco2/rtl/tcu_config.sv
-@@ -33,6 +33,8 @@
+@@ -34,6 +34,8 @@
      output logic [31:0]                             bus_wdata,
      input  logic [UNITS-1:0][31:0]                  bus_rdata,
      input  logic [UNITS-1:0]                        bus_hit,
@@ -42,7 +42,7 @@ diff -ruN eco1/rtl/tcu_config.sv eco2/rtl/tcu_config.sv
  
      // Sequencer
      output logic                                    seq_enable,
-@@ -344,8 +346,18 @@
+@@ -379,6 +381,16 @@
          end
      end
  
@@ -56,7 +56,13 @@ diff -ruN eco1/rtl/tcu_config.sv eco2/rtl/tcu_config.sv
 +        .held_rdata      (held_rdata)
 +    );
 +
-     always_ff @(posedge clk) begin
+     // The units answer only in the cycle after an access and clear their answer in the next, so the
+     // return registers take it in the cycles of bus_valid_delayed and return_valid alone.
+     logic return_clk;
+@@ -391,7 +403,7 @@
+     );
+ 
+     always_ff @(posedge return_clk) begin
 -        return_data <= unit_rdata;
 +        return_data <= held_rdata;
          return_hit <= unit_hit;
@@ -313,7 +319,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
        end
      endtask
  
-@@ -2393,6 +2395,270 @@
+@@ -2464,6 +2466,270 @@
        breakpoint_losses();
      endtask
  
@@ -584,7 +590,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -3136,6 +3402,8 @@
+@@ -3207,6 +3473,8 @@
        end
      end
      random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
@@ -593,7 +599,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      trace_check = new();
      tasks = new();
  
-@@ -3144,6 +3412,7 @@
+@@ -3215,6 +3483,7 @@
        case (revision_name)
          "base": tcu_model::revision = REVISION_BASE;
          "eco1": tcu_model::revision = REVISION_ECO1;
@@ -601,7 +607,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
          default: begin
            tasks.error($sformatf("unknown revision %s", revision_name));
            tasks.finish_run();
-@@ -3167,6 +3436,7 @@
+@@ -3238,6 +3507,7 @@
          "both_resets": tasks.run_both_resets();
          "random": tasks.run_random();
          "breakpoint_walk": tasks.run_breakpoint_walk();
