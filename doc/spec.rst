@@ -261,9 +261,10 @@ Unit interfaces
 
 Signals are active high and registered at the source unless marked combinational. Every unit of the core
 domain takes ``clk`` (core_clk) and a synchronous reset ``rst`` from its region of the core reset tree. The
-units with clock gates (``tcu_ingress``, ``tcu_comparator``, ``tcu_sequencer``, ``tcu_counter`` and
-``tcu_trace_buffer``) also take ``scan_en`` as the gates' test enable. ``tcu_link`` takes both clocks and both
-resets (``dbg_clk``, ``dbg_rst``, ``core_clk`` and ``core_rst``).
+units with clock gates (``tcu_ingress``, ``tcu_comparator``, ``tcu_sequencer``, ``tcu_counter``,
+``tcu_trace_buffer``, ``tcu_config`` and ``tcu_link`` with its two ``tcu_async_fifo``) also take ``scan_en`` as
+the gates' test enable. ``tcu_link`` takes both clocks and both resets (``dbg_clk``, ``dbg_rst``, ``core_clk``
+and ``core_rst``).
 
 Register bus (from ``tcu_config`` to every comparator, the sequencer and every counter):
 
@@ -490,6 +491,78 @@ Both clock pins enter at the west edge. core_clk runs a trunk to the centre of t
 from there. The SRAM clock pins, behind their bank gates, are balanced with the registers that launch the
 SRAM inputs. Clock gates stand on each comparator's configuration and match registers, on each trace bank,
 and wherever a wide register has a natural enable. Their test enable is ``scan_en``.
+
+In release 1.0's sign-off power report a free-running flop took about 1.03 uW at SS on the workload,
+whatever its data, and a flop behind a closed gate about 0.1 uW. Release 1.1 therefore gates the
+registers that hold configuration or wait on a rare event as well. Every gate is a ``tcu_clock_gate``,
+and its enable is a register or a decode of registers where the function allows, since the gate's
+enable is checked against the clock at the gate, ahead of the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Registers
+     - Gate
+     - Open for
+   * - comparator configuration and read data
+     - ``u_config_gate``, one a comparator
+     - reset, an access to the comparator, the cycle after a hit
+   * - comparator match bits
+     - ``u_match_gate``
+     - reset, the comparator enabled, a match bit set
+   * - ingress quadrant copies and capture delay line
+     - ``u_gate``, one a slot and stage
+     - the slot valid in that stage
+   * - sequencer arc registers and read data
+     - ``u_arc_gate``
+     - reset, an arc access, the cycle after a hit
+   * - counter configuration and read data
+     - ``u_config_gate``, one a counter
+     - reset, an access to the counter, the cycle after a hit
+   * - counter ``count_upper``
+     - ``u_count_upper_gate``
+     - reset, a pending carry, a write of COUNT
+   * - counter ``distance_upper``
+     - ``u_distance_upper_gate``
+     - reset, a pending borrow or wrap, a write of COUNT or THRESHOLD
+   * - SRAMs of a trace bank
+     - ``g_bank[*].u_clock_gate``
+     - a write or read of the bank
+   * - trace read data
+     - ``u_read_gate``
+     - the cycle of a line read's return
+   * - each FIFO word of ``storage``, both FIFOs
+     - ``g_word[*].u_clock_gate``
+     - the write pointer at that word
+   * - decoder header fields
+     - ``u_header_gate``
+     - a header taken from the request FIFO
+   * - decoder packet fields and access counters
+     - ``u_packet_gate``
+     - a packet load, the reload of a READ, an access issued, a trace line sent
+   * - bus registers ``bus_write``, ``bus_address``, ``bus_wdata``
+     - ``u_issue_gate``
+     - an access issued
+   * - trace ``line_buffer``
+     - ``u_line_gate``
+     - a line arriving from the trace buffer
+   * - ``return_data`` and ``return_hit``
+     - ``u_return_gate``
+     - reset, the two cycles after an access on the bus
+   * - ``local_rdata`` and ``local_hit``
+     - ``u_local_gate``
+     - reset, an access to the control and status registers, the cycle after
+
+Each gate opens in every cycle in which its registers would change, so they hold the values that
+free-running ones would. The return registers rely on the units' answer being zero outside the cycle
+after an access. A FIFO word's gate opens while the write pointer stands at the word, a registered
+enable, and the push still selects the data inside it. Gates opened by the push alone would save the
+select cells as well, but the space they free in the south centre draws the sequencer away from its
+counters at placement, which lengthens the walk's paths. The datapath registers that load almost
+every cycle on the workload (the packer's backlog and stages, the compressor's items, the ingress
+copy of the group and the trace write data) and the walk's state, capture and condition registers,
+which keep the ECO 1 reserve, stay free-running.
 
 Full scan uses 24 chains of at most 800 flops. Chains stay inside one clock domain, so no lockup latches are
 needed, and no chain ends on a synchronizer's first stage.
