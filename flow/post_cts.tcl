@@ -11,13 +11,6 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
-# Delay cells for hold
-# The platform keeps every xp67 cell out of use, its delay cells too, which left hold repair here
-# with BUFx2 and BUFx4 alone. HB4xp67 gives about two and a half times the delay of a BUFx2 at FF,
-# and the routed repair, which runs without the platform's list, already turned many buffers into
-# HB1xp67 and HB2xp67.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-
 # Retirement inputs
 # Each ret_* path needs about 50 ps of hold delay at FF: the port counts from the early arrival at
 # the register nearest the mean, and the ingress register captures at its late arrival. The buffer
@@ -36,7 +29,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "Retirement inputs: $port_delay_cells port buffers made HB4xp67"
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Delay cells for hold
+# The platform keeps every xp67 cell out of use, its delay cells too, which left hold repair here
+# with BUFx2 and BUFx4 alone. HB4xp67 gives about two and a half times the delay of a BUFx2 at FF.
+# They serve hold repair only: allowed in setup repair too, they became 1,095 of its buffers, one of
+# them 97 ps on a walk path that then missed setup by 32 ps.
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 
 # Insertion delay and skew
