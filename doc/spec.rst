@@ -518,12 +518,6 @@ enable is checked against the clock at the gate, ahead of the flops.
    * - counter configuration and read data
      - ``u_config_gate``, one a counter
      - reset, an access to the counter, the cycle after a hit
-   * - counter ``count_upper``
-     - ``u_count_upper_gate``
-     - reset, a pending carry, a write of COUNT
-   * - counter ``distance_upper``
-     - ``u_distance_upper_gate``
-     - reset, a pending borrow or wrap, a write of COUNT or THRESHOLD
    * - SRAMs of a trace bank
      - ``g_bank[*].u_clock_gate``
      - a write or read of the bank
@@ -560,7 +554,10 @@ select cells as well, but the space they free in the south centre draws the sequ
 counters at placement, which lengthens the walk's paths. The datapath registers that load almost
 every cycle on the workload (the packer's backlog and stages, the compressor's items, the ingress
 copy of the group and the trace write data) and the walk's state, capture and condition registers,
-which keep the ECO 1 reserve, stay free-running.
+which keep the ECO 1 reserve, stay free-running. So do the counters' upper count and distance, which
+change only on a carry, a borrow or a write: gated, they took the walk's paths into each counter's
+wrap register down to 51 ps of setup at SS in the flow's routed report, under the ECO 1 reserve,
+against 87 ps free-running.
 
 Full scan uses 24 chains of at most 800 flops. Chains stay inside one clock domain, so no lockup latches are
 needed, and no chain ends on a synchronizer's first stage.

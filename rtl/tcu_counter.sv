@@ -268,10 +268,12 @@ module tcu_counter
     // The event resets to 1, since the count and threshold both reset to 0.
     always_ff @(posedge clk) begin
         if (rst) begin
+            count_upper <= '0;
             count_low <= '0;
             count_carry <= 1'b0;
             count_full <= 1'b0;
             count_almost_full <= 1'b0;
+            distance_upper <= '0;
             distance_low <= '0;
             distance_borrow <= 1'b0;
             distance_wrap <= 1'b0;
@@ -281,10 +283,12 @@ module tcu_counter
             wrap_pending <= 1'b0;
             counter_event <= 1'b1;
         end else begin
+            count_upper <= counter_write && write_count ? bus_wdata[31:3] : count_upper_true;
             count_low <= update.count_low;
             count_carry <= update.count_carry;
             count_full <= update.count_full;
             count_almost_full <= update.count_almost_full;
+            distance_upper <= counter_write ? written_distance[32:3] : distance_upper_true;
             distance_low <= update.distance_low;
             distance_borrow <= update.distance_borrow;
             distance_wrap <= update_wrap;
@@ -293,42 +297,6 @@ module tcu_counter
             distance_one <= update.distance_one;
             wrap_pending <= counter_write ? written.wrap_pending : wrap_hold || update_wrap;
             counter_event <= update.counter_event;
-        end
-    end
-
-    // Upper count and distance
-    // The upper count moves only on a pending carry or a write of COUNT, and the upper distance only on
-    // a pending borrow or wrap or a write, so each is clocked only then.
-    logic count_upper_clk;
-    logic distance_upper_clk;
-
-    tcu_clock_gate u_count_upper_gate (
-        .clk         (clk),
-        .enable      (rst || count_carry || write_count),
-        .test_enable (scan_en),
-        .gated_clk   (count_upper_clk)
-    );
-
-    always_ff @(posedge count_upper_clk) begin
-        if (rst) begin
-            count_upper <= '0;
-        end else begin
-            count_upper <= counter_write && write_count ? bus_wdata[31:3] : count_upper_true;
-        end
-    end
-
-    tcu_clock_gate u_distance_upper_gate (
-        .clk         (clk),
-        .enable      (rst || counter_write || distance_borrow || distance_wrap),
-        .test_enable (scan_en),
-        .gated_clk   (distance_upper_clk)
-    );
-
-    always_ff @(posedge distance_upper_clk) begin
-        if (rst) begin
-            distance_upper <= '0;
-        end else begin
-            distance_upper <= counter_write ? written_distance[32:3] : distance_upper_true;
         end
     end
 
