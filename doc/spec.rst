@@ -259,9 +259,10 @@ Unit interfaces
 
 Signals are active high and registered at the source unless marked combinational. Every unit of the core
 domain takes ``clk`` (core_clk) and a synchronous reset ``rst`` from its region of the core reset tree. The
-units with clock gates (``tcu_ingress``, ``tcu_comparator``, ``tcu_sequencer``, ``tcu_counter`` and
-``tcu_trace_buffer``) also take ``scan_en`` as the gates' test enable. ``tcu_link`` takes both clocks and both
-resets (``dbg_clk``, ``dbg_rst``, ``core_clk`` and ``core_rst``).
+units with clock gates (``tcu_ingress``, ``tcu_comparator``, ``tcu_sequencer``, ``tcu_counter``,
+``tcu_compressor``, ``tcu_packer`` and ``tcu_trace_buffer``) also take ``scan_en`` as the gates' test
+enable. ``tcu_link`` takes both clocks and both resets (``dbg_clk``, ``dbg_rst``, ``core_clk`` and
+``core_rst``).
 
 Register bus (from ``tcu_config`` to every comparator, the sequencer and every counter):
 
@@ -366,13 +367,14 @@ Capture path:
      - compressor to packer, edge n+5: bit i is 1 when slot i holds a captured record
    * - ``item_data[i]``
      - 68
-     - the coded record, most significant nibble first, left aligned, 0 for a slot not captured
+     - the coded record, most significant nibble first, left aligned, 0 for a slot not captured in a
+       group that captures another; read only with its ``item_valid`` bit
    * - ``item_length[i]``
      - 5
-     - its length in nibbles, 1 to 17, or 0 for a slot not captured
+     - its length in nibbles, 1 to 17, or 0 as for ``item_data[i]``; read only with its ``item_valid`` bit
    * - ``item_record[i]``
      - 64
-     - the record itself, for the full form
+     - the record itself, for the full form; read only with its ``item_valid`` bit
    * - ``item_capture_on``
      - 1
      - capture state after the group
@@ -488,6 +490,39 @@ Both clock pins enter at the west edge. core_clk runs a trunk to the centre of t
 from there. The SRAM clock pins, behind their bank gates, are balanced with the registers that launch the
 SRAM inputs. Clock gates stand on each comparator's configuration and match registers, on each trace bank,
 and wherever a wide register has a natural enable. Their test enable is ``scan_en``.
+
+The capture datapath is idle in most cycles, so its registers are gated by the valid of their stage. A
+gated register holds its last value while its stage is idle, and every reader takes it only with that
+valid. Reset opens the gates of registers that need a known value after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_compressor.u_item_gate``
+     - ``item_data``, ``item_length``, ``item_record``, ``last_record``
+     - reset, or any slot captured
+   * - ``u_packer.u_sum_gate``
+     - ``sum_`` data registers (``sum_pair``, ``sum_first_item`` and the others without reset)
+     - reset, or a group
+   * - ``u_packer.u_decide_gate``
+     - ``decide_`` data registers (``decide_tail``, ``decide_first_item`` and the others without reset)
+     - reset, a group, a waiting overflow item or a line write
+   * - ``u_packer.u_assemble_gate``
+     - ``assemble_vector``, ``sync_pointer`` and the other ``assemble_`` registers without reset
+     - reset, a placement or a line write
+   * - ``u_packer.u_backlog_gate``
+     - ``backlog``
+     - reset, a placement or a line write
+   * - ``u_packer.u_line_gate``
+     - ``line_data``, ``line_number``
+     - a line write
+   * - ``u_trace_buffer.u_write_gate``
+     - ``write_data``, ``write_address``, ``write_bank``
+     - ``line_valid``
 
 Full scan uses 24 chains of at most 800 flops. Chains stay inside one clock domain, so no lockup latches are
 needed, and no chain ends on a synchronizer's first stage.

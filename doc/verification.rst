@@ -275,7 +275,7 @@ Unit benches
        comparator's two clock gates. Then 6,000 random groups with commands, counter writes and a new random
        configuration every 500 groups.
    * - ``tests/unit/tb_capture.sv`` with ``tests/unit/capture_tests.py``
-     - ``tcu_compressor``, ``tcu_packer``
+     - ``tcu_compressor``, ``tcu_packer`` with the clock gate model
      - See below.
    * - ``tests/unit/tb_trace_buffer.sv``
      - ``tcu_trace_buffer`` with the macro and clock gate models

@@ -232,6 +232,7 @@ module tcu
     tcu_compressor u_compressor (
         .clk             (core_clk),
         .rst             (core_rst[CAPTURE]),
+        .scan_en         (scan_en),
         .capture         (capture),
         .capture_on      (capture_on),
         .walk_record     (walk_record),
@@ -245,6 +246,7 @@ module tcu
     tcu_packer u_packer (
         .clk             (core_clk),
         .rst             (core_rst[CAPTURE]),
+        .scan_en         (scan_en),
         .item_valid      (item_valid),
         .item_data       (item_data),
         .item_length     (item_length),

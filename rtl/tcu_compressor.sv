@@ -8,6 +8,7 @@ module tcu_compressor
 (
     input  logic                                     clk,
     input  logic                                     rst,
+    input  logic                                     scan_en,
 
     input  logic [SLOTS-1:0]                         capture,
     input  logic                                     capture_on,
@@ -150,15 +151,32 @@ module tcu_compressor
         if (rst) begin
             item_valid <= '0;
             item_capture_on <= 1'b0;
-            last_record <= '0;
         end else begin
             item_valid <= capture;
             item_capture_on <= capture_on;
+        end
+    end
+
+    // The item registers are clocked only in cycles that capture a slot, and hold the last group's
+    // items otherwise. The packer reads an item only when its item_valid bit is set.
+    logic item_clk;
+
+    tcu_clock_gate u_item_gate (
+        .clk         (clk),
+        .enable      (rst | (capture != '0)),
+        .test_enable (scan_en),
+        .gated_clk   (item_clk)
+    );
+
+    always_ff @(posedge item_clk) begin
+        if (rst) begin
+            last_record <= '0;
+        end else begin
             last_record <= last_captured;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge item_clk) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
             item_data[slot] <= capture[slot] ? coded[slot] : '0;
             item_length[slot] <= capture[slot] ? coded_length[slot] : '0;

@@ -10,6 +10,7 @@ module tcu_packer
 (
     input  logic                                     clk,
     input  logic                                     rst,
+    input  logic                                     scan_en,
 
     input  logic [SLOTS-1:0]                         item_valid,
     input  logic [SLOTS-1:0][ITEM_NIBBLES*4-1:0]     item_data,
@@ -124,7 +125,21 @@ module tcu_packer
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Stage registers behind clock gates
+    // Each stage's data registers take new values only in the cycles in which the stage has a group,
+    // an overflow item or a line write, and hold the last ones otherwise. Every reader of them is
+    // qualified by the valid that opened the gate, so the held values are never used. Reset opens the
+    // stage gates, so the registers leave reset known.
+    logic sum_clk;
+
+    tcu_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (rst | group_any),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
         sum_count <= record_count;
         sum_total_normal <= total_normal;
         sum_total_forced <= total_forced;
@@ -374,7 +389,16 @@ module tcu_packer
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic decide_clk;
+
+    tcu_clock_gate u_decide_gate (
+        .clk         (clk),
+        .enable      (rst | sum_any | loss_wait | line_write),
+        .test_enable (scan_en),
+        .gated_clk   (decide_clk)
+    );
+
+    always_ff @(posedge decide_clk) begin
         decide_flush <= flush;
         decide_force <= force_first;
         decide_sync_index <= sync_index;
@@ -481,7 +505,16 @@ module tcu_packer
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic assemble_clk;
+
+    tcu_clock_gate u_assemble_gate (
+        .clk         (clk),
+        .enable      (rst | decide_accept | decide_overflow | decide_write),
+        .test_enable (scan_en),
+        .gated_clk   (assemble_clk)
+    );
+
+    always_ff @(posedge assemble_clk) begin
         assemble_flush <= decide_flush;
         assemble_sync_index <= decide_sync_index;
         assemble_place_line <= decide_place[7:6];
@@ -531,9 +564,19 @@ module tcu_packer
     end
 
     // Reset runs the backlog shift, so three cycles of reset clear the data without reset flops.
+    // The backlog changes only on a shift or a placement, and its gate opens for both.
+    logic backlog_clk;
+
     assign backlog_shift = assemble_write | rst;
 
-    always_ff @(posedge clk) begin
+    tcu_clock_gate u_backlog_gate (
+        .clk         (clk),
+        .enable      (backlog_shift | assemble_place),
+        .test_enable (scan_en),
+        .gated_clk   (backlog_clk)
+    );
+
+    always_ff @(posedge backlog_clk) begin
         for (int index = 0; index < LINES; index++) begin
             if (backlog_shift && index < LINES - 1) begin
                 backlog[index] <= backlog[index+1] | arriving[index];
@@ -572,11 +615,19 @@ module tcu_packer
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (assemble_write) begin
-            line_number <= assemble_line;
-            line_data <= backlog[0] | framing;
-        end
+    // Line output
+    logic line_clk;
+
+    tcu_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (assemble_write),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+        line_number <= assemble_line;
+        line_data <= backlog[0] | framing;
     end
 
 endmodule

@@ -52,15 +52,29 @@ module tcu_trace_buffer
 
     always_ff @(posedge clk) begin
         for (int slice = 0; slice < SLICES; slice++) begin
-            write_bank[slice] <= line_number[BANK_BITS-1:0];
-            write_address[slice] <= line_number[LINE_NUMBER_BITS-1:BANK_BITS];
             read_bank[slice] <= read_line[BANK_BITS-1:0];
             read_address[slice] <= read_line[LINE_NUMBER_BITS-1:BANK_BITS];
             low_select[slice] <= read_bank[slice];
             high_select[slice] <= read_bank[slice];
-            if (line_valid) begin
-                write_data[slice] <= line_data[slice*SLICE_BITS +: SLICE_BITS];
-            end
+        end
+    end
+
+    // Write registers, clocked in the cycle of a line
+    // Between lines they hold the last one, which write_valid keeps from the macros.
+    logic write_clk;
+
+    tcu_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (line_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+            write_bank[slice] <= line_number[BANK_BITS-1:0];
+            write_address[slice] <= line_number[LINE_NUMBER_BITS-1:BANK_BITS];
+            write_data[slice] <= line_data[slice*SLICE_BITS +: SLICE_BITS];
         end
     end
 

@@ -28,7 +28,8 @@ PAD = 0xF
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BENCHES = {
-    "tb_capture": ["rtl/tcu_pkg.sv", "rtl/tcu_compressor.sv", "rtl/tcu_packer.sv", "tests/unit/tb_capture.sv"],
+    "tb_capture": ["rtl/tcu_pkg.sv", "rtl/tcu_clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "rtl/tcu_compressor.sv",
+                   "rtl/tcu_packer.sv", "tests/unit/tb_capture.sv"],
     "tb_trace_buffer": ["rtl/tcu_pkg.sv", "rtl/tcu_sram.sv", "rtl/tcu_clock_gate.sv", "tb/cells/fakeram_256x64.sv",
                         "tb/cells/ICGx1_ASAP7_75t_R.sv", "rtl/tcu_trace_buffer.sv", "tests/unit/tb_trace_buffer.sv"],
 }

@@ -32,6 +32,7 @@ module tb_capture;
     tcu_compressor u_compressor (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (1'b0),
         .capture         (capture),
         .capture_on      (capture_on),
         .walk_record     (walk_record),
@@ -45,6 +46,7 @@ module tb_capture;
     tcu_packer u_packer (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (1'b0),
         .item_valid      (item_valid),
         .item_data       (item_data),
         .item_length     (item_length),
