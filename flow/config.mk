@@ -26,6 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FLOORPLAN_UTILIZATION = 55
 export FLOORPLAN_ASPECT_RATIO = 3.5
 export FLOORPLAN_MARGIN = 1.08
+# The core of the outline sized at RTL freeze from these two settings (455.976 x 130.14 um)
+export CORE_SITES = 8444
+export CORE_ROWS = 482
 export MACRO_CHANNEL = 19
 export MACRO_CHANNEL_DENSITY = 0.5
 export MACRO_ROW_GAP = 0.27

@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core at the starting utilization and aspect ratio (width over height), on whole rows and sites
+# Core at the outline of release 1.0
+# The outline was sized at RTL freeze, at the starting utilization and aspect ratio, and the tile is
+# built to it, so the core keeps those rows and sites whatever the netlist's area is now.
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $::env(PLACE_SITE)]
     if {$found ne "NULL"} {
@@ -40,10 +42,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
-set rows [expr {round(sqrt($core_area / $::env(FLOORPLAN_ASPECT_RATIO)) / $row_height)}]
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
 # The two macro rows and their pin channels must fit with room for the central gap and the logic strip.
