@@ -17,7 +17,6 @@ set_clock_uncertainty -setup [expr {28 + $eco1_flag_margin_ps}] [eco1_flag_clock
 set_max_delay $eco1_tap_ps -ignore_clock_latency -to [eco1_tap_pins]
 set_load $eco1_tap_load_ff [eco1_tap_nets]
 set_load $eco1_open_load_ff [eco1_open_nets]
-set_max_delay $eco2_tap_ps -ignore_clock_latency -to [eco2_tap_pins]
 
 # scan_en and test_mode get no case analysis here, so the flow also times and repairs the shift
 # paths (hold above all) at the functional clocks. Sign-off holds them by case analysis per mode.

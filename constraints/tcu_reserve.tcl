@@ -87,9 +87,9 @@ proc eco1_open_nets {} {
 }
 
 # Each counter's wrap of the update is a tap that ECO 2 sets its held flag from, through two gates,
-# about 75 ps at SS, so the flow builds it for 760 ps.
-set eco2_tap_ps 760
-
+# about 75 ps at SS. The tap lies on the walk's path into the counter's wrap register, which keeps the
+# ECO 1 aim, so it comes well before the held flag needs it. The flow gives it no bound of its
+# own: a set_max_delay to the tap cut that path there, and the flow never timed it whole.
 proc eco2_tap_nets {} {
     set nets [get_nets {g_counter*u_counter/update_wrap}]
     if {[llength $nets] != 8} {
