@@ -109,3 +109,13 @@ beside this table.
      - 0
      - 80,342 (base)
      - same layouts as run 008
+   * - `010 <010_leakage_recovery.rst>`_
+     - 1d87550
+     - GDS with the leakage stage; sign-off slack, electrical and power
+     - +18.1 (sign-off)
+     - 0
+     - +12.8 (FF)
+     - 0
+     - not run
+     - 80,342
+     - standard-cell power 15.82 mW, leakage 0.82 mW

@@ -9,8 +9,8 @@ tcu,exceptions,12
 tcu,hold_slack_ns,0.012806
 tcu,max_delays_ns,0.952
 tcu,period_ns,0.952
-tcu,power_mw,69.6441
-tcu,setup_slack_ns,0.06217
+tcu,power_mw,69.0958
+tcu,setup_slack_ns,0.018109
 tcu,synth_cells,73263
 tcu,timed_endpoints,59402
 tcu,wire_length_um,925978
