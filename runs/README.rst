@@ -129,3 +129,13 @@ beside this table.
      - not run
      - 87,916 (eco2)
      - ECO cells 123 and 230 of 300; chains 566 to 594
+   * - `012 <012_leakage_recovery.rst>`_
+     - 1d87550
+     - GDS with the leakage stage; sign-off slack, electrical and power
+     - +18.1 (sign-off)
+     - 0
+     - +12.8 (FF)
+     - 0
+     - not run
+     - 80,342
+     - standard-cell power 15.82 mW, leakage 0.82 mW
