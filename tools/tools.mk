@@ -16,7 +16,7 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 # to these margins (ps).
 CTS_TOOL_ARGS = -max_skew 20
 ROUTED_SETUP_MARGIN = 15
-ROUTED_HOLD_MARGIN = 10
+ROUTED_HOLD_MARGIN = 8
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) \
