@@ -56,8 +56,10 @@ proc eco1_flag_clock_pins {} {
 # The states and capture after slots 1, 3 and 4 are taps that the base does not read. The stop logic of ECO 1 takes them to the state and capture registers through two
 # gates and the reset gate, about 110 ps at SS, and those registers need their data 900 ps after the
 # launching edge (the period less the uncertainty and setup). The flow builds the taps to arrive
-# within 720 ps of their launching clock pin; sign-off does not read the bound.
-set eco1_tap_ps 720
+# within 620 ps of their launching clock pin; sign-off does not read the bound. At 720 ps and 660 ps,
+# on the clock-gated base of release 1.1, ECO 1's routed setup missed by 24 to 26 ps in the flow,
+# since the arc registers that start the walk are clocked late behind their gate.
+set eco1_tap_ps 620
 
 proc eco1_tap_nets {} {
     set nets [get_nets {u_sequencer/state_after[1]* u_sequencer/state_after[3]* u_sequencer/state_after[4]*

@@ -62,8 +62,8 @@ every repair works for at least the 95 ps that the specification keeps for ECO 1
 same registers with a path margin of 125 ps (``tools/synth.tcl``). The same file readies the taps at
 which the ECOs join the logic: ``bp_req`` and ``bp_slot`` get 270 ps more setup uncertainty, so that the
 breakpoint and open flags come as early as the count flags that ECO 1 masks with them; the taps that the
-base does not read are bounded by a maximum delay from their launching clock (720 ps, and 760 ps for
-the counters' wrap), and they and the open flags are built for the load that ECO 1 puts on them
+base does not read are bounded by a maximum delay from their launching clock (620 ps), and they and the
+open flags are built for the load that ECO 1 puts on them
 (``set_load``). The placed and routed reports take all of this off again and give every figure on
 sign-off's terms, and ``make eco1-reserve`` measures the reserve registers on the parasitics that the
 sign-off command extracted. None of it reaches sign-off, whose constraints are ``tcu_func.sdc`` and
