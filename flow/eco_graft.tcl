@@ -623,7 +623,8 @@ proc eco_scan_flops {} {
 }
 
 # Each new flop joins the clock leaf of the nearest register that the same clock root reaches
-# through the tree's buffers and inverters, preferring registers of its own unit.
+# through the tree's buffers and inverters, preferring registers of its own unit. Clock gates are no
+# such register: a leaf that feeds only gates is on no scan chain.
 proc eco_clock_leaves {} {
     set block [ord::get_db_block]
     foreach name $::eco_flops {
@@ -642,7 +643,8 @@ proc eco_clock_leaves {} {
                 set inst [$iterm getInst]
                 if {$inst eq $flop} continue
                 set master [$inst getMaster]
-                if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"
+                        && ![string match ICG* [$master getName]]} {
                     if {[dict exists $::eco_start_cells [$inst getName]]} {
                         lappend sinks $inst
                     }
