@@ -148,7 +148,8 @@ the plan added rows 13 to 15.
        comment claims, and an unloaded tap gets the smallest driver.
      - serious
      - The bound's derivation counts the stop logic and the reset gate (110 ps) against the 900 ps that the
-       registers allow, and each such tap, and each open flag, is built for the load that ECO 1 adds.
+       registers allow, and each such tap, and each open flag, is built for the load that ECO 1 adds. On
+       the clock-gated base of release 1.1 the bound is 620 ps, at which ECO 1 closes again.
      - Run 008 (ECO 1 closes on the routed base)
    * - 20
      - The flag margin at ``bp_req`` and ``bp_slot`` and the taps' bound are not measured on sign-off's
