@@ -276,7 +276,40 @@ proc restore_paths {delay scene margin before} {
     return $restored
 }
 
+# Pins over a slew or capacitance limit
+# A slower threshold drives less, so a swap can take the slew or the load of a net over its limit.
+proc limit_violators {} {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The swapped cells at a pin over its limit: the pin's own cell and the drivers of its net
+proc restore_limits {before} {
+    set restored 0
+    foreach name [limit_violators] {
+        if {$name in $before} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set cells [get_cells -of_objects $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+        }
+        foreach cell $cells {
+            incr restored [restore [sta::sta_to_db_inst $cell]]
+        }
+    }
+    return $restored
+}
+
 # Before
+set limits_before [limit_violators]
 lassign [leakage_by_threshold] leakage_before count_before
 lassign [worst_slacks] setup_before hold_before reserve_before
 set setup_ends [ends_under max slow $setup_margin]
@@ -290,7 +323,8 @@ foreach {from to} {SL L L R} {
 
 set restored 0
 while {1} {
-    set round [expr {[restore_paths max slow $setup_margin $setup_ends] + [restore_paths min fast $hold_margin $hold_ends]}]
+    set round [expr {[restore_paths max slow $setup_margin $setup_ends] + [restore_paths min fast $hold_margin $hold_ends]
+        + [restore_limits $limits_before]}]
     if {$round == 0} break
     incr restored $round
 }
@@ -319,6 +353,11 @@ foreach {pin latest} $tap_arrivals {
             [get_property $pin arrival_max] $latest]
     }
 }
+foreach pin [limit_violators] {
+    if {$pin ni $limits_before} {
+        lappend missed "limit $pin"
+    }
+}
 if {$reserve_after < min($setup_margin, $reserve_before) - 0.01} {
     lappend missed [format "ECO 1 registers %.1f ps beyond their aim, %.1f ps before" $reserve_after $reserve_before]
 }
@@ -336,6 +375,7 @@ foreach {from to result} $steps {
     puts $report [format "%-10s %10d %10d %10d %8d" "$from to $to" {*}$result]
 }
 puts $report "Restored by the whole-design check: $restored"
+puts $report "Pins over a slew or capacitance limit: [llength $limits_before] before, [llength [limit_violators]] after"
 
 # Swaps by kind of cell, first threshold to last
 set kinds [dict create]
