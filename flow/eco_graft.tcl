@@ -783,6 +783,16 @@ proc eco_stitch {chain_in chain_out chains_of_clock max_length} {
         set place [lindex [lsort -integer -index 1 [lsort -integer -index 2 $choices]] 0 0]
         set next [$block findInst [lindex $members $place]]
 
+        # The scan enable comes from the same branch of its tree as the neighbour's, since the port's
+        # own net, which the flop took in eco_scan_flops, runs too far for the flops' slew limit.
+        set enable_net [[$best findITerm SE] getNet]
+        set enable_held [$enable_net isDoNotTouch]
+        $enable_net setDoNotTouch 0
+        [$flop findITerm SE] disconnect
+        [$flop findITerm SE] connect $enable_net
+        $enable_net setDoNotTouch $enable_held
+        lappend ::eco_touched_nets [$enable_net getName]
+
         set scan_net [[$next findITerm SI] getNet]
         set output [[$flop findITerm QN] getNet]
         if {$output eq "NULL"} {
