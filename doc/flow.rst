@@ -78,11 +78,13 @@ ports are false paths, since ``scan_en`` holds every flop on its D input.
 Floorplan
 ---------
 
-The die is sized before the flow initializes the floorplan (``flow/floorplan.tcl``). The areas of
-the synthesized cells and of the 32 macros, over the starting utilization of 55%, give the core
-area. An aspect ratio of 3.5 (width over height) gives the height, rounded to whole rows, and the
-width follows from the area. The die adds a margin of 1.08 um on each side. The script stops if
-the two macro rows, their pin channels and a central gap do not fit.
+The die is set before the flow initializes the floorplan (``flow/floorplan.tcl``). At RTL freeze the
+areas of the synthesized cells and of the 32 macros, over the starting utilization of 55%, gave the
+core area, and an aspect ratio of 3.5 (width over height) its height in whole rows. The tile is built
+to that outline, so the core keeps its 8,444 sites by 482 rows (455.976 x 130.14 um, ``CORE_SITES``
+and ``CORE_ROWS``) whatever the netlist's area is now; the clock-gated netlist of release 1.1 starts
+at 54.5%. The die adds a margin of 1.08 um on each side. The script stops if the two macro rows,
+their pin channels and a central gap do not fit.
 
 The macros (``flow/macros.tcl``) are found by their master, and each name gives its bank and
 slice. They stand in two rows of 16 along the south edge as facing pairs, the west macro of a pair
@@ -184,19 +186,22 @@ The flow repairs at two corners, slow and fast, each with its macros' view. Afte
 repaired to no margin and hold to a margin of 10 ps (``HOLD_SLACK_MARGIN``). The SRAM pins take
 their hold time of 50 ps from the macro's Liberty, with its arcs derated by 10%. After detailed
 routing the layout is extracted, and setup and hold are repaired again on the extracted parasitics,
-to margins of 15 ps and 5 ps, with the changed nets routed again (``tools/routed_repair.tcl``).
+to margins of 15 ps and 8 ps, with the changed nets routed again (``tools/routed_repair.tcl``).
 Global routing runs without repair: the repair cells added to a finished global route left it a
 track over capacity here and there, and the clock tree's delays at global route came out up to 30 ps
 longer than extracted, branch against branch up to 10 ps apart. Hold buffers added at either step
 are named ``hold*``.
 
 The hold margins come on top of the 10 ps hold uncertainty of the constraints. At 15 ps after the
-tree, links within a leaf, which stand at about +14 ps at FF, each took a buffer. With 5 ps after
-routing the flow's routed report gives +10.0 ps of hold at FF (run 010).
+tree, links within a leaf, which stand at about +14 ps at FF, each took a buffer. With the capture
+datapath gated, the routed repair at 10 ps padded the copies between gated leaves (570 cells from the
+packer's line to the trace write data) and left 2,543 hold buffers; at 8 ps it leaves 2,123 and the
+flow's routed report gives +10.5 ps of hold at FF (run 013).
 
 The platform's list of cells not to use names every xp67 cell, its delay cells HB1xp67 to HB4xp67
-among them, so ``flow/post_cts.tcl`` releases these four before the hold repair after the tree. The
-routed repair runs without that list. Every ``ret_*`` input needs about 50 ps of hold delay at FF,
+among them, so ``flow/post_cts.tcl`` releases these four for the hold repair after the tree, which
+runs after the setup repair there. Released for setup repair too, they became 1,095 of its buffers,
+one of 97 ps on a walk path that then missed setup. The routed repair runs without that list. Every ``ret_*`` input needs about 50 ps of hold delay at FF,
 since its budget counts from the early arrival at the register nearest the mean and its ingress
 register captures at its late arrival. The buffer that the flow put on each of these ports is made
 an HB4xp67 before the repair, so that it gives most of that delay itself.
@@ -234,26 +239,28 @@ the parasitics at both corners and swaps in two steps, SLVT to LVT and then LVT 
 of the leakage that a swap saves at the slow corner. After each swap it reads the slack at the cell's
 pins and at the drivers of its inputs, and undoes the swap if a setup slack at SS falls under 20 ps
 or a hold slack at FF under 10 ps, or if a pin that was already under either loses slack. Cells
-whose own setup slack is under 20 ps are left as they are. Clock tree cells and clock gates keep
-their threshold, so that the tree's delays, slew and skew stay as built.
+whose own setup slack is under 20 ps are left as they are, and so is the whole fan-in cone of every
+endpoint that is under 20 ps before the first swap. Clock tree cells, clock gates and registers keep
+their threshold, so that the tree's delays, slew and skew stay as built. A slower cell drives less,
+so a swap that puts a pin over a slew or capacitance limit is taken back too.
 
 The setup margin comes from the base of commit 8b1f000, timed by OpenSTA under the functional
 constraints once on the flow's extraction and once on the SS parasitics of the sign-off command. No
 endpoint had more than 20 ps less slack on sign-off's parasitics, the worst being SRAM write data at
 the ends of long channel wires, and no endpoint under 200 ps of flow slack more than 8 ps less. The
 swaps run under the flow's constraints, so the registers that ECO 1 changes keep their aim of 125 ps
-and the margin on top. The bounds on the ECO taps would end every path at a tap and hide the base's
-own paths through the taps that it reads, such as each counter's wrap on its way to its wrap
-register. The script therefore turns each bound into a latest arrival at its tap, less the margin,
-takes the bounds off, and checks the taps' arrivals after every swap in their fan-in.
+and the margin on top. The bounds on ECO 1's taps end every path at a tap. The script turns the
+slack at each tap, ECO 2's wrap taps included, into a latest arrival there, less the margin, takes
+the bounds off, and checks the taps' arrivals after every swap in their fan-in.
 
 A swap also moves slack by tenths of a ps beyond the pins that it touched, and a register's clock
 pin moves the clock at the other registers of its leaf. After both steps, every endpoint that ends
 under its margin and under its slack before gets the swapped cells of its worst path back to their
-first threshold, or else the swapped registers on the leaves of its start and end, until none is
-left. On the base of commit 8b1f000 this restored 269 of 10,228 swapped cells. The stage stops with
-an error if an endpoint is still under its margin and its slack before, if a tap arrives after its
-bound less the margin, or if the ECO 1 registers lost slack under the margin.
+first threshold, or else those of its fan-in cone, or else the swapped registers on the leaves of its
+start and end, until none is left. On the base of release 1.1 this restored 63 of 4,343 swapped
+cells. The stage stops with an error if an endpoint is still under its margin and its slack before,
+if a tap arrives after its bound less the margin, if a pin is over a limit that it met before, or if
+the ECO 1 registers lost slack under the margin.
 
 The stage writes ``5_4_leakage.odb``, from which the final report and the GDS are made, and
 ``5_4_leakage.rpt`` with the swaps by step and kind of cell, the cells and their leakage by
