@@ -475,8 +475,9 @@ own group. Every bank has a clock gate, opened for the cycle of a write or read 
 Floorplan
 ---------
 
-The floorplan is derived in ``flow/floorplan.tcl`` from the synthesized area. The sizes are recorded in
-*Floorplan and flow* with the run that made them.
+The outline was derived in ``flow/floorplan.tcl`` from the synthesized area at RTL freeze, and the
+tile is built to it, so the core keeps those rows and sites in every later build. The sizes are
+recorded in *Floorplan and flow* with the run that made them.
 
 Power, clock and test
 ---------------------
