@@ -19,7 +19,7 @@ tcu_eco1,bench_trace_lost_records,0
 tcu_eco1,cell_area_um2,12302.1
 tcu_eco1,core_area_um2,59340.7
 tcu_eco1,die_area_um2,60611.4
-tcu_eco1,eco_cells,117
+tcu_eco1,eco_cells,109
 tcu_eco1,excepted_endpoints,562
 tcu_eco1,exceptions,12
 tcu_eco1,hold_slack_ns,0.00719
@@ -35,7 +35,7 @@ tcu_eco2,bench_trace_lost_records,0
 tcu_eco2,cell_area_um2,12329.1
 tcu_eco2,core_area_um2,59340.7
 tcu_eco2,die_area_um2,60611.4
-tcu_eco2,eco_cells,292
+tcu_eco2,eco_cells,233
 tcu_eco2,excepted_endpoints,562
 tcu_eco2,exceptions,12
 tcu_eco2,hold_slack_ns,0.007193
