@@ -119,9 +119,10 @@ Clock insertion delay
 
 The tile's clock plan must allow for the delay from each clock pin to the block's registers. The mean
 arrival at the registers below is what the port budgets count from. The tree is the same in every
-revision, and the figures of the three sign-off runs differ by less than 0.1 ps.
+revision. Release 1.1 gates many more registers, and each gate's subtree adds levels, so the mean
+arrival is 35 ps later on ``core_clk`` and 109 ps later on ``dbg_clk`` at SS than in release 1.0.
 
-.. list-table:: Mean clock arrival at the registers and skew, from the sign-off runs
+.. list-table:: Mean clock arrival at the registers (sign-off runs of release 1.1) and skew at SS (the flow's final clock report)
    :header-rows: 1
 
    * - Clock
@@ -130,17 +131,17 @@ revision, and the figures of the three sign-off runs differ by less than 0.1 ps.
      - FF
      - Skew at SS
    * - core_clk
-     - 415.8 ps
-     - 313.8 ps
-     - 255.6 ps
-     - 18 ps
+     - 451.0 ps
+     - 338.3 ps
+     - 274.1 ps
+     - 32 ps
    * - dbg_clk
-     - 241.6 ps
-     - 182.0 ps
-     - 148.0 ps
-     - 6 ps
+     - 350.9 ps
+     - 264.3 ps
+     - 215.1 ps
+     - 14 ps
 
-Every register on a port path is within 8.1 ps of its clock's mean at every corner. The SRAM clock pins
+Every register on a port path is within 14.1 ps of its clock's mean at every corner. The SRAM clock pins
 are balanced with the registers that launch their inputs, within 15 ps at SS and FF.
 
 Power
@@ -150,9 +151,10 @@ The block's supply pins are its M9 straps, 42 for ``VDD`` and 43 for ``VSS``, 10
 which end 1.071 um inside the north and south edges. The tile's grid joins them at both ends, on the
 north and south edges. The sign-off runs feed every strap of both nets at both ends (the 170 points of
 ``power.sources`` in the sign-off configurations, which ``make power-sources`` lists from the floorplan). Fed there, the block's own static drop on the
-workload is 1.73% of the supply on each rail, inside the 2% that the specification gives it, with every
+workload is 1.53% of the supply (9.6 mV) on each rail, inside the 2% that the specification gives it, with every
 SRAM macro taken at 1.5 mW. The tile's drop up to those points comes on top. Power on the workload is
-about 70 mW at SS, of which 53 mW are the SRAM macros' own figure.
+63.1 mW at SS in release 1.1, of which 53.3 mW are the SRAM macros' figure (48.0 mW of it the 1.5 mW that
+the limits state for each of the 32 macros) and 9.8 mW the standard cells.
 
 Clocks and resets
 -----------------
@@ -168,8 +170,9 @@ Scan
 
 Every flop is a scan flop on one of 24 chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 21 shift
 on core_clk and chains 22 and 23 on dbg_clk, at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. The
-chains hold 566 to 574 flops in base and eco1. Each of the 32 flops that eco2 adds joins a chain that passes its
-own clock leaf, 25 of them chain 2 and 7 chain 1, so its chains hold 566 to 594 flops (run 011). The chain
+chains hold 559 to 579 flops in base and eco1, stitched again after the clock tree leaf by leaf. Each of
+the 32 flops that eco2 adds joins a chain that passes its own clock leaf, 24 of them chain 2 and 8 chain 1,
+so its chains hold 559 to 603 flops (run 013). The chain
 list of each revision is written by the flow (``scan_chains.txt`` beside its database) and ``make
 scan-check`` shifts a pattern through every chain of the routed netlist.
 

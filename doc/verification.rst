@@ -436,3 +436,10 @@ of 20 in control logic with the same mutants proved equivalent and set aside. No
        saturation test.
      - It shows only when ``LOST_RECORDS`` nears its top value, after about 4.3 billion lost records,
        which no run reaches.
+
+The bench is locked for release 1.1, whose clock gates change the RTL's text and so the draw. The
+whole sign-off runs of release 1.1 (run 013) caught 29 of 30 mutants over all modules and 18 of 20 in
+control logic, and the three survivors are the mutants above, at the lines where the RTL now has them:
+``rtl/tcu_counter.sv`` line 105 (drawn as 15), ``rtl/tcu_link.sv`` line 202 (102, control) and
+``rtl/tcu_packer.sv`` line 302 (103, control). They stay open weaknesses of the bench until it is next
+opened.

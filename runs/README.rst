@@ -139,3 +139,13 @@ beside this table.
      - not run
      - 80,342
      - standard-cell power 15.82 mW, leakage 0.82 mW
+   * - `013 <013_release_1_1.rst>`_
+     - 6537fa7, 12acceb, c86c075
+     - release 1.1: base, eco1 and eco2 to GDS, hand-off views, ``make signoff``
+     - +23.7 (sign-off, base)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 judged
+     - 77,788
+     - standard-cell power 9.78 mW (1.0: 16.37), hold buffers 2,123, cell area 12,296 um2
