@@ -193,8 +193,8 @@ oldest surviving sync line, which ``TRACE_STATUS`` locates.
 Results
 -------
 
-Each revision passed a whole run of the sign-off command (run 008). The table is written from those runs'
-reports by ``scripts/results_table``. The frozen figures count the standard cells that each ECO changed
+In release 1.0 each revision passed a whole run of the sign-off command (run 008). The table is written
+from those runs' reports by ``scripts/results_table``. Release 1.1's figures stand in run 013. The frozen figures count the standard cells that each ECO changed
 against the revision that it starts from, fill and taps aside.
 
 .. list-table::
