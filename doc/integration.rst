@@ -193,9 +193,10 @@ oldest surviving sync line, which ``TRACE_STATUS`` locates.
 Results
 -------
 
-In release 1.0 each revision passed a whole run of the sign-off command (run 008). The table is written
-from those runs' reports by ``scripts/results_table``. Release 1.1's figures stand in run 013. The frozen figures count the standard cells that each ECO changed
-against the revision that it starts from, fill and taps aside.
+Each revision passed a whole run of the sign-off command with the release bars in release 1.1
+(run 013). The table is written from those runs' reports by ``scripts/results_table``. The frozen
+figures count the standard cells that each ECO changed against the revision that it starts from, fill
+and taps aside.
 
 .. list-table::
    :header-rows: 1
@@ -205,53 +206,53 @@ against the revision that it starts from, fill and taps aside.
      - eco1
      - eco2
    * - Sign-off verdict
-     - PASS, 28 checks passed
-     - PASS, 29 checks passed
      - PASS, 30 checks passed
+     - PASS, 31 checks passed
+     - PASS, 31 checks passed
    * - Setup at SS, func
-     - +62.2 ps
-     - +22.8 ps
-     - +33.3 ps
+     - +23.7 ps
+     - +22.4 ps
+     - +17.6 ps
    * - Setup at SS, shift
-     - +395.3 ps
-     - +395.3 ps
-     - +395.3 ps
+     - +272.9 ps
+     - +272.9 ps
+     - +272.9 ps
    * - Hold at FF, func
-     - +12.8 ps
-     - +8.4 ps
-     - +1.5 ps
+     - +10.3 ps
+     - +7.2 ps
+     - +7.2 ps
    * - Hold at FF, shift
-     - +12.8 ps
-     - +8.4 ps
-     - +1.5 ps
+     - +10.3 ps
+     - +7.2 ps
+     - +7.2 ps
    * - Static IR drop
-     - 1.73%
-     - 1.73%
-     - 1.73%
+     - 1.53%
+     - 1.53%
+     - 1.53%
    * - Power on the workload
-     - 69.6 mW
-     - 69.7 mW
-     - 69.7 mW
+     - 63.1 mW
+     - 63.2 mW
+     - 63.2 mW
    * - Equivalence, netlist to RTL
      - proved
      - proved
      - proved
    * - Cells added
      - n/a
-     - 87
-     - 246
+     - 79
+     - 224
    * - Cells moved
      - n/a
      - 30
-     - 46
+     - 9
    * - Added and moved (limit 300)
      - n/a
-     - 117
-     - 292
+     - 109
+     - 233
    * - Cells resized
      - n/a
-     - 359
-     - 320
+     - 778
+     - 86
    * - Cells removed
      - n/a
      - 0

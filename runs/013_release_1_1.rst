@@ -115,8 +115,7 @@ Both were made again by ``make eco1`` and ``make eco2`` on the new base, with th
 (new flops on their own leaf's chain, repair kept to the ECO's paths, 5 ps hold margin beyond the
 uncertainty), and proved equal to their patched RTL by the sign-off command's equivalence check.
 
-.. list-table:: Sign-off runs of the ECO revisions on the release 1.1 layouts (``--record`` runs with
-   the checks that give the figures, and for eco2 a run of ``frozen``, ``electrical`` and ``slack``)
+.. list-table:: Whole sign-off runs of the ECO revisions (1.0: run 008; 1.1: ``make signoff`` on aff570f)
    :header-rows: 1
 
    * - Figure
@@ -128,12 +127,12 @@ uncertainty), and proved equal to their patched RTL by the sign-off command's eq
      - 87 + 30 = 117
      - 79 + 30 = 109
      - 246 + 46 = 292
-     - 224 + 5 = 229
+     - 224 + 9 = 233
    * - Cells resized
      - 359
      - 778
      - 320
-     - 55
+     - 86
    * - Setup at SS
      - +22.8 ps
      - +22.4 ps
@@ -154,7 +153,7 @@ The base's chains hold 559 to 579 flops. eco2's 32 new flops join the chains tha
 leaves, 24 of them chain 2 and 8 chain 1, since every counter's free leaves lie in those two chains
 of the leaf-by-leaf stitch. ECO 2's hold repair keeps 5 ps beyond the 10 ps uncertainty, and its
 setup repair, threshold swaps and hold repair take only the paths through the cells that it added or
-moved: it resized 55 cells against 320 in 1.0, and the worst setup of eco2 is a path of ECO 1 that
+moved: it resized 86 cells against 320 in 1.0, and the worst setup of eco2 is a path of ECO 1 that
 ECO 2 does not touch. Two faults of the scripts showed on the new base and were mended: a new flop
 joined the leaf of a clock gate, which no chain passes (3616657), and the 32 new flops on the
 scan enable port's own net broke the slew limit of 320 ps at SS (0d3bfe5).
@@ -179,14 +178,16 @@ eco1's and eco2's rows had left out the goals check that gives that figure. That
 eco2, the two rows were renewed (commit aff570f, eco1 109 and eco2 233 cells), and ``make signoff`` ran
 again from a clean checkout of aff570f.
 
-The second run had not ended when this record was last written, so release 1.1 is not yet shown to
-pass ``make signoff`` as a whole.
+That run passed 21 of 21 steps in 104 minutes. The sign-off runs of base, eco1 and eco2 with the release
+bars ended in SIGNOFF PASS (30, 31 and 31 checks passed, ``record`` among them), and the
+project's own checks and self-tests passed after each. Its base and eco1 gave the figures of the run on
+54f18bb, and its final DEFs are those of the working tree. **Release 1.1 is commit aff570f.** Later
+commits add only this record, the README and the integration notes' figures.
 
 What was not run
 ----------------
 
-No sign-off run judged eco2's layout whole before the second release run; its electrical, slack and
-frozen checks were run on it (the table above). The clock tree trials and the trials of this record
+The clock tree trials and the trials of this record
 that were not kept ran in scratch copies, and only their figures are given here. The DRC deck judged
 129 of the die's 644 windows. The walk of commit 890aafc is still not proved equal to the walk before
 it (run 007).

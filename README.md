@@ -13,7 +13,7 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ## Status
 
-**Release 1.1 is commit aff570f** (run 013). `make signoff` on the commit before it (54f18bb) signed off the base with the release bars (SIGNOFF PASS, 30 checks) and eco1 in every check but `record`, whose recorded ECO cell count was still release 1.0's; aff570f renews that row, and its own `make signoff` had not ended when this was written, so the release is not yet shown to pass as a whole. Release 1.1 takes back the power
+**Release 1.1 is commit aff570f** (run 013). `make signoff` from a clean checkout of that commit built all three revisions with their hand-off views and ended each sign-off run, with the release bars, in **SIGNOFF PASS** (30, 31 and 31 checks passed), with the project's own checks passing after each: 21 of 21 steps in 104 minutes. Release 1.1 takes back the power
 and area that the base of release 1.0 spent on its standard cells, inside the same outline, pins, pin
 order, macro places and grid feed points, and makes ECO 1 and ECO 2 again on the new base by their
 own scripts. Standard-cell power on the workload fell from 16.37 to 9.78 mW, the routed base's hold
@@ -23,16 +23,23 @@ buffers from 5,591 to 2,123 and the standard-cell area from 12,433 to 12,296 um2
 out and run `make signoff`, which clones it beside the working tree and builds and signs off all three
 revisions of release 1.0.
 
-The figures below come from the sign-off runs of release 1.1 (base and eco1: the whole runs of `make signoff` on 54f18bb; eco2: its `--record` run and a run of the frozen, electrical and slack checks on the same layout).
+The figures below come from the sign-off runs of that `make signoff` (run 013); `scripts/results_table` writes the first table from their reports.
 
 | Figure | base | eco1 | eco2 |
 |---|---|---|---|
-| Sign-off verdict | PASS, 30 checks passed (54f18bb) | all checks passed but `record` (54f18bb) | frozen, electrical and slack passed |
+| Sign-off verdict | PASS, 30 checks passed | PASS, 31 checks passed | PASS, 31 checks passed |
 | Setup at SS, func | +23.7 ps | +22.4 ps | +17.6 ps |
+| Setup at SS, shift | +272.9 ps | +272.9 ps | +272.9 ps |
 | Hold at FF, func | +10.3 ps | +7.2 ps | +7.2 ps |
-| Static IR drop | 1.53% | not given here | not run |
+| Hold at FF, shift | +10.3 ps | +7.2 ps | +7.2 ps |
+| Static IR drop | 1.53% | 1.53% | 1.53% |
 | Power on the workload | 63.1 mW | 63.2 mW | 63.2 mW |
+| Equivalence, netlist to RTL | proved | proved | proved |
+| Cells added | n/a | 79 | 224 |
+| Cells moved | n/a | 30 | 9 |
 | Added and moved (limit 300) | n/a | 109 | 233 |
+| Cells resized | n/a | 778 | 86 |
+| Cells removed | n/a | 0 | 0 |
 
 Release 1.0 against release 1.1 (`scripts/release_table`; run 013 names the runs behind each column):
 
@@ -145,7 +152,7 @@ to a folder elsewhere; every result is rebuilt from committed files.
 |---|---|
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and fails on any failure (commit aff570f: run on 54f18bb: base signed off, eco1 failed only `record`; run on aff570f not ended when this was written; run 013) |
+| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and fails on any failure (commit aff570f: 21 of 21 steps passed, 104 minutes; run 013) |
 | `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
 | `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2` |
 | `make eco1-checks` / `make eco2-checks` | Targets, floorplan, scan and equivalence checks of a revision |
