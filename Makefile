@@ -60,7 +60,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement: first placement and scan stitch, timing-driven placement, repair, detailed placement
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl
 
 $(STAMPS)/place: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call stamp,$(PLACE_INPUTS))

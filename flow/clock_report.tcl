@@ -88,4 +88,36 @@ foreach corner $corners {
         puts $report "[string totitle $check] skew at $corner\n$text"
     }
 }
+
+# Tree depth: cells from the clock port to each register's clock pin, buffers, inverters and clock
+# gates counted alike
+proc tree_walk {net depth} {
+    upvar levels levels buffers buffers
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                incr buffers
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    tree_walk [$output getNet] [expr {$depth + 1}]
+                }
+            }
+        } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            dict incr levels $depth
+        }
+    }
+}
+puts $report "Tree depth: registers and SRAMs by the cells between them and the clock port"
+foreach clock {core_clk dbg_clk} {
+    set levels [dict create]
+    set buffers 0
+    tree_walk [[[ord::get_db_block] findBTerm $clock] getNet] 0
+    set depths [lsort -integer [dict keys $levels]]
+    puts $report [format "%-10s %5d buffers and inverters, %d to %d levels: %s" $clock $buffers \
+        [lindex $depths 0] [lindex $depths end] [join [lmap depth $depths {format "%d:%d" $depth [dict get $levels $depth]}]]]
+}
 close $report

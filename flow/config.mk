@@ -44,6 +44,8 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+# Spare cells take fixed sites after global placement and repair, before detailed placement.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 # At 0.62 the logic crowded the west half of the strip, where global routing overflowed, and left
 # the ends of the strip empty.
 export PLACE_DENSITY = 0.5

@@ -74,17 +74,26 @@ set block [ord::get_db_block]
 set hold_buffers 0
 set cells 0
 set area 0.0
+set spares 0
+set spare_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $cell_area}]
+        continue
+    }
     if {[$master getType] ne "CORE"} continue
     incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {$area + $cell_area}]
     if {[string match hold* [$inst getName]]} {
         incr hold_buffers
     }
 }
 puts $report [format "Logic cells %d (%.1f um2), of them %d hold buffers" $cells $area $hold_buffers]
+puts $report [format "Spare cells %d with their ties (%.1f um2), not counted above" $spares $spare_area]
 close $report
 
 # Clock trees
