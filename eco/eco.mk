@@ -84,7 +84,7 @@ build/$(1)/graft.tcl: build/$(1)/synth/tcu.v scripts/eco_cells
 
 # The ECO script on the routed database of the revision before, then the flow's final report and GDS
 ECO_INPUTS_$(1) = $$($$($(1)_START)_RESULTS)/6_final.odb $$($$($(1)_START)_RESULTS)/6_final.sdc \
-    $$($$($(1)_START)_RESULTS)/scan_chains.txt build/$(1)/start_parasitics.txt build/$(1)/graft.tcl flow/$(1).tcl flow/eco_graft.tcl flow/eco_swap.tcl \
+    $$($$($(1)_START)_RESULTS)/scan_chains.txt build/$(1)/start_parasitics.txt build/$(1)/graft.tcl flow/$(1).tcl flow/$(1)_nets.tcl flow/eco_graft.tcl flow/eco_swap.tcl \
     flow/config.mk flow/final_report.tcl flow/clock_report.tcl constraints/tcu_reserve.tcl tools/tools.mk eco/eco.mk
 
 # The start revision's parasitics by content: a sign-off run writes its date into each SPEF, which

@@ -4,20 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 source $::env(PROJECT_DIR)/flow/eco_graft.tcl
-
-# The stop module's outputs take over the walk's last state, capture and count flags; its inputs read
-# the same taps, which keep their drivers.
-proc replaced_net {instance bit} {
-    set port $bit
-    regexp {^(\w+)\[(\d+)\]$} $bit -> port index
-    switch -regexp -matchvar slot $port {
-        {^stopped_state$} { return "u_sequencer/state_after\[5\]\[$index\]" }
-        {^stopped_capture$} { return "u_sequencer/capture_next\[$index\]" }
-        {^stopped_capture_on$} { return "u_sequencer/capture_on_next" }
-        {^stopped_slot([1-5])$} { return "u_sequencer/count_slot[lindex $slot 1]\[$index\]" }
-    }
-    error "eco1: no net for $instance $bit"
-}
+source $::env(PROJECT_DIR)/flow/eco1_nets.tcl
 
 # The reserve, the breakpoint flags' margin and the taps' bound of the base are spent here: the
 # revision is timed on sign-off's terms.

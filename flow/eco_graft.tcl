@@ -98,10 +98,7 @@ proc eco_graft {cells ports replaced_net} {
         if {$master eq "NULL"} {
             error "eco: no master $master_name"
         }
-        if {[$block findInst $name] ne "NULL"} {
-            error "eco: cell $name is already in the database"
-        }
-        set inst [odb::dbInst_create $block $master $name]
+        set inst [eco_cell $name $master $pins]
         foreach {pin net_name} $pins {
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} {
@@ -121,7 +118,11 @@ proc eco_graft {cells ports replaced_net} {
     }
     set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
 
-    # The new cells take the fastest threshold of their footprint, since they join the walk loop.
+    # The new cells take the fastest threshold of their footprint, since they join the walk loop. Spares
+    # keep their own.
+    if {$::eco_spares_only} {
+        return $new_insts
+    }
     foreach inst $new_insts {
         if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} {
             set faster [$db findMaster ${cell}_ASAP7_75t_SL]
@@ -131,6 +132,16 @@ proc eco_graft {cells ports replaced_net} {
         }
     }
     return $new_insts
+}
+
+# A new cell of the changed logic. A metal-only revision takes a spare instead (flow/eco_spares.tcl).
+set ::eco_spares_only 0
+proc eco_cell {name master pins} {
+    set block [ord::get_db_block]
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: cell $name is already in the database"
+    }
+    return [odb::dbInst_create $block $master $name]
 }
 
 # Combinational cells in the fan-in of nets, up to registers, macros and ports
