@@ -7,6 +7,8 @@ export FLOW_HOME PLATFORM_DIR
 # Synthesis: gatesyn, run from the project's root (arguments: netlist, report folder, RTL files)
 SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
 SYNTHESIZE_IN = gatesyn --run-record $(1)/run.json tools/synth.tcl
+# A changed module alone, mapped onto the spare kinds (arguments: netlist, report folder, module, SDC, RTL files)
+SYNTHESIZE_SPARES = gatesyn --run-record $(1)/run.json tools/synth_spares.tcl
 
 # Layout: OpenROAD-flow-scripts with laypnr as its OpenROAD
 LAYOUT_EXE = /usr/local/bin/laypnr
