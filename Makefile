@@ -245,6 +245,7 @@ include tests/check.mk
 include tests/scan/scan.mk
 include scripts/signoff.mk
 include eco/eco.mk
+include eco/eco1_metal.mk
 
 # Hand-off views
 include tools/handoff.mk

@@ -1,7 +1,7 @@
 # Sign-off of the committed design and the targets that the sign-off command does not measure
 
 .PHONY: check-targets check-targets-selftest signoff signoff-run eco1-reserve eco1-reserve-selftest \
-    handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-selftest
+    handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal handoff-selftest
 
 # Threshold, clock gating and clock tree targets
 check-targets: $(BUILD)/final.def
@@ -52,6 +52,7 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
 HANDOFF_CONFIG_base = signoff/tcu.toml
 HANDOFF_CONFIG_eco1 = signoff/tcu_eco1.toml
 HANDOFF_CONFIG_eco2 = signoff/tcu_eco2.toml
+HANDOFF_CONFIG_eco1_metal = signoff/tcu_eco1_metal.toml
 HANDOFF_PARASITICS = build/signoff_views/$(REVISION)
 
 handoff-parasitics:
@@ -65,7 +66,7 @@ handoff-parasitics:
 	    grep -E '^(PASS|FAIL) ' build/signoff_views_$(REVISION).log; \
 	fi
 
-handoff-base handoff-eco1 handoff-eco2:
+handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal:
 	$(MAKE) --no-print-directory handoff REVISION=$(patsubst handoff-%,%,$@)
 
 # The views' check must fail on an abstract whose pin bp_req has another name, and on a sign-off
@@ -97,13 +98,15 @@ handoff-selftest:
 # A fresh checkout of the committed design is built to GDS with its hand-off views, and the sign-off
 # command (with the release bars), our own checks and their self-tests run there, each logged under build/signoff_steps of the
 # checkout. Then ECO 1 and ECO 2 are made on the routed databases, each with its views, its sign-off
-# run and own checks.
+# run and own checks, and last the metal-only ECO 1 on the base's spares, whose steps come after the
+# other three revisions' so that a miss there leaves them judged.
 # The sign-off command compares the project with files at a path relative to its parent folder,
 # so the checkout stands beside this one.
 SIGNOFF_CHECKOUT ?= $(abspath ../$(notdir $(CURDIR))-signoff)
 SIGNOFF_STEPS = handoff-base handoff-selftest signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
     check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest \
-    eco1 handoff-eco1 eco1-signoff-run eco1-checks eco2 handoff-eco2 eco2-signoff-run eco2-checks
+    eco1 handoff-eco1 eco1-signoff-run eco1-checks eco2 handoff-eco2 eco2-signoff-run eco2-checks \
+    eco1-metal handoff-eco1_metal eco1-metal-signoff-run eco1-metal-checks
 
 signoff:
 	@if [ "$(SIGNOFF_CHECKOUT)" = "$(CURDIR)" ]; then echo "signoff: SIGNOFF_CHECKOUT is this tree"; exit 1; fi
