@@ -198,6 +198,15 @@ datapath gated, the routed repair at 10 ps padded the copies between gated leave
 packer's line to the trace write data) and left 2,543 hold buffers; at 8 ps it leaves 2,123 and the
 flow's routed report gives +10.5 ps of hold at FF (run 013).
 
+The routed repair pads hold to its margin alone. Otherwise it keeps up to about 20 ps more in hand at
+FF where the launching and the capturing clock pins part early in the tree, as on those copies, and
+every ``ret_*`` path is such a path, since its budget counts from one register on another branch. It
+then padded the retirement inputs to about +27 ps at FF. Since no later step changes the tree, the
+routed base now holds 743 hold buffers against 2,123, 354 of them on ``ret_*`` paths against 755, with
++8.2 ps of hold at FF in the flow and +4.7 ps at sign-off (run 015). The repair after the tree keeps
+that slack in hand, because wires and the tree are estimates there: without it the routed repair ended
+at +6.2 ps.
+
 The platform's list of cells not to use names every xp67 cell, its delay cells HB1xp67 to HB4xp67
 among them, so ``flow/post_cts.tcl`` releases these four for the hold repair after the tree, which
 runs after the setup repair there. Released for setup repair too, they became 1,095 of its buffers,

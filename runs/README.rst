@@ -149,3 +149,13 @@ beside this table.
      - 0 judged
      - 77,788
      - standard-cell power 9.78 mW (1.0: 16.37), hold buffers 2,123, cell area 12,296 um2
+   * - `015 <015_port_hold.rst>`_
+     - aff570f (RTL of release 1.1)
+     - GDS, sign-off slack and electrical rules
+     - +23.7 (sign-off)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - not run
+     - 77,788 placed, as 1.1
+     - hold buffers 743 (1.1: 2,123), 354 on ``ret_*`` paths (755)

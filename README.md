@@ -108,10 +108,11 @@ of all three revisions (`handoff/`), releases 1.0 and 1.1, and CI. Nothing is op
 Open and known weaknesses: the bench is locked for release 1.1, and three mutants of the sign-off
 command's draw survive it (`rtl/tcu_counter.sv` line 105, `rtl/tcu_link.sv` line 202 and
 `rtl/tcu_packer.sv` line 302, run 013). eco2's 32 new flops join the two chains that pass the counters'
-leaves, so chain 2 holds 603 flops against 559 to 579 in the others (limit 800). The routed repair pads
-many `ret_*` input paths beyond what the final report needs, for reasons not found. The walk of commit
-890aafc is not proved equal to the one before it (run 007 says what was tried). The DRC deck judges a
-sample of windows, so the rest of the die is unchecked by it. The GDS holds the time it was written, so
+leaves, so chain 2 holds 603 flops against 559 to 579 in the others (limit 800). In release 1.1 the
+routed repair padded many `ret_*` input paths beyond what the final report needed. Run 015 gives the
+cause, and the routed repair now pads hold to its margin alone (743 hold buffers, +4.7 ps of hold at FF
+at sign-off). The walk of commit 890aafc is not proved equal to the one before it (run 007 says what
+was tried). The DRC deck judges a sample of windows, so the rest of the die is unchecked by it. The GDS holds the time it was written, so
 two builds of the same layout differ in their hash.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
