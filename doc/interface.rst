@@ -395,6 +395,10 @@ group arms and stops again, their records continue the same line and nothing is 
 never cost a line of throughput. An empty partial line is never written. ``STATUS`` bit 6 (flush waiting)
 is 1 while the backlog holds nibbles, a loss count waits, or a line is still on its way to the buffer.
 
+``LOST_RECORDS`` counts every lost record. A loss that would take it to 2\ :sup:`32` or beyond leaves it at
+0xFFFF_FFFF, where it stays, and a read returns 0xFFFF_FFFF until a reset or ``TRACE_CONTROL.CLEAR``
+sets it to 0. Losses past that point still set ``STATUS.LOSS`` and are still counted in overflow items.
+
 ``TRACE_CONTROL.CLEAR`` sets the line number to 0 and clears the wrapped flag and the counts in
 ``LOST_RECORDS`` and ``STORED_RECORDS``. It takes effect in the first cycle in which capture is off before and
 after the group at the packer, that group captured nothing, and no flush waits. Until then it is held, so a
@@ -555,7 +559,7 @@ after a core reset. A debug reset alone changes no register.
    * - 0x005
      - LOST_RECORDS
      - RO
-     - Records lost since reset or CLEAR, saturating.
+     - Records lost since reset or CLEAR, saturating at 0xFFFF_FFFF.
    * - 0x006
      - STORED_RECORDS
      - RO
@@ -714,6 +718,12 @@ before the reset. Every request received before the reset has been executed whol
 response to it is sent. A WRITE that is being executed
 finishes before the core side clears its decoder. After release the link opens once the core side has
 cleared its part, within 16 dbg_clk cycles. No register changes, and capture and counters go on.
+
+A debug reset shorter than its minimum acts as a whole one once ``dbg_rst_n`` is low across a rising edge
+of dbg_clk, which a low time of one dbg_clk cycle always gives. The ports show what they show for a whole
+debug reset, counted from the pin's fall and release as above, even when the pin rises again before the
+link has closed. The link opens only after the core side has cleared its part, and no reset notice is
+sent.
 
 Both resets
 ~~~~~~~~~~~
