@@ -878,12 +878,10 @@ module tcu_tb;
       notice_optional = 0;
     endfunction
 
+    // A pulse shorter than the settling edges leaves the window open, so the host goes on until the
+    // ports show the reset and forgets everything then.
     function automatic void debug_reset_end();
       if (!debug_pin_low) return;
-      if (debug_window) begin
-        debug_window = 0;
-        host_reset();
-      end
       dbg_rst_n = 1;
       debug_pin_low = 0;
       debug_release_dbg_edge = dbg_edge;
@@ -2524,6 +2522,24 @@ module tcu_tb;
         first_access(ARC_BASE, 16, 1);
       end
 
+      // Debug resets shorter than the minimum, one to four debug cycles, each act as a whole one. The host
+      // drops link_out_ready at a falling edge before the pulse, since in Verilator a change made here
+      // between edges can miss the link's combinational handshake, and a word would move unseen.
+      for (int k = 0; k < 13; k++) begin
+        request = new_request(OPCODE_READ, COUNTER_BASE + 16'(random.below(28)), 4, none, 0);
+        issue(request);
+        while (!request.header_sent) @(negedge dbg_clk);
+        repeat (random.below(6)) @(negedge dbg_clk);
+        out_hold = 1;
+        @(negedge dbg_clk);
+        #(phase_delay());
+        pulse_debug_reset(DBG_PERIOD * (1.0 + k / 4.0));
+        while (debug_window) @(negedge dbg_clk);
+        out_hold = 0;
+        if (link_in_ready !== 1'b0) error("link_in_ready high after the settling edges of a short debug reset");
+        first_access(ARC_BASE, 16, 1);
+      end
+
       // Capture, counters and breakpoints went on throughout
       idle_groups(12);
       check_registers();
@@ -2811,7 +2827,7 @@ module tcu_tb;
       // Transfers on the edge just passed
       if (in_valid_driven && in_ready_seen) tasks.word_sent();
       if (out_valid_seen && out_ready_driven) tasks.word_received(out_data_seen);
-      if (port_checks && out_valid_seen && !out_ready_driven && !debug_pin_low) begin
+      if (port_checks && out_valid_seen && !out_ready_driven && !debug_pin_low && !debug_window) begin
         if (link_out_valid !== 1'b1)
           tasks.error($sformatf("link_out_valid withdrawn before the word %h moved", out_data_seen));
         else if (link_out_data !== out_data_seen)
@@ -2843,7 +2859,7 @@ module tcu_tb;
 
   // Port rules under reset
   always @(negedge dbg_clk) begin
-    if (!debug_pin_low && link_in_ready === 1'b1) debug_recovering = 0;
+    if (!debug_pin_low && !debug_window && link_in_ready === 1'b1) debug_recovering = 0;
     if (port_checks) begin
       if ($isunknown(link_in_ready) || $isunknown(link_out_valid)) tasks.error("link_in_ready or link_out_valid unknown");
       if (debug_pin_low && dbg_edge - debug_fall_dbg_edge >= DEBUG_RESET_SETTLE &&

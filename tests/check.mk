@@ -13,11 +13,35 @@ trigger-unit: simulator-set
 capture-unit:
 	$(PYTHON) tests/unit/capture_tests.py $(CAPTURE_SIMULATOR)
 
-unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit
+unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit survivor-checks
 
 # Function checks of the sign-off command: bench, mutants and coverage on the RTL
 function-check:
 	signoff run signoff/tcu.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_function
+
+# Survivors of the sign-off command's mutant draw (run 014). Each test runs on a copy of the RTL with the
+# survivor's change, which sed makes and which must change exactly one line, and must fail there.
+MUTANT_BUILD = build/mutants
+
+.PHONY: survivor-checks link-survivor-selftest
+
+survivor-checks: link-survivor-selftest
+
+# Survivor 102: short debug resets in the link bench
+link-survivor-selftest: simulator-set
+	@mkdir -p $(MUTANT_BUILD)
+	sed '/^            LINK_CLEAR: begin$$/,/^            end$$/s/if (close_request_sync) begin/if (1'"'"'b1) begin/' \
+	    rtl/tcu_link.sv > $(MUTANT_BUILD)/tcu_link_102.sv
+	test `diff rtl/tcu_link.sv $(MUTANT_BUILD)/tcu_link_102.sv | grep -c '^<'` -eq 1
+	sed 's#^rtl/tcu_link.sv#$(MUTANT_BUILD)/tcu_link_102.sv#' tests/unit/link.f > $(MUTANT_BUILD)/link_102.f
+	$(SIMULATE) -f $(MUTANT_BUILD)/link_102.f --top tb_link --seed 1 +test=debug +seed=1 > $(MUTANT_BUILD)/link_102.log 2>&1; \
+	    if grep -q "unexpected reset notice" $(MUTANT_BUILD)/link_102.log \
+	        && ! grep -qx "BENCH PASS" $(MUTANT_BUILD)/link_102.log; then \
+	        echo "link-survivor-selftest: the debug reset test fails on survivor 102, as it should"; \
+	    else \
+	        tail -20 $(MUTANT_BUILD)/link_102.log; \
+	        echo "link-survivor-selftest: the debug reset test passed survivor 102"; exit 1; \
+	    fi
 
 # The flow at full size through routing and the final layout, the early sign-off, the floorplan and
 # scan targets, the sign-off command's constraint, layout and slack checks on the routed design, and

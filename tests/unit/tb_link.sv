@@ -709,8 +709,20 @@ module tb_link;
             #(length - ($realtime - start));
         end
         dbg_rst_n = 1'b1;
+
+        // A pulse shorter than the synchronizer's delay ends before the ports show it, so the link is
+        // judged only after the four edges of the reset's way in and one more, in which the late
+        // synchronizer takes the pin.
+        cycles = 0;
+        while ($realtime - start < 5 * DEBUG_PERIOD) begin
+            @(posedge dbg_clk);
+            cycles++;
+        end
+        if (link_in_ready) begin
+            fail("link_in_ready high five dbg cycles after the debug reset pin fell");
+        end
+
         if (measure) begin
-            cycles = 0;
             while (!link_in_ready && cycles < 200) begin
                 @(posedge dbg_clk);
                 cycles++;
@@ -1065,6 +1077,17 @@ module tb_link;
                 #(50 + $urandom % 200);
                 debug_reset_pulse(DEBUG_RESET_MIN, 1'b1, 6);
                 drain(4000);
+                trials++;
+            end
+            // Debug resets shorter than the minimum, from one dbg cycle up, act as whole ones: the link
+            // opens only once the core side has cleared its part, and no notice follows.
+            for (int k = 0; k < 28; k++) begin
+                for (int p = 0; p < 6; p++) begin
+                    random_request();
+                end
+                #(($urandom % 20) * DEBUG_PERIOD + $urandom % DEBUG_PERIOD);
+                debug_reset_pulse(DEBUG_PERIOD + k * DEBUG_PERIOD / 4, 1'b1);
+                drain(8000);
                 trials++;
             end
             ready_percent = 60;
