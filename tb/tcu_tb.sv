@@ -185,6 +185,11 @@ module tcu_tb;
   realtime core_release_time;
   bit port_checks;
 
+  // Preload of the lost-record count, which a top of its own deposits on the packer's register
+  bit preload_request;
+  bit preload_done;
+  bit [31:0] preload_lost;
+
   // Host side of the link
   host_request send_queue [$];
   host_request outstanding [$];
@@ -1526,6 +1531,56 @@ module tcu_tb;
       if (long_placements < long_placements_wanted)
         error($sformatf("overload: %0d of %0d long placements reached in %0d groups", long_placements,
                         long_placements_wanted, placement_groups));
+    endtask
+
+    // Lost-record count at its top. Some 7 x 10^8 cycles of loss would take it there, so the run asks for
+    // the count to be preloaded: tests/unit/tb_lost_preload.sv deposits it on the packer's register, and
+    // the run fails under any other top.
+    task automatic run_lost_saturation();
+      bit [31:0] lost;
+      int cycles;
+
+      setup_link(10, 90);
+      idle_groups(8);
+      preload_lost = 32'hFFFF_FFF2;
+      preload_request = 1;
+      cycles = 0;
+      while (!preload_done && cycles < 100) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+      if (!preload_done) begin
+        error("lost-record count not preloaded: this run needs the top tests/unit/tb_lost_preload.sv");
+        finish_run();
+      end
+      model.packer.lost_total = preload_lost;
+      check_register_block(STATUS_ADDRESS, 5);
+
+      // Loss up to the top and on past it, read at rest after each burst
+      for (int burst = 0; burst < 4; burst++) begin
+        command(SEQ_ENABLE | COMMAND_ARM);
+        heavy_percent = 55;
+        source = SOURCE_MIXED_LOAD;
+        run_groups(20 + 40 * burst);
+        idle_groups(16);
+        command(SEQ_ENABLE | COMMAND_STOP);
+        idle_groups(24);
+        read_register(LOST_RECORDS_ADDRESS, lost);
+        $display("lost_saturation: LOST_RECORDS %h after burst %0d, %0d groups dropped in all", lost, burst,
+                 model.packer.dropped_groups);
+        check_register_block(STATUS_ADDRESS, 5);
+      end
+      if (lost != 32'hFFFF_FFFF) error($sformatf("LOST_RECORDS %h after the loss past its top", lost));
+
+      // A clear takes the count back to 0 and a new stream starts
+      clear_trace();
+      check_register_block(STATUS_ADDRESS, 5);
+      command(SEQ_ENABLE | COMMAND_ARM);
+      source = SOURCE_WORKLOAD;
+      run_groups(30);
+      idle_groups(8);
+      command(SEQ_ENABLE | COMMAND_STOP);
+      check_trace("after a clear at the top", 1);
     endtask
 
     // Whole-record compares of every bit of every slot, through every comparator and its quadrant copy.
@@ -2899,6 +2954,8 @@ module tcu_tb;
     out_valid_seen = 0;
     debug_window = 0;
     debug_recovering = 0;
+    preload_request = 0;
+    preload_done = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
@@ -2918,6 +2975,7 @@ module tcu_tb;
       "debug_reset": tasks.run_debug_reset();
       "both_resets": tasks.run_both_resets();
       "random": tasks.run_random();
+      "lost_saturation": tasks.run_lost_saturation();
       default: tasks.error($sformatf("unknown test %s", test_name));
     endcase
     tasks.finish_run();

@@ -22,10 +22,11 @@ function-check:
 # Survivors of the sign-off command's mutant draw (run 014). Each test runs on a copy of the RTL with the
 # survivor's change, which sed makes and which must change exactly one line, and must fail there.
 MUTANT_BUILD = build/mutants
+TOP_BENCH_FILES = $(CELL_MODELS) $(RTL_FILES) model/tcu_model.sv tb/tcu_tb.sv
 
-.PHONY: survivor-checks link-survivor-selftest
+.PHONY: survivor-checks link-survivor-selftest capture-survivor-selftest lost-preload lost-preload-selftest
 
-survivor-checks: link-survivor-selftest
+survivor-checks: link-survivor-selftest capture-survivor-selftest lost-preload lost-preload-selftest
 
 # Survivor 102: short debug resets in the link bench
 link-survivor-selftest: simulator-set
@@ -41,6 +42,51 @@ link-survivor-selftest: simulator-set
 	    else \
 	        tail -20 $(MUTANT_BUILD)/link_102.log; \
 	        echo "link-survivor-selftest: the debug reset test passed survivor 102"; exit 1; \
+	    fi
+
+# Survivor 103: the lost-record count preloaded near its top, in the capture unit test and in the top-level
+# bench under the top that makes the deposit (tests/unit/tb_lost_preload.sv), in both simulators
+$(MUTANT_BUILD)/tcu_packer_103.sv: rtl/tcu_packer.sv
+	@mkdir -p $(MUTANT_BUILD)
+	sed 's/(lost_low_sum\[3\] \&\& \&lost_records/(!lost_low_sum[3] \&\& \&lost_records/' rtl/tcu_packer.sv > $@.tmp
+	test `diff rtl/tcu_packer.sv $@.tmp | grep -c '^<'` -eq 1
+	mv $@.tmp $@
+
+capture-survivor-selftest: $(MUTANT_BUILD)/tcu_packer_103.sv
+	$(PYTHON) tests/unit/capture_tests.py lost_saturation $(CAPTURE_SIMULATOR) --work $(MUTANT_BUILD)/capture_103 \
+	    --use rtl/tcu_packer.sv=$(MUTANT_BUILD)/tcu_packer_103.sv > $(MUTANT_BUILD)/capture_103.log 2>&1; \
+	    if grep -q "^FAIL lost_saturation" $(MUTANT_BUILD)/capture_103.log; then \
+	        echo "capture-survivor-selftest: lost_saturation fails on survivor 103, as it should"; \
+	    else \
+	        cat $(MUTANT_BUILD)/capture_103.log; \
+	        echo "capture-survivor-selftest: lost_saturation passed survivor 103"; exit 1; \
+	    fi
+
+lost-preload: simulator-set
+	@mkdir -p $(MUTANT_BUILD)/lost_preload
+	$(SIMULATE) --timescale 1ns/1ps $(TOP_BENCH_FILES) tests/unit/tb_lost_preload.sv --top tb_lost_preload --seed 1 \
+	    +test=lost_saturation +seed=13 > $(MUTANT_BUILD)/lost_preload/simulator.log 2>&1; \
+	    tail -1 $(MUTANT_BUILD)/lost_preload/simulator.log | grep -qx "BENCH PASS" \
+	    || { tail -20 $(MUTANT_BUILD)/lost_preload/simulator.log; exit 1; }
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lost_preload \
+	    -Mdir $(MUTANT_BUILD)/lost_preload/obj $(TOP_BENCH_FILES) tests/unit/tb_lost_preload.sv \
+	    > $(MUTANT_BUILD)/lost_preload/build.log 2>&1 || { tail -20 $(MUTANT_BUILD)/lost_preload/build.log; exit 1; }
+	$(MUTANT_BUILD)/lost_preload/obj/Vtb_lost_preload +test=lost_saturation +seed=13 \
+	    > $(MUTANT_BUILD)/lost_preload/verilator.log 2>&1; \
+	    grep -qx "BENCH PASS" $(MUTANT_BUILD)/lost_preload/verilator.log \
+	    || { tail -20 $(MUTANT_BUILD)/lost_preload/verilator.log; exit 1; }
+	@for log in simulator verilator; do sed -n "s/^lost_saturation: /$$log: /p" $(MUTANT_BUILD)/lost_preload/$$log.log; done
+
+lost-preload-selftest: simulator-set $(MUTANT_BUILD)/tcu_packer_103.sv
+	$(SIMULATE) --timescale 1ns/1ps $(subst rtl/tcu_packer.sv,$(MUTANT_BUILD)/tcu_packer_103.sv,$(TOP_BENCH_FILES)) \
+	    tests/unit/tb_lost_preload.sv --top tb_lost_preload --seed 1 +test=lost_saturation +seed=13 \
+	    > $(MUTANT_BUILD)/lost_preload_103.log 2>&1; \
+	    if grep -q "register 0005 reads" $(MUTANT_BUILD)/lost_preload_103.log \
+	        && ! grep -qx "BENCH PASS" $(MUTANT_BUILD)/lost_preload_103.log; then \
+	        echo "lost-preload-selftest: lost_saturation fails on survivor 103, as it should"; \
+	    else \
+	        tail -20 $(MUTANT_BUILD)/lost_preload_103.log; \
+	        echo "lost-preload-selftest: lost_saturation passed survivor 103"; exit 1; \
 	    fi
 
 # The flow at full size through routing and the final layout, the early sign-off, the floorplan and

@@ -96,6 +96,7 @@ class Stimulus:
         self.rows = []
         self.groups = []
         self.clears = []
+        self.preload = None
 
     def row(self, capture=0, capture_on=0, lengths=None, trace_clear=0, loss_clear=0, rst=0):
         records = []
@@ -239,6 +240,19 @@ def test_clear(stimulus, rounds=30):
     stimulus.idle(40)
 
 
+def test_lost_saturation(stimulus, groups=400):
+    """Overload with the lost-record count preloaded near its top, a deposit by the simulator: the count
+    saturates at all ones and holds there."""
+    rng = stimulus.rng
+    stimulus.reset()
+    stimulus.idle(2)
+    stimulus.preload = (len(stimulus.rows), 0xFFFFFFE9)
+    for index in range(groups):
+        capture = 0x3F if rng.random() < 0.7 else rng.choice([0x01, 0x03, 0x07, 0x0F, 0x1F])
+        stimulus.row(capture=capture, capture_on=int(index < groups - 1), lengths=[17] * SLOTS)
+    stimulus.idle(40)
+
+
 # Tests that fail for a reason written down in the documents; each stays in and is run.
 LISTED_MISSES = {
     "sustained_random": "a 42-bit mean with per-record variance loses about 0.05% of records; the loss-free "
@@ -254,6 +268,7 @@ TESTS = {
     "flush": (test_flush, {}),
     "random": (test_random, {"lossy": True}),
     "clear": (test_clear, {"clears": True}),
+    "lost_saturation": (test_lost_saturation, {"lossy": True, "lost": 0xFFFFFFFF}),
 }
 
 
@@ -583,6 +598,8 @@ def simulate(name, stimulus, command, work, sources):
     if os.path.exists(dump_file):
         os.remove(dump_file)
     args = ["+stimulus=" + stimulus_file, "+dump=" + dump_file, "+cycles=%d" % len(stimulus.rows)]
+    if stimulus.preload:
+        args += ["+preload_row=%d" % stimulus.preload[0], "+preload_lost=%x" % stimulus.preload[1]]
     run_bench("tb_capture", sources, args, command, work)
     with open(dump_file) as rows:
         table = [parse_row(line) for line in rows]
@@ -608,6 +625,8 @@ def check(name, stimulus, table, expect):
     status = {}
     for entry in table:
         row = entry["row"]
+        if stimulus.preload and row == stimulus.preload[0]:
+            model.lost = stimulus.preload[1]
         if entry["rst"]:
             model.reset()
             pending = EMPTY

@@ -72,6 +72,11 @@ module tb_capture;
     int dump;
     int row;
 
+    // Preload of the lost-record count: about 7 x 10^8 cycles of loss take it near its top, so the
+    // simulator deposits the count on the register, which keeps it once released.
+    int preload_row;
+    logic [31:0] preload_lost;
+
     initial clk = 1'b0;
 
     always #5 clk = ~clk;
@@ -83,6 +88,9 @@ module tb_capture;
         end
         if (cycles > MAX_CYCLES) begin
             $fatal(1, "at most %0d cycles", MAX_CYCLES);
+        end
+        if (!$value$plusargs("preload_row=%d", preload_row) || !$value$plusargs("preload_lost=%h", preload_lost)) begin
+            preload_row = -1;
         end
         $readmemh(stimulus_file, stimulus, 0, cycles - 1);
         dump = $fopen(dump_file, "w");
@@ -100,6 +108,10 @@ module tb_capture;
                     capture, capture_on, walk_record);
             row = row + 1;
             @(negedge clk);
+            if (row == preload_row) begin
+                force u_packer.lost_records = preload_lost;
+                release u_packer.lost_records;
+            end
             if (row < cycles) begin
                 {rst, trace_clear, loss_clear, capture_on, capture, walk_record} = stimulus[row][GROUP_BITS+9:0];
             end
