@@ -24,9 +24,14 @@ function-check:
 MUTANT_BUILD = build/mutants
 TOP_BENCH_FILES = $(CELL_MODELS) $(RTL_FILES) model/tcu_model.sv tb/tcu_tb.sv
 
-.PHONY: survivor-checks link-survivor-selftest capture-survivor-selftest lost-preload lost-preload-selftest
+.PHONY: survivor-checks counter-hit-proof link-survivor-selftest capture-survivor-selftest lost-preload \
+    lost-preload-selftest
 
-survivor-checks: link-survivor-selftest capture-survivor-selftest lost-preload lost-preload-selftest
+survivor-checks: counter-hit-proof link-survivor-selftest capture-survivor-selftest lost-preload lost-preload-selftest
+
+# Survivor 15 changes no output: a proof, with its own self-test
+counter-hit-proof:
+	$(PYTHON) tests/mutants/prove_counter_hit
 
 # Survivor 102: short debug resets in the link bench
 link-survivor-selftest: simulator-set
