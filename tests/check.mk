@@ -24,6 +24,15 @@ function-check:
 MUTANT_BUILD = build/mutants
 TOP_BENCH_FILES = $(CELL_MODELS) $(RTL_FILES) model/tcu_model.sv tb/tcu_tb.sv
 
+# The run logged in $(1) must have failed on a line that matches $(2); $(3) names the test.
+define failed_on_survivor
+	@if grep -q "$(2)" $(1) && ! grep -qx "BENCH PASS" $(1); then \
+	    echo "$@: $(3) fails on the survivor, as it should"; \
+	else \
+	    tail -20 $(1); echo "$@: $(3) passed the survivor"; exit 1; \
+	fi
+endef
+
 .PHONY: survivor-checks counter-hit-proof link-survivor-selftest capture-survivor-selftest lost-preload \
     lost-preload-selftest
 
@@ -40,14 +49,9 @@ link-survivor-selftest: simulator-set
 	    rtl/tcu_link.sv > $(MUTANT_BUILD)/tcu_link_102.sv
 	test `diff rtl/tcu_link.sv $(MUTANT_BUILD)/tcu_link_102.sv | grep -c '^<'` -eq 1
 	sed 's#^rtl/tcu_link.sv#$(MUTANT_BUILD)/tcu_link_102.sv#' tests/unit/link.f > $(MUTANT_BUILD)/link_102.f
-	$(SIMULATE) -f $(MUTANT_BUILD)/link_102.f --top tb_link --seed 1 +test=debug +seed=1 > $(MUTANT_BUILD)/link_102.log 2>&1; \
-	    if grep -q "unexpected reset notice" $(MUTANT_BUILD)/link_102.log \
-	        && ! grep -qx "BENCH PASS" $(MUTANT_BUILD)/link_102.log; then \
-	        echo "link-survivor-selftest: the debug reset test fails on survivor 102, as it should"; \
-	    else \
-	        tail -20 $(MUTANT_BUILD)/link_102.log; \
-	        echo "link-survivor-selftest: the debug reset test passed survivor 102"; exit 1; \
-	    fi
+	$(SIMULATE) -f $(MUTANT_BUILD)/link_102.f --top tb_link --seed 1 +test=debug +seed=1 \
+	    > $(MUTANT_BUILD)/link_102.log 2>&1 || true
+	$(call failed_on_survivor,$(MUTANT_BUILD)/link_102.log,unexpected reset notice,the debug reset test)
 
 # Survivor 103: the lost-record count preloaded near its top, in the capture unit test and in the top-level
 # bench under the top that makes the deposit (tests/unit/tb_lost_preload.sv), in both simulators
@@ -59,13 +63,8 @@ $(MUTANT_BUILD)/tcu_packer_103.sv: rtl/tcu_packer.sv
 
 capture-survivor-selftest: $(MUTANT_BUILD)/tcu_packer_103.sv
 	$(PYTHON) tests/unit/capture_tests.py lost_saturation $(CAPTURE_SIMULATOR) --work $(MUTANT_BUILD)/capture_103 \
-	    --use rtl/tcu_packer.sv=$(MUTANT_BUILD)/tcu_packer_103.sv > $(MUTANT_BUILD)/capture_103.log 2>&1; \
-	    if grep -q "^FAIL lost_saturation" $(MUTANT_BUILD)/capture_103.log; then \
-	        echo "capture-survivor-selftest: lost_saturation fails on survivor 103, as it should"; \
-	    else \
-	        cat $(MUTANT_BUILD)/capture_103.log; \
-	        echo "capture-survivor-selftest: lost_saturation passed survivor 103"; exit 1; \
-	    fi
+	    --use rtl/tcu_packer.sv=$(MUTANT_BUILD)/tcu_packer_103.sv > $(MUTANT_BUILD)/capture_103.log 2>&1 || true
+	$(call failed_on_survivor,$(MUTANT_BUILD)/capture_103.log,^FAIL lost_saturation,the capture test lost_saturation)
 
 lost-preload: simulator-set
 	@mkdir -p $(MUTANT_BUILD)/lost_preload
@@ -85,14 +84,8 @@ lost-preload: simulator-set
 lost-preload-selftest: simulator-set $(MUTANT_BUILD)/tcu_packer_103.sv
 	$(SIMULATE) --timescale 1ns/1ps $(subst rtl/tcu_packer.sv,$(MUTANT_BUILD)/tcu_packer_103.sv,$(TOP_BENCH_FILES)) \
 	    tests/unit/tb_lost_preload.sv --top tb_lost_preload --seed 1 +test=lost_saturation +seed=13 \
-	    > $(MUTANT_BUILD)/lost_preload_103.log 2>&1; \
-	    if grep -q "register 0005 reads" $(MUTANT_BUILD)/lost_preload_103.log \
-	        && ! grep -qx "BENCH PASS" $(MUTANT_BUILD)/lost_preload_103.log; then \
-	        echo "lost-preload-selftest: lost_saturation fails on survivor 103, as it should"; \
-	    else \
-	        tail -20 $(MUTANT_BUILD)/lost_preload_103.log; \
-	        echo "lost-preload-selftest: lost_saturation passed survivor 103"; exit 1; \
-	    fi
+	    > $(MUTANT_BUILD)/lost_preload_103.log 2>&1 || true
+	$(call failed_on_survivor,$(MUTANT_BUILD)/lost_preload_103.log,register 0005 reads,the run lost_saturation)
 
 # The flow at full size through routing and the final layout, the early sign-off, the floorplan and
 # scan targets, the sign-off command's constraint, layout and slack checks on the routed design, and

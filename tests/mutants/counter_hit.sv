@@ -68,97 +68,18 @@ module counter_hit_unit
     assign unit_hit[0] = other_hit;
 
     if (MUTANT) begin : g_counter
-        tcu_counter_mutant #(
-            .INDEX (6)
-        ) u_counter (
-            .clk                   (clk),
-            .rst                   (rst),
-            .scan_en               (scan_en),
-            .bus_valid             (bus_valid),
-            .bus_write             (bus_write),
-            .bus_address           (bus_address),
-            .bus_wdata             (bus_wdata),
-            .bus_rdata             (unit_rdata[1]),
-            .bus_hit               (unit_hit[1]),
-            .count_first           (count_first),
-            .count_middle          (count_middle),
-            .count_late            (count_late),
-            .walk_valid            (walk_valid),
-            .counter_need          (counter_need),
-            .counter_write         (counter_write),
-            .counter_written_event (counter_written_event),
-            .counter_source        (counter_source),
-            .counter_comparator    (counter_comparator),
-            .counter_enable        (counter_enable)
-        );
+        tcu_counter_mutant #(.INDEX (6)) u_counter (.*, .bus_rdata (unit_rdata[1]), .bus_hit (unit_hit[1]));
     end else begin : g_counter
-        tcu_counter #(
-            .INDEX (6)
-        ) u_counter (
-            .clk                   (clk),
-            .rst                   (rst),
-            .scan_en               (scan_en),
-            .bus_valid             (bus_valid),
-            .bus_write             (bus_write),
-            .bus_address           (bus_address),
-            .bus_wdata             (bus_wdata),
-            .bus_rdata             (unit_rdata[1]),
-            .bus_hit               (unit_hit[1]),
-            .count_first           (count_first),
-            .count_middle          (count_middle),
-            .count_late            (count_late),
-            .walk_valid            (walk_valid),
-            .counter_need          (counter_need),
-            .counter_write         (counter_write),
-            .counter_written_event (counter_written_event),
-            .counter_source        (counter_source),
-            .counter_comparator    (counter_comparator),
-            .counter_enable        (counter_enable)
-        );
+        tcu_counter #(.INDEX (6)) u_counter (.*, .bus_rdata (unit_rdata[1]), .bus_hit (unit_hit[1]));
     end
 
     tcu_config #(
         .NUM_COMPARATORS (8),
         .UNITS           (2)
     ) u_config (
-        .clk               (clk),
-        .rst               (rst),
-        .scan_en           (scan_en),
-        .request_data      (request_data),
-        .request_valid     (request_valid),
-        .request_level     (request_level),
-        .request_pop       (request_pop),
-        .response_data     (response_data),
-        .response_push     (response_push),
-        .response_level    (response_level),
-        .link_hold         (link_hold),
-        .link_behind_reset (link_behind_reset),
-        .write_active      (write_active),
-        .bus_valid         (bus_valid),
-        .bus_write         (bus_write),
-        .bus_address       (bus_address),
-        .bus_wdata         (bus_wdata),
-        .bus_rdata         (unit_rdata),
-        .bus_hit           (unit_hit),
-        .seq_enable        (seq_enable),
-        .cmd_restart       (cmd_restart),
-        .cmd_arm           (cmd_arm),
-        .cmd_stop          (cmd_stop),
-        .seq_state         (seq_state),
-        .capture_on        (capture_on),
-        .trace_clear       (trace_clear),
-        .loss_clear        (loss_clear),
-        .next_line         (next_line),
-        .trace_wrapped     (trace_wrapped),
-        .lost_records      (lost_records),
-        .stored_records    (stored_records),
-        .loss_flag         (loss_flag),
-        .flush_waiting     (flush_waiting),
-        .read_request      (read_request),
-        .read_line         (read_line),
-        .read_accept       (read_accept),
-        .read_valid        (read_valid),
-        .read_data         (read_data)
+        .*,
+        .bus_rdata (unit_rdata),
+        .bus_hit   (unit_hit)
     );
 
 endmodule

@@ -1,74 +1,47 @@
 // Both units from the same inputs and a start of zeros; every output must agree in every cycle. The
 // inputs change only at the rising clock edge, as the registers that drive them in tcu do, but for
 // scan_en, a pin, which may change at any step.
+typedef struct packed {
+    logic        rst;
+    logic [31:0] request_data;
+    logic        request_valid;
+    logic [5:0]  request_level;
+    logic [4:0]  response_level;
+    logic        link_hold;
+    logic        link_behind_reset;
+    logic [31:0] other_rdata;
+    logic        other_hit;
+    logic [2:0]  seq_state;
+    logic        capture_on;
+    logic [10:0] next_line;
+    logic        trace_wrapped;
+    logic [31:0] lost_records;
+    logic [31:0] stored_records;
+    logic        loss_flag;
+    logic        flush_waiting;
+    logic        read_accept;
+    logic        read_valid;
+    logic [255:0] read_data;
+    logic        count_first;
+    logic [2:0]  count_middle;
+    logic [3:0]  count_late;
+    logic        walk_valid;
+} counter_hit_inputs_t;
+
 module counter_hit_miter (
-    input  logic        rst,
-    input  logic        scan_en,
-    input  logic [31:0] request_data,
-    input  logic        request_valid,
-    input  logic [5:0]  request_level,
-    input  logic [4:0]  response_level,
-    input  logic        link_hold,
-    input  logic        link_behind_reset,
-    input  logic [31:0] other_rdata,
-    input  logic        other_hit,
-    input  logic [2:0]  seq_state,
-    input  logic        capture_on,
-    input  logic [10:0] next_line,
-    input  logic        trace_wrapped,
-    input  logic [31:0] lost_records,
-    input  logic [31:0] stored_records,
-    input  logic        loss_flag,
-    input  logic        flush_waiting,
-    input  logic        read_accept,
-    input  logic        read_valid,
-    input  logic [255:0] read_data,
-    input  logic        count_first,
-    input  logic [2:0]  count_middle,
-    input  logic [3:0]  count_late,
-    input  logic        walk_valid
+    input  logic                scan_en,
+    input  counter_hit_inputs_t free
 );
 
-    logic clk;
+    logic                clk;
+    counter_hit_inputs_t held;
 
     clock_source u_clock (
         .clk (clk)
     );
 
-    typedef struct packed {
-        logic        rst;
-        logic [31:0] request_data;
-        logic        request_valid;
-        logic [5:0]  request_level;
-        logic [4:0]  response_level;
-        logic        link_hold;
-        logic        link_behind_reset;
-        logic [31:0] other_rdata;
-        logic        other_hit;
-        logic [2:0]  seq_state;
-        logic        capture_on;
-        logic [10:0] next_line;
-        logic        trace_wrapped;
-        logic [31:0] lost_records;
-        logic [31:0] stored_records;
-        logic        loss_flag;
-        logic        flush_waiting;
-        logic        read_accept;
-        logic        read_valid;
-        logic [255:0] read_data;
-        logic        count_first;
-        logic [2:0]  count_middle;
-        logic [3:0]  count_late;
-        logic        walk_valid;
-    } inputs_t;
-
-    inputs_t held;
-
     always_ff @(posedge clk) begin
-        held <= {rst, request_data, request_valid, request_level, response_level, link_hold,
-            link_behind_reset, other_rdata, other_hit, seq_state, capture_on, next_line, trace_wrapped,
-            lost_records, stored_records, loss_flag, flush_waiting, read_accept, read_valid, read_data,
-            count_first, count_middle, count_late, walk_valid};
+        held <= free;
     end
 
     typedef struct packed {
