@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 it by hand. The timing and routing figures in the cases are estimates from the kit's tables. Each row
 gives the failing case, its severity, the change to the plan or the reason for none, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument (see *Verification*). A second reading of
-the plan added rows 13 to 15.
+the plan added rows 13 to 15. Rows 23 to 25 are the mutants of the sign-off command's draw that the bench of
+release 1.1 let through (run 013).
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,27 @@ the plan added rows 13 to 15.
      - The three passages follow the RTL: the parts' shift in the budget, the masks of ECO 1, and 791
        registers.
      - none, documents only
+   * - 23
+     - Survivor 15 of the sign-off command's mutant draw, counter 6's ``bus_hit`` reset to 1, passed every
+       bench run.
+     - minor
+     - No port can show it. The decoder takes the counters' answer only with its own return-valid flag,
+       which the same reset clears, and no access reaches the bus in the cycle after a reset. Proved, and
+       kept as an equivalent mutant.
+     - ``make counter-hit-proof`` (run 014)
+   * - 24
+     - Survivor 102, the debug side leaving ``LINK_CLEAR`` without waiting for ``close_request``, passed
+       every bench run, since a debug reset of the minimum length always outlasts the round trip.
+     - minor
+     - A debug reset shorter than the minimum is specified to act as a whole one (*Rila-TCU interface*,
+       Debug reset alone), and both benches of the link now apply such resets.
+     - ``+test=debug_reset`` (13 short pulses), ``tb_link`` (28 short pulses); ``make
+       link-survivor-selftest`` (run 014)
+   * - 25
+     - Survivor 103, ``LOST_RECORDS`` wrapping past its top instead of holding, passed every bench run,
+       since none loses 2\ :sup:`32` records.
+     - minor
+     - ``LOST_RECORDS`` at its top is specified (*Rila-TCU interface*, Acceptance, loss and flush), and two
+       tests preload the count near its top by a deposit of the simulator.
+     - Capture test ``lost_saturation``, ``+test=lost_saturation`` under ``tb_lost_preload``; ``make
+       capture-survivor-selftest``, ``make lost-preload-selftest`` (run 014)

@@ -215,8 +215,11 @@ for the whole length of each case.
    * - ``+test=debug_reset +seed=10``
      - Capture runs throughout. A debug reset after each word of a 16-word WRITE (the WRITE is done whole or
        not at all, and the link reopens within 16 debug cycles), at each word of a READ response and of a
-       TRACE_READ response, and at 30 core-cycle offsets after a READ header. Registers and a loss-free
-       trace are checked at the end.
+       TRACE_READ response, and at 30 core-cycle offsets after a READ header. Then 13 debug resets shorter
+       than the minimum, from one to four debug cycles, each after a READ header. ``link_in_ready`` must be
+       0 once the four settling edges have passed, even where the pin has risen, the link must open within
+       16 debug cycles of the release, and no notice may follow. Registers and a loss-free trace are checked
+       at the end.
    * - ``+test=both_resets +seed=11``
      - Both resets in four orders of assertion and release at 32 offsets after a READ header. Twenty core
        resets that begin 0 to 19 debug cycles after a debug reset ends, with a READ cut by the debug reset.
@@ -231,6 +234,29 @@ for the whole length of each case.
      - Fourteen rounds of random comparators, counters and programs under random loads and link
        back-pressure, each ended at random by a core reset, a debug reset, both or none, then registers and
        the trace are checked. About one round in three ends with a clear.
+
+For a debug reset shorter than the settling edges, the host goes on until those edges have passed and
+forgets its requests then, as for a whole one. It drops ``link_out_ready`` at a falling edge before such a
+pulse, since in Verilator a change that the bench's procedures make between clock edges can miss the
+link's combinational handshake, so that a word would move without the host seeing it.
+
+A run outside sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=lost_saturation`` takes ``LOST_RECORDS`` past its top, which some 7 x 10\ :sup:`8` cycles of loss
+at six records a cycle would take to reach. The run therefore asks for the count to be preloaded, and
+``tests/unit/tb_lost_preload.sv``, a top that instantiates the bench, deposits 0xFFFF_FFF2 on the packer's
+register: a force released in the same step, which the register keeps and counts on from. The model takes
+the same count. Four bursts of mixed load then lose records, and after each the bench reads ``STATUS`` to
+``STORED_RECORDS`` at rest against the model. With seed 13 ``LOST_RECORDS`` stands at 0xFFFF_FFF8 after
+the first burst and at 0xFFFF_FFFF after the others, and it must read 0xFFFF_FFFF after the last. A clear
+must set it to 0 again, and a new trace must follow without loss. Under any other top the run fails on the
+missing preload.
+
+The run is not among the twelve of ``design.json``, which sign-off allows no more than. Sign-off's bench may
+not reach into ``dut`` either, and the design that its mutants check simulates is a flattened netlist in
+which the register has no name. ``make lost-preload`` runs it in the simulator of ``tools/check.mk`` and in
+Verilator.
 
 Figures of the workload run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,13 +312,19 @@ Unit benches
      - ``tcu_link``, ``tcu_config``, ``tcu_reset``, ``tcu_async_fifo``, and a stand-in register unit
      - A host model with random traffic and back-pressure, core resets at each quarter of a debug cycle
        across a streaming WRITE and shorter than the minimum, cut responses, second core resets during
-       completion, debug resets at each word, and both resets. A second file list replaces ``tcu_sync``
-       with a model that takes a bit which has just changed one edge late at random.
+       completion, debug resets at each word and shorter than the minimum (28 pulses of 1 to 7.75 debug
+       cycles, each of which must act as a whole debug reset with no notice), and both resets.
+       A second file list replaces ``tcu_sync`` with a model that takes a bit which has just changed one
+       edge late at random.
    * - ``tests/unit/tb_top.sv``
      - ``tcu``
      - Register writes and reads over the link, address and opcode errors, a TRACE_READ, and random
        retirement traffic. After the reset trees have acted, ``bp_req``, ``bp_slot``, ``link_in_ready`` and
        ``link_out_valid`` must never be unknown and ``scan_out`` must be 0.
+   * - ``tests/unit/tb_lost_preload.sv``
+     - ``tcu`` in ``tb/tcu_tb.sv``
+     - The top-level bench's ``lost_saturation`` run, with the deposit that it asks for (see
+       `A run outside sign-off`_).
 
 The make targets are in ``tests/unit/link.mk`` and ``tests/check.mk``, both included from the top-level
 Makefile. The simulator command is set in ``tools/check.mk``.
@@ -323,6 +355,23 @@ Makefile. The simulator command is set in ``tools/check.mk``.
        ``FIGURE`` lines (checks, breakpoints, captured slots, event rises, wraps, chained groups) are shown.
    * - ``make capture-unit``
      - ``tests/unit/capture_tests.py`` with the simulator of ``tools/check.mk``.
+   * - ``make counter-hit-proof``
+     - The proof that survivor 15 of the sign-off draw changes no output, with its self-test (see
+       `Mutants and coverage`_).
+   * - ``make link-survivor-selftest``
+     - ``tb_link`` with ``+test=debug`` on a copy of ``tcu_link`` with survivor 102, which sed makes and
+       which must differ in exactly one line. It passes only if the run fails on an unexpected notice.
+   * - ``make capture-survivor-selftest``
+     - The capture test ``lost_saturation`` on a copy of ``tcu_packer`` with survivor 103, made the same
+       way. It passes only if the test fails.
+   * - ``make lost-preload``
+     - ``tb_lost_preload`` with ``+test=lost_saturation +seed=13`` in the simulator and in Verilator. Both
+       must end on ``BENCH PASS``.
+   * - ``make lost-preload-selftest``
+     - The same run in the simulator on the copy of ``tcu_packer`` with survivor 103. It passes only if
+       the run fails on the value of ``LOST_RECORDS``.
+   * - ``make survivor-checks``
+     - The five targets above.
    * - ``make unit``
      - All of the above except ``link-timeline`` and ``top-smoke``.
 
@@ -369,6 +418,11 @@ Verilator is used unless ``--command`` gives another simulator, ``--seed`` sets 
    * - ``clear``
      - capture, stop, wait and clear, 30 rounds
      - each clear after a wait of 12 cycles taken
+   * - ``lost_saturation``
+     - 400 groups of full records, six in most groups and one to five in the others, with the lost-record
+       count preloaded to 0xFFFF_FFE9 by a deposit of the simulator (``+preload_row``, ``+preload_lost``
+       of ``tb_capture``), which the packer model takes as well
+     - records lost, ``LOST_RECORDS`` 0xFFFF_FFFF at the end
    * - ``trace_buffer``
      - ``tb_trace_buffer``
      - its own checks
@@ -437,9 +491,54 @@ of 20 in control logic with the same mutants proved equivalent and set aside. No
      - It shows only when ``LOST_RECORDS`` nears its top value, after about 4.3 billion lost records,
        which no run reaches.
 
-The bench is locked for release 1.1, whose clock gates change the RTL's text and so the draw. The
+The bench was locked for release 1.1, whose clock gates change the RTL's text and so the draw. The
 whole sign-off runs of release 1.1 (run 013) caught 29 of 30 mutants over all modules and 18 of 20 in
 control logic, and the three survivors are the mutants above, at the lines where the RTL now has them:
 ``rtl/tcu_counter.sv`` line 105 (drawn as 15), ``rtl/tcu_link.sv`` line 202 (102, control) and
-``rtl/tcu_packer.sv`` line 302 (103, control). They stay open weaknesses of the bench until it is next
-opened.
+``rtl/tcu_packer.sv`` line 302 (103, control).
+
+Run 014 opened the bench again and answers each of the three, with the RTL and the draw unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Draw
+     - Answer
+     - On the survivor
+     - On the design
+   * - 15
+     - Proved to change no output (`Proof of survivor 15`_), ``make counter-hit-proof``
+     - no output differs, proved by k-induction
+     - the same harness fails on a copy whose read data resets to all ones
+   * - 102
+     - Debug resets of one to four debug cycles in ``+test=debug_reset``, and of 1 to 7.75 in ``tb_link``
+     - both fail on a reset notice that no core reset owes
+     - both pass
+   * - 103
+     - ``LOST_RECORDS`` preloaded near its top: the capture test and the top-level run ``lost_saturation``
+     - both fail on ``LOST_RECORDS`` (0x0000_0001 against 0xFFFF_FFFF in the capture test)
+     - both pass
+
+The sign-off command's function checks on the new bench (run 014) caught 29 of 30 mutants over all
+modules and 19 of 20 in control logic, where the bench of release 1.1 caught 29 and 18. Survivor 102 is
+caught in ``+test=debug_reset +seed=10``. Survivors 15 and 103 stay on the list that the sign-off command
+prints: the first changes no output, and the second needs a preload that the sign-off command's runs
+cannot make. They stand as an equivalent mutant and as a mutant caught outside the draw.
+
+Proof of survivor 15
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/mutants/prove_counter_hit`` writes a copy of ``rtl/tcu_counter.sv`` whose ``bus_hit`` resets to 1,
+and runs ``tests/mutants/counter_hit.sby`` with SBY (smtbmc and z3). The harness puts counter 6 and
+``tcu_config`` side by side twice, once with the design's counter and once with the copy, and every output
+of the decoder and of the counter must agree in every cycle from a start of zeros. The other units' answers,
+the link, the packer and the sequencer are free inputs that change at the rising clock edge, as the
+registers that drive them do, and ``scan_en`` may change at any step. Both units take one reset, as the two
+regions of the core reset tree give it in the same cycle. The rest of ``tcu`` sees the mutant only through
+these outputs, so the mutant changes no port. The proof is by k-induction at depth 12, with assertions that
+every other register of the two copies is equal and that ``return_hit`` is equal while ``return_valid`` is
+set (about 20 s). The clock gates are the bench's model of the kit's gate,
+``tb/cells/ICGx1_ASAP7_75t_R.sv``, so the proof holds as far as that model does. The self-test runs the same
+harness without those assertions on a copy whose ``bus_rdata`` resets to all ones, and the output assertion
+must fail.
