@@ -149,3 +149,13 @@ beside this table.
      - 0 judged
      - 77,788
      - standard-cell power 9.78 mW (1.0: 16.37), hold buffers 2,123, cell area 12,296 um2
+   * - `014 <014_bench_mutants.rst>`_
+     - aff570f (RTL of release 1.1); bench cfbfc35
+     - sign-off function checks: design, bench, gate simulation, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not built
+     - mutants 29 of 30 and 19 of 20 (1.1: 18 of 20); survivor 15 proved equivalent

@@ -105,14 +105,17 @@ every corner in both modes, the grid with its drop, DRC and LVS, equivalence of 
 RTL, ECO 1 and ECO 2 as scripts on the routed database with their revisions signed off, the hand-off views
 of all three revisions (`handoff/`), releases 1.0 and 1.1, and CI. Nothing is open at the sign-off command.
 
-Open and known weaknesses: the bench is locked for release 1.1, and three mutants of the sign-off
-command's draw survive it (`rtl/tcu_counter.sv` line 105, `rtl/tcu_link.sv` line 202 and
-`rtl/tcu_packer.sv` line 302, run 013). eco2's 32 new flops join the two chains that pass the counters'
-leaves, so chain 2 holds 603 flops against 559 to 579 in the others (limit 800). The routed repair pads
-many `ret_*` input paths beyond what the final report needs, for reasons not found. The walk of commit
-890aafc is not proved equal to the one before it (run 007 says what was tried). The DRC deck judges a
-sample of windows, so the rest of the die is unchecked by it. The GDS holds the time it was written, so
-two builds of the same layout differ in their hash.
+Open and known weaknesses: of the three mutants of the sign-off command's draw that the bench of release 1.1
+let through (run 013), run 014 closes `rtl/tcu_link.sv` line 202 (102), which the `debug_reset` run now
+catches in the draw. `rtl/tcu_counter.sv` line 105 (15) is proved to change no port (`make
+counter-hit-proof`), and `rtl/tcu_packer.sv` line 302 (103) is caught only by runs that preload the
+lost-record count near its top (`make lost-preload`), which the sign-off command's runs cannot do, so the
+sign-off command still lists both as survivors. eco2's 32 new flops join the two chains that pass the
+counters' leaves, so chain 2 holds 603 flops against 559 to 579 in the others (limit 800). The routed repair
+pads many `ret_*` input paths beyond what the final report needs, for reasons not found. The walk of commit
+890aafc is not proved equal to the one before it (run 007 says what was tried). The DRC deck judges a sample
+of windows, so the rest of the die is unchecked by it. The GDS holds the time it was written, so two builds
+of the same layout differ in their hash.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
 
