@@ -185,6 +185,11 @@ module tcu_tb;
   realtime core_release_time;
   bit port_checks;
 
+  // Preload of the lost-record count, which a top of its own deposits on the packer's register
+  bit preload_request;
+  bit preload_done;
+  bit [31:0] preload_lost;
+
   // Host side of the link
   host_request send_queue [$];
   host_request outstanding [$];
@@ -878,12 +883,10 @@ module tcu_tb;
       notice_optional = 0;
     endfunction
 
+    // A pulse shorter than the settling edges leaves the window open, so the host goes on until the
+    // ports show the reset and forgets everything then.
     function automatic void debug_reset_end();
       if (!debug_pin_low) return;
-      if (debug_window) begin
-        debug_window = 0;
-        host_reset();
-      end
       dbg_rst_n = 1;
       debug_pin_low = 0;
       debug_release_dbg_edge = dbg_edge;
@@ -1528,6 +1531,56 @@ module tcu_tb;
       if (long_placements < long_placements_wanted)
         error($sformatf("overload: %0d of %0d long placements reached in %0d groups", long_placements,
                         long_placements_wanted, placement_groups));
+    endtask
+
+    // Lost-record count at its top. Some 7 x 10^8 cycles of loss would take it there, so the run asks for
+    // the count to be preloaded: tests/unit/tb_lost_preload.sv deposits it on the packer's register, and
+    // the run fails under any other top.
+    task automatic run_lost_saturation();
+      bit [31:0] lost;
+      int cycles;
+
+      setup_link(10, 90);
+      idle_groups(8);
+      preload_lost = 32'hFFFF_FFF2;
+      preload_request = 1;
+      cycles = 0;
+      while (!preload_done && cycles < 100) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+      if (!preload_done) begin
+        error("lost-record count not preloaded: this run needs the top tests/unit/tb_lost_preload.sv");
+        finish_run();
+      end
+      model.packer.lost_total = preload_lost;
+      check_register_block(STATUS_ADDRESS, 5);
+
+      // Loss up to the top and on past it, read at rest after each burst
+      for (int burst = 0; burst < 4; burst++) begin
+        command(SEQ_ENABLE | COMMAND_ARM);
+        heavy_percent = 55;
+        source = SOURCE_MIXED_LOAD;
+        run_groups(20 + 40 * burst);
+        idle_groups(16);
+        command(SEQ_ENABLE | COMMAND_STOP);
+        idle_groups(24);
+        read_register(LOST_RECORDS_ADDRESS, lost);
+        $display("lost_saturation: LOST_RECORDS %h after burst %0d, %0d groups dropped in all", lost, burst,
+                 model.packer.dropped_groups);
+        check_register_block(STATUS_ADDRESS, 5);
+      end
+      if (lost != 32'hFFFF_FFFF) error($sformatf("LOST_RECORDS %h after the loss past its top", lost));
+
+      // A clear takes the count back to 0 and a new stream starts
+      clear_trace();
+      check_register_block(STATUS_ADDRESS, 5);
+      command(SEQ_ENABLE | COMMAND_ARM);
+      source = SOURCE_WORKLOAD;
+      run_groups(30);
+      idle_groups(8);
+      command(SEQ_ENABLE | COMMAND_STOP);
+      check_trace("after a clear at the top", 1);
     endtask
 
     // Whole-record compares of every bit of every slot, through every comparator and its quadrant copy.
@@ -2524,6 +2577,24 @@ module tcu_tb;
         first_access(ARC_BASE, 16, 1);
       end
 
+      // Debug resets shorter than the minimum, one to four debug cycles, each act as a whole one. The host
+      // drops link_out_ready at a falling edge before the pulse, since in Verilator a change made here
+      // between edges can miss the link's combinational handshake, and a word would move unseen.
+      for (int k = 0; k < 13; k++) begin
+        request = new_request(OPCODE_READ, COUNTER_BASE + 16'(random.below(28)), 4, none, 0);
+        issue(request);
+        while (!request.header_sent) @(negedge dbg_clk);
+        repeat (random.below(6)) @(negedge dbg_clk);
+        out_hold = 1;
+        @(negedge dbg_clk);
+        #(phase_delay());
+        pulse_debug_reset(DBG_PERIOD * (1.0 + k / 4.0));
+        while (debug_window) @(negedge dbg_clk);
+        out_hold = 0;
+        if (link_in_ready !== 1'b0) error("link_in_ready high after the settling edges of a short debug reset");
+        first_access(ARC_BASE, 16, 1);
+      end
+
       // Capture, counters and breakpoints went on throughout
       idle_groups(12);
       check_registers();
@@ -2811,7 +2882,7 @@ module tcu_tb;
       // Transfers on the edge just passed
       if (in_valid_driven && in_ready_seen) tasks.word_sent();
       if (out_valid_seen && out_ready_driven) tasks.word_received(out_data_seen);
-      if (port_checks && out_valid_seen && !out_ready_driven && !debug_pin_low) begin
+      if (port_checks && out_valid_seen && !out_ready_driven && !debug_pin_low && !debug_window) begin
         if (link_out_valid !== 1'b1)
           tasks.error($sformatf("link_out_valid withdrawn before the word %h moved", out_data_seen));
         else if (link_out_data !== out_data_seen)
@@ -2843,7 +2914,7 @@ module tcu_tb;
 
   // Port rules under reset
   always @(negedge dbg_clk) begin
-    if (!debug_pin_low && link_in_ready === 1'b1) debug_recovering = 0;
+    if (!debug_pin_low && !debug_window && link_in_ready === 1'b1) debug_recovering = 0;
     if (port_checks) begin
       if ($isunknown(link_in_ready) || $isunknown(link_out_valid)) tasks.error("link_in_ready or link_out_valid unknown");
       if (debug_pin_low && dbg_edge - debug_fall_dbg_edge >= DEBUG_RESET_SETTLE &&
@@ -2883,6 +2954,8 @@ module tcu_tb;
     out_valid_seen = 0;
     debug_window = 0;
     debug_recovering = 0;
+    preload_request = 0;
+    preload_done = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
@@ -2902,6 +2975,7 @@ module tcu_tb;
       "debug_reset": tasks.run_debug_reset();
       "both_resets": tasks.run_both_resets();
       "random": tasks.run_random();
+      "lost_saturation": tasks.run_lost_saturation();
       default: tasks.error($sformatf("unknown test %s", test_name));
     endcase
     tasks.finish_run();

@@ -13,11 +13,79 @@ trigger-unit: simulator-set
 capture-unit:
 	$(PYTHON) tests/unit/capture_tests.py $(CAPTURE_SIMULATOR)
 
-unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit
+unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit survivor-checks
 
 # Function checks of the sign-off command: bench, mutants and coverage on the RTL
 function-check:
 	signoff run signoff/tcu.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_function
+
+# Survivors of the sign-off command's mutant draw (run 014). Each test runs on a copy of the RTL with the
+# survivor's change, which sed makes and which must change exactly one line, and must fail there.
+MUTANT_BUILD = build/mutants
+TOP_BENCH_FILES = $(CELL_MODELS) $(RTL_FILES) model/tcu_model.sv tb/tcu_tb.sv
+
+# The run logged in $(1) must have failed on a line that matches $(2); $(3) names the test.
+define failed_on_survivor
+	@if grep -q "$(2)" $(1) && ! grep -qx "BENCH PASS" $(1); then \
+	    echo "$@: $(3) fails on the survivor, as it should"; \
+	else \
+	    tail -20 $(1); echo "$@: $(3) passed the survivor"; exit 1; \
+	fi
+endef
+
+.PHONY: survivor-checks counter-hit-proof link-survivor-selftest capture-survivor-selftest lost-preload \
+    lost-preload-selftest
+
+survivor-checks: counter-hit-proof link-survivor-selftest capture-survivor-selftest lost-preload lost-preload-selftest
+
+# Survivor 15 changes no output: a proof, with its own self-test
+counter-hit-proof:
+	$(PYTHON) tests/mutants/prove_counter_hit
+
+# Survivor 102: short debug resets in the link bench
+link-survivor-selftest: simulator-set
+	@mkdir -p $(MUTANT_BUILD)
+	sed '/^            LINK_CLEAR: begin$$/,/^            end$$/s/if (close_request_sync) begin/if (1'"'"'b1) begin/' \
+	    rtl/tcu_link.sv > $(MUTANT_BUILD)/tcu_link_102.sv
+	test `diff rtl/tcu_link.sv $(MUTANT_BUILD)/tcu_link_102.sv | grep -c '^<'` -eq 1
+	sed 's#^rtl/tcu_link.sv#$(MUTANT_BUILD)/tcu_link_102.sv#' tests/unit/link.f > $(MUTANT_BUILD)/link_102.f
+	$(SIMULATE) -f $(MUTANT_BUILD)/link_102.f --top tb_link --seed 1 +test=debug +seed=1 \
+	    > $(MUTANT_BUILD)/link_102.log 2>&1 || true
+	$(call failed_on_survivor,$(MUTANT_BUILD)/link_102.log,unexpected reset notice,the debug reset test)
+
+# Survivor 103: the lost-record count preloaded near its top, in the capture unit test and in the top-level
+# bench under the top that makes the deposit (tests/unit/tb_lost_preload.sv), in both simulators
+$(MUTANT_BUILD)/tcu_packer_103.sv: rtl/tcu_packer.sv
+	@mkdir -p $(MUTANT_BUILD)
+	sed 's/(lost_low_sum\[3\] \&\& \&lost_records/(!lost_low_sum[3] \&\& \&lost_records/' rtl/tcu_packer.sv > $@.tmp
+	test `diff rtl/tcu_packer.sv $@.tmp | grep -c '^<'` -eq 1
+	mv $@.tmp $@
+
+capture-survivor-selftest: $(MUTANT_BUILD)/tcu_packer_103.sv
+	$(PYTHON) tests/unit/capture_tests.py lost_saturation $(CAPTURE_SIMULATOR) --work $(MUTANT_BUILD)/capture_103 \
+	    --use rtl/tcu_packer.sv=$(MUTANT_BUILD)/tcu_packer_103.sv > $(MUTANT_BUILD)/capture_103.log 2>&1 || true
+	$(call failed_on_survivor,$(MUTANT_BUILD)/capture_103.log,^FAIL lost_saturation,the capture test lost_saturation)
+
+lost-preload: simulator-set
+	@mkdir -p $(MUTANT_BUILD)/lost_preload
+	$(SIMULATE) --timescale 1ns/1ps $(TOP_BENCH_FILES) tests/unit/tb_lost_preload.sv --top tb_lost_preload --seed 1 \
+	    +test=lost_saturation +seed=13 > $(MUTANT_BUILD)/lost_preload/simulator.log 2>&1; \
+	    tail -1 $(MUTANT_BUILD)/lost_preload/simulator.log | grep -qx "BENCH PASS" \
+	    || { tail -20 $(MUTANT_BUILD)/lost_preload/simulator.log; exit 1; }
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lost_preload \
+	    -Mdir $(MUTANT_BUILD)/lost_preload/obj $(TOP_BENCH_FILES) tests/unit/tb_lost_preload.sv \
+	    > $(MUTANT_BUILD)/lost_preload/build.log 2>&1 || { tail -20 $(MUTANT_BUILD)/lost_preload/build.log; exit 1; }
+	$(MUTANT_BUILD)/lost_preload/obj/Vtb_lost_preload +test=lost_saturation +seed=13 \
+	    > $(MUTANT_BUILD)/lost_preload/verilator.log 2>&1; \
+	    grep -qx "BENCH PASS" $(MUTANT_BUILD)/lost_preload/verilator.log \
+	    || { tail -20 $(MUTANT_BUILD)/lost_preload/verilator.log; exit 1; }
+	@for log in simulator verilator; do sed -n "s/^lost_saturation: /$$log: /p" $(MUTANT_BUILD)/lost_preload/$$log.log; done
+
+lost-preload-selftest: simulator-set $(MUTANT_BUILD)/tcu_packer_103.sv
+	$(SIMULATE) --timescale 1ns/1ps $(subst rtl/tcu_packer.sv,$(MUTANT_BUILD)/tcu_packer_103.sv,$(TOP_BENCH_FILES)) \
+	    tests/unit/tb_lost_preload.sv --top tb_lost_preload --seed 1 +test=lost_saturation +seed=13 \
+	    > $(MUTANT_BUILD)/lost_preload_103.log 2>&1 || true
+	$(call failed_on_survivor,$(MUTANT_BUILD)/lost_preload_103.log,register 0005 reads,the run lost_saturation)
 
 # The flow at full size through routing and the final layout, the early sign-off, the floorplan and
 # scan targets, the sign-off command's constraint, layout and slack checks on the routed design, and
