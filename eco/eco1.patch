@@ -232,7 +232,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
    int seed;
    real core_period;
    real dbg_phase;
-@@ -2156,6 +2169,301 @@
+@@ -2209,6 +2222,301 @@
        end
      endtask
  
@@ -534,8 +534,8 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -2885,25 +3193,54 @@
-     debug_recovering = 0;
+@@ -2958,26 +3266,55 @@
+     preload_done = 0;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
 -    random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
@@ -582,6 +582,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
 -      "debug_reset": tasks.run_debug_reset();
 -      "both_resets": tasks.run_both_resets();
 -      "random": tasks.run_random();
+-      "lost_saturation": tasks.run_lost_saturation();
 -      default: tasks.error($sformatf("unknown test %s", test_name));
 -    endcase
 +    foreach (test_names[t]) begin
@@ -598,6 +599,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
 +        "debug_reset": tasks.run_debug_reset();
 +        "both_resets": tasks.run_both_resets();
 +        "random": tasks.run_random();
++        "lost_saturation": tasks.run_lost_saturation();
 +        "breakpoint_walk": tasks.run_breakpoint_walk();
 +        default: tasks.error($sformatf("unknown test %s", test_names[t]));
 +      endcase

@@ -21,7 +21,7 @@ diff -ruN eco1/rtl/tcu.sv eco2/rtl/tcu.sv
          );
      end
  
-@@ -314,6 +318,8 @@
+@@ -316,6 +320,8 @@
          .bus_wdata         (bus_wdata),
          .bus_rdata         (bus_rdata),
          .bus_hit           (bus_hit),
@@ -297,7 +297,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
    tcu_model model;
    tcu_model reset_model;
    trace_checker trace_check;
-@@ -1113,9 +1114,9 @@
+@@ -1116,9 +1117,9 @@
      endtask
  
      task automatic set_counter(int k, bit enable, bit sequencer, int comparator, bit [31:0] count,
@@ -309,7 +309,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
        words.push_back(count);
        words.push_back(threshold);
        write_block(COUNTER_BASE + 16'(4 * k), words);
-@@ -1192,7 +1193,8 @@
+@@ -1195,7 +1196,8 @@
            1: threshold = random.next32();
            default: threshold = count + 32'(random.below(30));
          endcase
@@ -319,7 +319,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
        end
      endtask
  
-@@ -2464,6 +2466,270 @@
+@@ -2517,6 +2519,270 @@
        breakpoint_losses();
      endtask
  
@@ -590,7 +590,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -3207,6 +3473,8 @@
+@@ -3280,6 +3546,8 @@
        end
      end
      random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
@@ -599,7 +599,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      trace_check = new();
      tasks = new();
  
-@@ -3215,6 +3483,7 @@
+@@ -3288,6 +3556,7 @@
        case (revision_name)
          "base": tcu_model::revision = REVISION_BASE;
          "eco1": tcu_model::revision = REVISION_ECO1;
@@ -607,9 +607,9 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
          default: begin
            tasks.error($sformatf("unknown revision %s", revision_name));
            tasks.finish_run();
-@@ -3238,6 +3507,7 @@
-         "both_resets": tasks.run_both_resets();
+@@ -3312,6 +3581,7 @@
          "random": tasks.run_random();
+         "lost_saturation": tasks.run_lost_saturation();
          "breakpoint_walk": tasks.run_breakpoint_walk();
 +        "counter_hold": tasks.run_counter_hold();
          default: tasks.error($sformatf("unknown test %s", test_names[t]));
