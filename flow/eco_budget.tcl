@@ -11,15 +11,6 @@ proc eco_driver_pin {net} {
     error "eco budget: [$net getName] has no driver"
 }
 
-# Pins and wire that a net drives, at the slow corner (fF)
-proc eco_net_load {net} {
-    with_output_to_variable text [list report_net -digits 2 [string map {\\ {}} [$net getName]]]
-    if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pins] || ![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
-        error "eco budget: no load of [$net getName]"
-    }
-    return [expr {$pins + $wire}]
-}
-
 proc eco_budget {cells ports replaced_net period file} {
     set inverter_input [dict create]
     foreach cell $cells {
@@ -30,8 +21,6 @@ proc eco_budget {cells ports replaced_net period file} {
     }
     set channel [open $file w]
     puts $channel "create_clock -name core_clk -period $period"
-    # The spares drive at x1 and x2 at most, so synthesis buffers a signal for more than six pins.
-    puts $channel "set_max_fanout 6 \[current_design\]"
     foreach port $ports {
         lassign $port instance bit direction net_name
         if {$direction eq "grafted"} continue
@@ -45,17 +34,13 @@ proc eco_budget {cells ports replaced_net period file} {
             if {$net eq "NULL"} {
                 error "eco budget: no net $net_name for $instance $bit"
             }
-            set driver [eco_driver_pin $net]
-            set arrival [expr {[get_property $driver arrival_max] + $extra}]
+            set arrival [expr {[get_property [eco_driver_pin $net] arrival_max] + $extra}]
             puts $channel [format "set_input_delay -clock core_clk %.1f \[get_ports {%s}\]" $arrival $bit]
-            puts $channel [format "set_driving_cell -lib_cell %s -pin %s \[get_ports {%s}\]" \
-                [get_property [get_property $driver instance] ref_name] [get_property $driver lib_pin_name] $bit]
         } else {
             set old [eco_find_net [$replaced_net $instance $bit]]
             set required [get_property [eco_driver_pin $old] required_max]
             puts $channel [format "set_output_delay -clock core_clk %.1f \[get_ports {%s}\]" \
                 [expr {$period - $required}] $bit]
-            puts $channel [format "set_load %.2f \[get_ports {%s}\]" [eco_net_load $old] $bit]
         }
     }
     close $channel

@@ -73,19 +73,15 @@ proc eco_cell {name master pins} {
     set ::eco_last_place $place
     lassign $place x y
 
-    # A spare of a slower threshold counts as this much farther (um), since the change joins the walk
-    # loop and the clusters at its taps hold SLVT.
-    set slower [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set best ""
     foreach spare [dict get $::eco_spares $kind] {
         lassign [$spare getLocation] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        set cost [expr {$distance + ([string match *_SL [[$spare getMaster] getName]] ? 0 : $slower)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $distance $spare]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $spare]
         }
     }
-    lassign $best cost distance spare
+    lassign $best distance spare
     dict set ::eco_spares $kind [lsearch -all -inline -not -exact [dict get $::eco_spares $kind] $spare]
 
     # The spare's inputs leave their ties, whose nets are routed again.
