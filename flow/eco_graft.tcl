@@ -423,6 +423,9 @@ proc eco_vt_swap {rounds} {
                 if {[get_property $pin is_clock]} continue
                 set inst [sta::sta_to_db_inst [get_property $pin instance]]
                 if {$inst eq "NULL"} continue
+                # A register keeps its threshold: a faster one takes hold slack from every path that it
+                # launches, its scan link too, which the ECO's hold round does not see.
+                if {[[$inst getMaster] isSequential]} continue
                 set name [[$inst getMaster] getName]
                 if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> cell]} continue
                 set faster [$db findMaster ${cell}_ASAP7_75t_SL]
