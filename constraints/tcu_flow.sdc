@@ -15,6 +15,7 @@ source constraints/tcu_reserve.tcl
 set_clock_uncertainty -setup [expr {28 + $eco1_aim_ps}] [eco1_clock_pins]
 set_clock_uncertainty -setup [expr {28 + $eco1_flag_margin_ps}] [eco1_flag_clock_pins]
 set_max_delay $eco1_tap_ps -ignore_clock_latency -to [eco1_tap_pins]
+set_max_delay $eco1_open_ps -ignore_clock_latency -to [eco1_open_pins]
 set_load $eco1_tap_load_ff [eco1_tap_nets]
 set_load $eco1_open_load_ff [eco1_open_nets]
 

@@ -80,6 +80,17 @@ proc eco1_tap_pins {} {
 set eco1_tap_load_ff 6
 set eco1_open_load_ff 12
 
+# The open flags of slots 3 and 5 feed nothing in the base, and the others only the breakpoint
+# registers, so the flags came out slow, the flag of slot 5 in RVT. ECO 1 masks each counter's count
+# flags with them, and on the base with spares it missed setup by 25 ps from the open flag of slot 5.
+# The flow bounds them as it bounds the taps; sign-off does not read the bound. At 620 ps ECO 1 still
+# missed by 12 ps there, and a bound of 540 ps was missed by 114 ps after routing.
+set eco1_open_ps 590
+
+proc eco1_open_pins {} {
+    return [get_pins -of_objects [eco1_open_nets] -filter "direction == output"]
+}
+
 proc eco1_open_nets {} {
     set nets [get_nets {u_sequencer/slot_open*}]
     if {[llength $nets] != 5} {
@@ -102,4 +113,14 @@ proc eco2_tap_nets {} {
 
 proc eco2_tap_pins {} {
     return [get_pins -of_objects [eco2_tap_nets] -filter "direction == output"]
+}
+
+# Sign-off's terms, for the flow's reports and the ECO scripts: the reserve, the flag margin and the
+# bounds on the taps come off again.
+proc eco1_signoff_terms {} {
+    unset_clock_uncertainty -setup [eco1_clock_pins]
+    unset_clock_uncertainty -setup [eco1_flag_clock_pins]
+    unset_path_exceptions -setup -to [eco1_tap_pins]
+    unset_path_exceptions -setup -to [eco1_open_pins]
+    unset_path_exceptions -setup -to [eco2_tap_pins]
 }

@@ -9,8 +9,5 @@ source $::env(PROJECT_DIR)/flow/eco1_nets.tcl
 # The reserve, the breakpoint flags' margin and the taps' bound of the base are spent here: the
 # revision is timed on sign-off's terms.
 source $::env(PROJECT_DIR)/constraints/tcu_reserve.tcl
-unset_clock_uncertainty -setup [eco1_clock_pins]
-unset_clock_uncertainty -setup [eco1_flag_clock_pins]
-unset_path_exceptions -setup -to [eco1_tap_pins]
-unset_path_exceptions -setup -to [eco2_tap_pins]
+eco1_signoff_terms
 eco_run [eco1_registers] replaced_net

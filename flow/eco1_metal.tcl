@@ -13,10 +13,7 @@ foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST
 
 # Sign-off's terms, as in the all-layer revision
 source $::env(PROJECT_DIR)/constraints/tcu_reserve.tcl
-unset_clock_uncertainty -setup [eco1_clock_pins]
-unset_clock_uncertainty -setup [eco1_flag_clock_pins]
-unset_path_exceptions -setup -to [eco1_tap_pins]
-unset_path_exceptions -setup -to [eco2_tap_pins]
+eco1_signoff_terms
 
 if {$::env(ECO_METAL_STEP) eq "budget"} {
     source $::env(PROJECT_DIR)/flow/eco_budget.tcl

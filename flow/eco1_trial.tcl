@@ -11,10 +11,7 @@ file mkdir $out
 
 # Placed timing without the change, on sign-off's terms
 source $::env(PROJECT_DIR)/constraints/tcu_reserve.tcl
-unset_clock_uncertainty -setup [eco1_clock_pins]
-unset_clock_uncertainty -setup [eco1_flag_clock_pins]
-unset_path_exceptions -setup -to [eco1_tap_pins]
-unset_path_exceptions -setup -to [eco2_tap_pins]
+eco1_signoff_terms
 
 proc eco1_slacks {file} {
     set pins [get_pins -of_objects [eco1_registers] -filter "lib_pin_name == D"]

@@ -3,10 +3,7 @@
 # The flow's constraints time the registers that ECO 1 changes with a reserve on top of the clock's
 # uncertainty; it is taken off here, so that every figure is on sign-off's terms.
 source constraints/tcu_reserve.tcl
-unset_clock_uncertainty -setup [eco1_clock_pins]
-unset_clock_uncertainty -setup [eco1_flag_clock_pins]
-unset_path_exceptions -setup -to [eco1_tap_pins]
-unset_path_exceptions -setup -to [eco2_tap_pins]
+eco1_signoff_terms
 
 # One set of extraction rules serves both corners; each corner reads the file for itself.
 foreach corner {slow fast} {

@@ -6,10 +6,7 @@ estimate_parasitics -placement
 # The reserve that the flow's constraints put on the registers that ECO 1 changes comes off, so that
 # slack is on sign-off's terms.
 source constraints/tcu_reserve.tcl
-unset_clock_uncertainty -setup [eco1_clock_pins]
-unset_clock_uncertainty -setup [eco1_flag_clock_pins]
-unset_path_exceptions -setup -to [eco1_tap_pins]
-unset_path_exceptions -setup -to [eco2_tap_pins]
+eco1_signoff_terms
 
 set out $::env(TIMING_OUT)
 file mkdir $out
