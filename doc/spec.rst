@@ -624,6 +624,55 @@ the patches ``eco/eco1.patch`` and ``eco/eco2.patch``, which make applies to cop
 base keeps nets at the end of the walk for ECO 1 and in each counter for ECO 2, so that the changed logic
 joins there.
 
+Spare cells
+-----------
+
+From release 1.2 the base carries spare cells, so that a change made after the base layers are fixed
+needs only new metal masks. They carry no function until an ECO takes them: every input is held by a
+tie cell, every output is open, and the gates are dont-touch. They are made after global placement and
+repair by ``flow/spares.tcl``, which finds the places it needs by query, and are fixed on free sites so
+that no later stage moves them. Every spare's name begins with ``spare_``, and the project's counts of
+cells, area, hold buffers and power give the logic without them and the spares apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Where
+     - Kinds (count in each cluster)
+     - Cells
+   * - Walk clusters, SLVT
+     - Two clusters, at the mean place of the walk's state and capture taps and of its open and
+       breakpoint flags
+     - AOI22 10, AOI21 6, OAI21 6, INV 8, NAND2 5, OR2 5, AND2 4, OAI22 2, NOR2 2, BUF 2, HB1 2
+     - 104
+   * - Flag clusters, SLVT
+     - One at each counter's flag join, the mean place of its five count flags' pins
+     - AND2 7, INV 2, NAND2 1, BUF 1, HB1 1
+     - 96
+   * - General clusters, RVT
+     - On a grid of 19 um by 21.6 um bins over the core, each bin's share in proportion to its free area;
+       inside the sequencer and counter region a bin keeps half its share and gives the rest to the nearest
+       bin outside the region's edge
+     - INV 2, NAND2 2, NOR2 2, AND2 2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, BUF x2, BUF x4,
+       HB1, HB2 (a cluster takes them in that order up to its share)
+     - 708
+   * - Scan flops, RVT
+     - Four on each counter's gated clock (``u_config_gate``) and two on the free ``core_clk`` tree, each
+       at the mean place of the counter's registers on that clock
+     - SDFHx1, D tied, scan enable from the nearest scan flop, on the scan chain of its clock leaf
+     - 48
+   * - Ties
+     - In each cluster, one TIELO for at most 16 inputs
+     - TIELOx1
+     - 171
+
+The walk and flag clusters are sized for ECO 1 mapped onto these kinds (about 120 cells), with room for
+as much again, and stay in SLVT, since ECO 1 joins the walk loop. The leakage stage passes them over, as
+it does every dont-touch cell. Spare flops hang only on the counters' gated leaves and on ungated
+``core_clk`` leaves, never on a comparator's, a trace bank's or ``dbg_clk``'s, and are not dont-touch,
+since the clock tree builder stops on a dont-touch flop.
+
 Timing budget of the walk loop
 ------------------------------
 

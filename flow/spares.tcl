@@ -434,13 +434,29 @@ for {set counter 0} {$counter < 8} {incr counter} {
         place_flop $net {*}$centre
     }
 }
+# The free flops stand among each counter's registers on the free clock, so that they join leaves
+# that the tree builds anyway rather than branches of their own.
 set core_clock [[$block findBTerm core_clk] getNet]
-lassign $region x0 y0 x1 y1
-set tie_net ""
-for {set index 0} {$index < $free_flops} {incr index} {
-    set y [expr {$y0 + ($index % 4) * ($y1 - $y0) / 3}]
-    set x [expr {$index < $free_flops / 2 ? $x0 : $x1}]
-    place_flop $core_clock $x $y
+proc free_sinks_centre {pattern net} {
+    set places {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]
+                && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend places [$inst getLocation]
+        }
+    }
+    if {![llength $places]} {
+        error "spares: no register of $pattern on [$net getName]"
+    }
+    return [mean_place $places]
+}
+for {set counter 0} {$counter < 8} {incr counter} {
+    set tie_net ""
+    set centre [free_sinks_centre "g_counter\\\[$counter\\\].u_counter/*" $core_clock]
+    for {set index 0} {$index < $free_flops / 8} {incr index} {
+        place_flop $core_clock {*}$centre
+    }
 }
 
 # The gates' ties are held too. The flops' are not, since the chains take their SI after the tree.
