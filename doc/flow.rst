@@ -20,7 +20,8 @@ Target                      What it does                                   Resul
 =========================== ============================================== ================================
 ``make synth``              synthesis at the slow corner                   ``build/tcu/synth/tcu.v``
 ``make floorplan``          die, pins, scan swap, macros, taps, power grid ``2_floorplan.odb``
-``make place``              placement, scan stitch, repair, legalization   ``3_place.odb``
+``make place``              placement, scan stitch, repair, spare cells,   ``3_place.odb``, ``spares.rpt``
+                            legalization
 ``make grt``                global route of the placed design              ``route_check.rpt``
 ``make placed-def``         the placed design as DEF                       ``build/tcu/placed.def``
 ``make picture``            layout picture of the placed DEF               ``build/tcu/placed.png``
@@ -62,8 +63,9 @@ every repair works for at least the 95 ps that the specification keeps for ECO 1
 same registers with a path margin of 125 ps (``tools/synth.tcl``). The same file readies the taps at
 which the ECOs join the logic: ``bp_req`` and ``bp_slot`` get 270 ps more setup uncertainty, so that the
 breakpoint and open flags come as early as the count flags that ECO 1 masks with them; the taps that the
-base does not read are bounded by a maximum delay from their launching clock (620 ps), and they and the
-open flags are built for the load that ECO 1 puts on them
+base does not read are bounded by a maximum delay from their launching clock (620 ps), the open flags,
+two of which the base does not read either, by 590 ps, and taps and open flags are built for the load
+that ECO 1 puts on them
 (``set_load``). The placed and routed reports take all of this off again and give every figure on
 sign-off's terms, and ``make eco1-reserve`` measures the reserve registers on the parasitics that the
 sign-off command extracted. None of it reaches sign-off, whose constraints are ``tcu_func.sdc`` and
@@ -345,6 +347,62 @@ that the ECO adds or moves to 300. ``make eco1`` and ``make eco2`` build the rev
 floorplan and scan checks and the equivalence check on them, and ``make eco1-bench`` and ``make
 eco2-bench`` run each revision's bench. An ECO is redone when the content of its inputs changes,
 where a SPEF's date line does not count.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` runs after global placement and its repair, ahead of detailed placement
+(``PRE_DETAIL_PLACE_TCL``). It finds by query the places that the late changes join (the drivers of
+the walk's state and capture taps, of its open and breakpoint flags, the pins of each counter's five
+count flags, the registers of the sequencer and counter region and of each counter's clocks) and puts
+the clusters that *Rila-TCU design specification*, Spare cells, lists on the free sites nearest them,
+site by site outward, clear of macros with their 2 um halo, taps, blockages and other spares. Each
+spare is fixed there, so the detailed placer legalizes the logic around it and no later stage moves
+it. The general share goes to bins of 19 um by 21.6 um in proportion to each bin's free area, the row
+area less fixed cells and the cells of the global placement. ``spares.rpt`` lists the groups, the
+sequencer and counter region and each bin's free area and spares.
+
+Gates and ties are dont-touch, so repair, the tree builder and the leakage stage pass them over. A tie
+drives at most 16 inputs, and its net is named ``spare_low_N`` apart from its cell ``spare_tie_N``:
+with the two named alike, the sign-off command's parasitics check reported each tie net as without
+parasitics. Spare flops are not dont-touch, since the tree builder stops on such a flop. Their clock
+pins join the counters' gated clock nets or ``core_clk`` before the tree, their scan enable the net of
+the nearest scan flop, and the chains take their SI when they are stitched again after the tree. The
+final report counts logic cells and hold buffers without the spares and gives the spares apart, and
+the clock report adds the tree's depth: the cells between each clock port and its registers.
+
+Metal-only revision eco1_metal
+------------------------------
+
+``eco/eco1_metal.mk`` makes ECO 1 again on the routed base with spares alone. It shares eco1's patched
+sources, synthesized netlist and bench, and needs the sign-off command's parasitics of the base.
+
+#. A session on the base (``flow/eco1_metal.tcl``, budget step) reads those parasitics and writes the
+   time budget of ``tcu_breakpoint_stop``'s ports (``flow/eco_budget.tcl``): each input arrives when its
+   tap does, and each output is needed when the net that it takes over is.
+#. Synthesis maps the module alone onto the spare kinds in SLVT against that budget
+   (``tools/synth_spares.tcl``), and ``scripts/eco_cells`` takes its cells from that netlist in place
+   of eco1's.
+#. A second session grafts them as eco1 does, except that each cell takes a free spare of its kind and
+   drive, the nearest to the pins that it joins (``flow/eco_spares.tcl``). The spare's inputs leave
+   their tie, no cell is added, moved, resized or removed, and ``spares_taken.rpt`` lists each spare
+   and its distance. Every touched net, the ties that lost loads among them, loses its wires, and the
+   patched DEF is written.
+#. ``flow/metal_route.tcl``, in the flow's own router, reads that DEF and makes every other routed net
+   a special net whose wires, vias and patches become special wiring, so the router sees only the
+   changed nets. It routes them on M2 to M7, where they ran in the base, and stops on a marker that
+   names a changed net or on a changed net that does not reach every pin. Run on a routed database
+   instead, the router moves neighbouring wires and clock trunks whatever their wire type. The script
+   needs the flow's own router, whose pin access matches the base's: another build chose other access
+   points and left two shorts against held wires in a trial.
+#. ``scripts/splice_def`` writes the patched DEF again with each changed net's wiring from the scratch
+   DEF, passing every other byte through, and the flow's final report and GDS steps run on the database
+   read from it.
+
+``signoff/tcu_eco1_metal.toml`` holds the revision to the base by the frozen check: the same cells in
+the same places, fill too, ports, pins, pin order, outline and clock tree, and no change on V7, M8, V8
+and M9. M1 may change, since each new V1 via puts its pad there. ``make signoff`` builds and judges it
+after base, eco1 and eco2, so that a miss there leaves those three judged.
 
 Results
 -------
