@@ -6,7 +6,8 @@ it by hand. The timing and routing figures in the cases are estimates from the k
 gives the failing case, its severity, the change to the plan or the reason for none, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument (see *Verification*). A second reading of
 the plan added rows 13 to 15. Rows 23 to 25 are the mutants of the sign-off command's draw that the bench of
-release 1.1 let through (run 013).
+release 1.1 let through (run 013). Rows 26 to 33 come from a reading of the plan for release 1.2 (spare
+cells and ECO 1 in metal alone) against the records of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,64 @@ release 1.1 let through (run 013).
        tests preload the count near its top by a deposit of the simulator.
      - Capture test ``lost_saturation``, ``+test=lost_saturation`` under ``tb_lost_preload``; ``make
        capture-survivor-selftest``, ``make lost-preload-selftest`` (run 014)
+   * - 26
+     - ECO 1 in metal alone misses setup at its endpoints. The all-layer eco1 reached +22.4 ps only by
+       resizing 778 cells with its new cells in SLVT, a metal-only change may add, move or resize nothing,
+       spares sit away from the taps, and the leakage stage would take every spare to RVT.
+     - serious
+     - A trial on the placed base with spares maps ECO 1 onto the spare kinds, assigns and routes it
+       globally and times it with no resizing. SLVT clusters sized from that mapping stand at the walk's
+       taps and at each counter's flag join, dont-touch, so the leakage stage passes them over. The taps'
+       loads were set to what the first metal-only run measured, and the base then missed setup, so they
+       stay as in release 1.1. The revision still misses setup, and stays open (run 016).
+     - Trial and three attempts in run 016; eco1_metal's whole run, listed in ``signoff/pending``
+   * - 27
+     - Incremental routing on a routed database moves neighbouring wires and clock trunks whatever their
+       wire type, so the frozen check fails on layers meant to be kept.
+     - serious
+     - The changed nets are routed in a session of their own from the DEF, with every other net made
+       special, and their wiring is spliced back into the patched DEF (``flow/metal_route.tcl``,
+       ``scripts/splice_def``). The layers that the change may touch are chosen from the nets that it
+       reroutes.
+     - ``signoff run --only frozen`` on eco1_metal (run 016)
+   * - 28
+     - Spare flops on the nearest leaf can land under a comparator's or a bank's gate, or on a leaf that
+       feeds only gates, which no chain passes.
+     - serious
+     - Spare flops hang only on the counters' gated clocks and on ``core_clk`` before the tree, never as
+       dont-touch, and join the chain of their leaf. Whether ECO 2 would fit is judged by kind and leaf.
+     - The ECO 2 fit table of run 016; ``make check-targets`` on the base with spares, in the CI run of
+       the last commit
+   * - 29
+     - A pending row cannot stand beside the release bars, so one open item on the base or on eco1_metal
+       fails the whole release.
+     - serious
+     - The base takes no pending row for its spares, and eco1_metal's steps come last in ``make signoff``,
+       so a miss there leaves base, eco1 and eco2 judged.
+     - ``make signoff`` on the release commit, not yet run (release 1.2 is open)
+   * - 30
+     - Dense fixed clusters where the late changes land crowd the region that overflowed before and take
+       the sites that the all-layer ECOs need.
+     - serious
+     - General spares go to bins by their free area, and inside the sequencer and counter region a bin
+       gives half its share to the nearest bin outside the region's edge. Only the ECO 1 clusters stand at
+       the taps.
+     - Congestion by region and the all-layer eco1 and eco2 grafted on the placed base (run 016); the
+       all-layer eco1 on the routed base (run 016, which misses setup); eco2 not yet made again
+   * - 31
+     - The routed repair padded many ``ret_*`` input paths that the final report times at +30 ps or more,
+       755 of release 1.1's 2,123 hold buffers.
+     - serious
+     - The repair kept up to 20 ps more in hand where launch and capture clocks part early, which every
+       ``ret_*`` budget does. It now pads to its margin alone.
+     - Run 015
+   * - 32
+     - The spares could deepen the clock tree of release 1.1 (15 levels on ``core_clk``, 12 on ``dbg_clk``).
+     - minor
+     - Spare flops join leaves that exist already, and the clock report gives each tree's depth.
+     - Clock reports of run 016
+   * - 33
+     - The README named a local tag for release 1.0 that the repository does not hold.
+     - minor
+     - Releases are named by their commits.
+     - none, documents only

@@ -624,6 +624,11 @@ the patches ``eco/eco1.patch`` and ``eco/eco2.patch``, which make applies to cop
 base keeps nets at the end of the walk for ECO 1 and in each counter for ECO 2, so that the changed logic
 joins there.
 
+Revision eco1_metal makes ECO 1 in metal alone: ``flow/eco1_metal.tcl`` and ``eco/eco1_metal.mk`` take the
+base's spare cells (see `Spare cells`_) for the changed logic and route the nets that it touches again,
+with every cell, the clock tree and the layers above M7 as the base has them. It does not meet setup yet
+(run 016).
+
 Spare cells
 -----------
 

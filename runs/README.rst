@@ -169,3 +169,13 @@ beside this table.
      - not run
      - 77,788 placed, as 1.1
      - hold buffers 743 (1.1: 2,123), 354 on ``ret_*`` paths (755)
+   * - `016 <016_spare_cells.rst>`_
+     - aff570f (RTL of release 1.1)
+     - base with spares: GDS and whole sign-off; eco1 and eco1_metal to GDS
+     - +25.7 (sign-off, base); -25.9 (flow, eco1); -222.3 (sign-off, eco1_metal)
+     - 0 (base)
+     - +3.8 (FF, base)
+     - 5 at placement (4 over the macro rows, 1 in the central gap)
+     - 0 judged (base)
+     - 83,098 placed, 1,145 of them spares
+     - standard-cell power 9.39 mW without spares, hold buffers 777, cell area 12,044 um2 without spares

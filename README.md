@@ -19,11 +19,24 @@ order, macro places and grid feed points, and makes ECO 1 and ECO 2 again on the
 own scripts. Standard-cell power on the workload fell from 16.37 to 9.78 mW, the routed base's hold
 buffers from 5,591 to 2,123 and the standard-cell area from 12,433 to 12,296 um2.
 
-**Release 1.0 is commit 6563e90** (run 009, local tag `release-1.0`). To build it, check that commit
-out and run `make signoff`, which clones it beside the working tree and builds and signs off all three
-revisions of release 1.0.
+**Release 1.0 is commit 6563e90** (run 009). To build either release, check its commit out and run
+`make signoff`, which clones it beside the working tree and builds and signs off its revisions.
 
-The figures below come from the sign-off runs of that `make signoff` (run 013); `scripts/results_table` writes the first table from their reports.
+**Release 1.2 is not made yet.** It puts spare cells into the base and makes ECO 1 again as a
+metal-only revision, eco1_metal (run 016). The base of commit 84a7b28, with its 1,145 spares (1.4% of
+the cells), passed every check of the sign-off command but the record, whose wire length figure
+(4.3% under the recorded one) a routing run with `--record` renewed: setup +25.7 ps at SS, hold +3.8 ps
+at FF, standard-cell power 9.39 mW without the spares (9.41 with them), 777 hold buffers, 12,044 um2
+of standard cells without the spares. The all-layer eco1 misses setup at SS on that base by 25.9 ps in
+the flow's report (10.5 ps on an earlier build), from the open flag of slot 5 through ECO 1's mask into
+the arcs' condition registers, so eco2, which starts from eco1's sign-off, was not made again, and no
+`make signoff` was run. eco1_metal misses setup at SS by 222 ps at sign-off after three attempts and
+stands in `signoff/pending` with its cause: five levels of x1 spares after the walk's last flags do not
+fit in the time that the registers leave. Its layout passed the frozen check against the base (the same
+cells in the same places, no change on V7 to M9) and the electrical rules.
+
+The figures below are release 1.1's, from the sign-off runs of its `make signoff` (run 013);
+`scripts/results_table` writes the first table from their reports.
 
 | Figure | base | eco1 | eco2 |
 |---|---|---|---|
@@ -105,15 +118,16 @@ every corner in both modes, the grid with its drop, DRC and LVS, equivalence of 
 RTL, ECO 1 and ECO 2 as scripts on the routed database with their revisions signed off, the hand-off views
 of all three revisions (`handoff/`), releases 1.0 and 1.1, and CI. Nothing is open at the sign-off command.
 
-Open and known weaknesses: of the three mutants of the sign-off command's draw that the bench of release 1.1
+Open and known weaknesses: release 1.2 is open (see Status): the all-layer eco1 misses setup on the base with spares, eco2 was not made again on it, and eco1_metal misses setup by 222 ps. Of the three mutants of the sign-off command's draw that the bench of release 1.1
 let through (run 013), run 014 closes `rtl/tcu_link.sv` line 202 (102), which the `debug_reset` run now
 catches in the draw. `rtl/tcu_counter.sv` line 105 (15) is proved to change no port (`make
 counter-hit-proof`), and `rtl/tcu_packer.sv` line 302 (103) is caught only by runs that preload the
 lost-record count near its top (`make lost-preload`), which the sign-off command's runs cannot do, so the
-sign-off command still lists both as survivors. eco2's 32 new flops join the two chains that pass the
-counters' leaves, so chain 2 holds 603 flops against 559 to 579 in the others (limit 800). In release 1.1 the
+sign-off command still lists both as survivors. In release 1.1 eco2's 32 new flops joined the two chains that pass the
+counters' leaves, so chain 2 held 603 flops against 559 to 579 in the others (limit 800). In release 1.1 the
 routed repair padded many `ret_*` input paths beyond what the final report needed. Run 015 gives the
-cause, and the routed repair now pads hold to its margin alone. The walk of commit
+cause, and the routed repair now pads hold to its margin alone; sign-off hold at FF fell to +3.8 ps
+at an SRAM's write data, where the flow's extraction gives +8.5 ps. The walk of commit
 890aafc is not proved equal to the one before it (run 007 says what was tried). The DRC deck judges a sample
 of windows, so the rest of the die is unchecked by it. The GDS holds the time it was written, so two builds
 of the same layout differ in their hash.
@@ -156,9 +170,10 @@ to a folder elsewhere; every result is rebuilt from committed files.
 |---|---|
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and fails on any failure (commit aff570f: 21 of 21 steps passed, 104 minutes; run 013) |
+| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and then does the same for eco1_metal, and fails on any failure (commit aff570f, without eco1_metal: 21 of 21 steps passed, 104 minutes; run 013; not run on later commits) |
 | `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
 | `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2` |
+| `make eco1-metal` | ECO 1 on the routed base's spares alone, with every other wire held, into `build/eco1_metal` (`make eco1-metal-checks`, `make eco1-metal-signoff-run`) |
 | `make eco1-checks` / `make eco2-checks` | Targets, floorplan, scan and equivalence checks of a revision |
 | `make eco1-bench` / `make eco2-bench` | A revision's bench on its patched RTL; `-bench-before` shows it failing on the RTL before the change |
 | `make eco1-endpoints` / `make eco2-endpoints` | Worst setup at SS and hold at FF at the registers that the ECO changes, before and after |
