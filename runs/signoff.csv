@@ -13,7 +13,7 @@ tcu,power_mw,63.0538
 tcu,setup_slack_ns,0.023682
 tcu,synth_cells,70379
 tcu,timed_endpoints,59526
-tcu,wire_length_um,966058
+tcu,wire_length_um,924463
 tcu_eco1,bench_trace_bits_per_cycle,253.65
 tcu_eco1,bench_trace_lost_records,0
 tcu_eco1,cell_area_um2,12302.1
