@@ -9,7 +9,7 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ![Layout](doc/layout.png)
 
-*The final layout (458 x 132 um) of release 1.1 (commit aff570f) with the routing hidden: the two rows of 16 SRAM macros along the south edge (mirrored macros brighter), the channels between the macro pairs, the logic strip above, and the pin groups with their layers. Drawn by `make overview-picture` (flow/overview_picture.tcl).*
+*The final layout (458 x 132 um) of the base with spares (commit 84a7b28, run 016) with the routing hidden: the two rows of 16 SRAM macros along the south edge (mirrored macros brighter), the channels between the macro pairs, the logic strip above, the general spare clusters as short strokes where the logic leaves room, and the pin groups with their layers. Drawn by `make overview-picture` (flow/overview_picture.tcl).*
 
 ## Status
 
@@ -115,8 +115,11 @@ Closed: the specification and interface, the reference model and bench (twelve r
 pass), the whole RTL at 8 comparators, constraints for both modes, the flow from synthesis to GDS, scan
 insertion and its shift check, the clock tree, routing with no overflow or router violation, timing at
 every corner in both modes, the grid with its drop, DRC and LVS, equivalence of the routed netlist to the
-RTL, ECO 1 and ECO 2 as scripts on the routed database with their revisions signed off, the hand-off views
-of all three revisions (`handoff/`), releases 1.0 and 1.1, and CI. Nothing is open at the sign-off command.
+RTL, ECO 1 and ECO 2 as scripts on the routed database with their revisions signed off in release 1.1, the
+hand-off views of every revision (`handoff/`), releases 1.0 and 1.1, the spare cells of the base with the base
+passing the sign-off command (run 016), the hold repair padded to its margin alone (run 015), and CI. Open at
+the sign-off command: eco1_metal's setup at SS (`signoff/pending`); eco1 and eco2 are not yet judged on
+the base with spares.
 
 Open and known weaknesses: release 1.2 is open (see Status): the all-layer eco1 misses setup on the base with spares, eco2 was not made again on it, and eco1_metal misses setup by 222 ps. Of the three mutants of the sign-off command's draw that the bench of release 1.1
 let through (run 013), run 014 closes `rtl/tcu_link.sv` line 202 (102), which the `debug_reset` run now
