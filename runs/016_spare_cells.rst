@@ -249,8 +249,20 @@ never timed it; the bound now times them like the taps, but the flag comes no ea
 paths by resizing 778 cells; here the ECO's repair stops short. eco2 starts from eco1's sign-off and
 was not made again.
 
+A whole run of ``make eco1-metal-signoff-run`` on the layout of the base at commit 84a7b28 passed 29
+checks, among them frozen, equiv, rtl, routing, drc, lvs, electrical and the rebuilt hand-off views,
+left slack open under its row in ``signoff/pending``, and failed the record, for which
+``runs/signoff.csv`` had no row yet. A whole run with ``--record`` then wrote its 16 figures and ended in
+SIGNOFF OPEN, 29 passed, slack open::
+
+    PASS  frozen       10 of 10 items passed
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.22234 ns (at least 0) ... 322 of 29750 endpoints miss [open: ...]
+    PASS  routing      6 of 6 items passed
+
 Not run
 -------
 
-ECO 1 in metal alone was not signed off whole before the release run; its frozen check was run on the
-first layout, and its timing is the flow's extraction. No metal-only ECO 2 was built.
+No ``make signoff`` was run, since eco1 misses setup on the base with spares and eco2 was not made
+again. eco1_metal's timing in the attempts is the flow's extraction, except the last layout's, which
+the sign-off command judged. No metal-only ECO 2 was built.

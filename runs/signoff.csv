@@ -30,6 +30,22 @@ tcu_eco1,setup_slack_ns,0.022373
 tcu_eco1,synth_cells,71515
 tcu_eco1,timed_endpoints,59526
 tcu_eco1,wire_length_um,968345
+tcu_eco1_metal,bench_trace_bits_per_cycle,253.65
+tcu_eco1_metal,bench_trace_lost_records,0
+tcu_eco1_metal,cell_area_um2,12160.7
+tcu_eco1_metal,core_area_um2,59340.7
+tcu_eco1_metal,die_area_um2,60611.4
+tcu_eco1_metal,eco_cells,0
+tcu_eco1_metal,excepted_endpoints,562
+tcu_eco1_metal,exceptions,12
+tcu_eco1_metal,hold_slack_ns,0.003781
+tcu_eco1_metal,max_delays_ns,0.952
+tcu_eco1_metal,period_ns,0.952
+tcu_eco1_metal,power_mw,62.6953
+tcu_eco1_metal,setup_slack_ns,-0.222344
+tcu_eco1_metal,synth_cells,71515
+tcu_eco1_metal,timed_endpoints,59622
+tcu_eco1_metal,wire_length_um,926646
 tcu_eco2,bench_trace_bits_per_cycle,253.65
 tcu_eco2,bench_trace_lost_records,0
 tcu_eco2,cell_area_um2,12329.1

@@ -32,8 +32,9 @@ the flow's report (10.5 ps on an earlier build), from the open flag of slot 5 th
 the arcs' condition registers, so eco2, which starts from eco1's sign-off, was not made again, and no
 `make signoff` was run. eco1_metal misses setup at SS by 222 ps at sign-off after three attempts and
 stands in `signoff/pending` with its cause: five levels of x1 spares after the walk's last flags do not
-fit in the time that the registers leave. Its layout passed the frozen check against the base (the same
-cells in the same places, no change on V7 to M9) and the electrical rules.
+fit in the time that the registers leave. A whole sign-off run of its layout ends in SIGNOFF OPEN: 29
+checks passed, frozen among them (the same cells in the same places, no change on V7 to M9), and slack
+open under that row.
 
 The figures below are release 1.1's, from the sign-off runs of its `make signoff` (run 013);
 `scripts/results_table` writes the first table from their reports.
