@@ -10,4 +10,7 @@ source $::env(PROJECT_DIR)/flow/eco1_nets.tcl
 # revision is timed on sign-off's terms.
 source $::env(PROJECT_DIR)/constraints/tcu_reserve.tcl
 eco1_signoff_terms
-eco_run [eco1_registers] replaced_net
+# The breakpoint and open flags that the walk reads on its way hand the new gates to buffers of their
+# own.
+set split [concat [get_nets {u_sequencer/slot_breakpoint*}] [eco1_open_nets]]
+eco_run [eco1_registers] replaced_net [lmap net $split {get_full_name $net}]

@@ -311,6 +311,7 @@ proc eco_place {} {
     foreach inst [$block getInsts] {
         if {[dict exists $new_names [$inst getName]]} continue
         if {[info exists ::eco_resized] && [$inst getName] in $::eco_resized} continue
+        if {[dict exists $::eco_split_buffers [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
@@ -321,6 +322,64 @@ proc eco_place {} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+}
+
+# A tap that the base already reads hands its loads in the new cells to a buffer of their own, set
+# down beside the tap's driver, so that the gates of the base that read the tap see its short wire
+# and one input more, and not the new cells' long wires. Run 017: the open flag of slot 4, a NOR2
+# that the walk goes on through to the open flag of slot 5, drove four gates of the base and eight
+# new mask gates up to 18 um off, with 96 ps of slew. Returns the new buffers.
+set ::eco_split_buffers {}
+proc eco_split_taps {net_names new_cells master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set new_names {}
+    foreach inst $new_cells {
+        dict set new_names [$inst getName] 1
+    }
+    set buffers {}
+    foreach name $net_names {
+        set net [$block findNet [eco_db_name $name]]
+        if {$net eq "NULL"} {
+            error "eco: no tap $name to split"
+        }
+        set driver ""
+        set own {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[dict exists $new_names [[$iterm getInst] getName]]} {
+                lappend own $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr others
+            }
+        }
+        if {$driver eq "" || $others == 0 || [llength $own] < 2} continue
+        set buffer_name "eco_split_[dict size $::eco_split_buffers]"
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set split [odb::dbNet_create $block "${buffer_name}_net"]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach iterm $own {
+            $iterm disconnect
+            $iterm connect $split
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $split
+        $net setDoNotTouch $held
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set ::eco_split_buffers $buffer_name 1
+        lappend ::eco_touched_nets [$net getName] [$split getName]
+        lappend buffers $buffer
+        puts "eco: [$net getName] hands [llength $own] loads in the new cells to $buffer_name ($others loads of the base stay)"
+    }
+    return $buffers
 }
 
 # The new cells come sized for synthesis's estimate of the taps. After a first route they are sized
@@ -967,14 +1026,18 @@ proc eco_finish {removed} {
 
 # An ECO round on the changed logic of the graft script: new flops of core_clk enter chains 0 to 21,
 # which shift on that clock (flow/scan_stitch.tcl).
-proc eco_run {registers replaced_net} {
+proc eco_run {registers replaced_net {split_taps {}}} {
     set ::eco_chains_of_clock {}
     for {set chain 0} {$chain < 22} {incr chain} {
         lappend ::eco_chains_of_clock $chain
     }
     eco_begin $registers
     source $::env(ECO_GRAFT)
-    set ::eco_grafted [llength [eco_graft $eco_cells $eco_ports $replaced_net]]
+    set grafted [eco_graft $eco_cells $eco_ports $replaced_net]
+    set ::eco_grafted [llength $grafted]
+    if {[llength $split_taps]} {
+        eco_split_taps $split_taps $grafted BUFx4f_ASAP7_75t_SL
+    }
     set removed [eco_sweep $::eco_replaced_nets]
     eco_finish $removed
 }
