@@ -666,11 +666,10 @@ proc eco_route {} {
 }
 
 # New flops become scan flops of the same edge, size and threshold, as in the base, with the scan
-# enable joined and SI left for the stitch.
+# enable joined once they are placed (eco_scan_enables) and SI left for the stitch.
 proc eco_scan_flops {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set scan_enable [[$block findBTerm scan_en] getNet]
     set ::eco_flops {}
     foreach inst [eco_new_cells] {
         set master [$inst getMaster]
@@ -690,8 +689,42 @@ proc eco_scan_flops {} {
                 [$scan_inst findITerm $pin] connect $net
             }
         }
-        [$scan_inst findITerm SE] connect $scan_enable
         lappend ::eco_flops $name
+    }
+}
+
+# Each new scan flop takes its scan enable from the nearest scan flop of the start, a leaf of the
+# base's scan-enable tree. The port's own net drives only the port's input buffer, and is held.
+proc eco_scan_enables {} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $::eco_start_cells [$inst getName]]} continue
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set enable [$inst findITerm SE]
+        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+        lappend flops [list {*}[$inst getLocation] [$enable getNet]]
+    }
+    foreach name $::eco_flops {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach flop $flops {
+            lassign $flop fx fy net
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set enable_net $net
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no scan flop of the start to take the scan enable from"
+        }
+        set held [$enable_net isDoNotTouch]
+        $enable_net setDoNotTouch 0
+        [$inst findITerm SE] connect $enable_net
+        $enable_net setDoNotTouch $held
+        lappend ::eco_touched_nets [$enable_net getName]
     }
 }
 
@@ -987,6 +1020,7 @@ proc eco_begin {registers} {
 proc eco_finish {removed} {
     eco_scan_flops
     eco_place
+    eco_scan_enables
     set ::eco_graft_cells {}
     foreach inst [eco_new_cells] {
         dict set ::eco_graft_cells [$inst getName] 1
