@@ -115,16 +115,12 @@ proc eco2_tap_pins {} {
     return [get_pins -of_objects [eco2_tap_nets] -filter "direction == output"]
 }
 
-# Sign-off's terms, for the flow's reports and the ECO scripts: the reserve, the flag margin, the
-# bounds on the taps and their loads come off again. The loads stood in for ECO 1's gates; an ECO
-# revision's own gates load the taps once they are grafted (run 017: the open flag of slot 4 carried
-# its 12 fF and the mask gates' own loads in the ECO script's timing).
+# Sign-off's terms, for the flow's reports and the ECO scripts: the reserve, the flag margin and the
+# bounds on the taps come off again.
 proc eco1_signoff_terms {} {
     unset_clock_uncertainty -setup [eco1_clock_pins]
     unset_clock_uncertainty -setup [eco1_flag_clock_pins]
     unset_path_exceptions -setup -to [eco1_tap_pins]
     unset_path_exceptions -setup -to [eco1_open_pins]
     unset_path_exceptions -setup -to [eco2_tap_pins]
-    set_load 0 [eco1_tap_nets]
-    set_load 0 [eco1_open_nets]
 }

@@ -2,12 +2,12 @@
 # after it. The cells of tcu_breakpoint_stop, synthesized from the patched RTL, join the walk's taps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_start.odb eco_start.sdc
 source $::env(PROJECT_DIR)/flow/eco_graft.tcl
+load_design eco_start.odb [eco_start_constraints eco_start.sdc]
 source $::env(PROJECT_DIR)/flow/eco1_nets.tcl
 
-# The reserve, the breakpoint flags' margin and the taps' bound of the base are spent here: the
-# revision is timed on sign-off's terms.
+# The reserve, the breakpoint flags' margin, the taps' bound and their loads of the base are spent
+# here: the revision is timed on sign-off's terms.
 source $::env(PROJECT_DIR)/constraints/tcu_reserve.tcl
 eco1_signoff_terms
 # The breakpoint and open flags that the walk reads on its way hand the new gates to buffers of their

@@ -4,8 +4,8 @@
 # the touched nets unrouted, which flow/metal_route.tcl routes with every other wire held.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_start.odb eco_start.sdc
 source $::env(PROJECT_DIR)/flow/eco_graft.tcl
+load_design eco_start.odb [eco_start_constraints eco_start.sdc]
 source $::env(PROJECT_DIR)/flow/eco1_nets.tcl
 foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
     read_spef -corner $corner $file

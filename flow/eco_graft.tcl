@@ -1,6 +1,36 @@
 # Procedures of the ECO scripts: graft the cells of the changed logic onto a routed database, sweep
 # what they leave unread, and place them with every other cell held.
 
+# The flow's constraints load ECO 1's taps and open flags with the gates that ECO 1 was to add
+# (constraints/tcu_flow.sdc). A load set on a net stands in for its wire's capacitance in timing, and
+# no command takes it off again, so an ECO of the base reads the base's constraints without these
+# lines, from a copy: its own gates and wires load the taps once grafted. Run 017: with the loads set
+# to 0, the open flag of slot 3 was timed without its 9.5 fF of wire, and sign-off found 2.1 ps of
+# setup missing where the flow gave +32.5 ps. Returns the copy's name in the results folder.
+proc eco_start_constraints {name} {
+    set in [open $::env(RESULTS_DIR)/$name]
+    set lines [split [read $in] \n]
+    close $in
+    set kept {}
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^set_load\s.*\[get_nets } $line]} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    if {$dropped == 0} {
+        error "eco: no load on a net in $name, where the base's constraints load ECO 1's taps"
+    }
+    set copy [file rootname $name]_eco.sdc
+    set out [open $::env(RESULTS_DIR)/$copy w]
+    puts -nonewline $out [join $kept \n]
+    close $out
+    puts "eco: $dropped loads on nets left out of $name, in $copy"
+    return $copy
+}
+
 # Names as the database holds them: the netlist's escaped names keep their escapes.
 proc eco_db_name {name} {
     return [string map {/ \\/ [ \\[ ] \\]} $name]
