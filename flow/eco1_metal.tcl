@@ -3,9 +3,15 @@
 # A first session writes that time budget; a second rewires the spares and writes the patched DEF with
 # the touched nets unrouted, which flow/metal_route.tcl routes with every other wire held.
 
+# The budget reads the base's constraints whole, whose loads on the taps stand in for the change's
+# gates and wires; the rewired revision is timed with its own (eco_start_constraints).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/eco_graft.tcl
-load_design eco_start.odb [eco_start_constraints eco_start.sdc]
+if {$::env(ECO_METAL_STEP) eq "budget"} {
+    load_design eco_start.odb eco_start.sdc
+} else {
+    load_design eco_start.odb [eco_start_constraints eco_start.sdc]
+}
 source $::env(PROJECT_DIR)/flow/eco1_nets.tcl
 foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
     read_spef -corner $corner $file
