@@ -310,12 +310,23 @@ by the floorplan step, so every input of the changed logic already exists in the
 ``flow/eco_graft.tcl`` does the rest in one session:
 
 #. Read the start database with the parasitics that the sign-off command extracted from it, at SS
-   and FF, and report the changed registers' worst paths (``eco_before.rpt``).
+   and FF, and report the changed registers' worst paths (``eco_before.rpt``). eco1 reads the base's
+   constraints without the loads that the flow sets on ECO 1's taps and open flags: a load set on a
+   net stands in for its wire's capacitance in timing, and no command takes it off again, so the
+   script loads a copy of the SDC without those lines (``eco_start_constraints``). With the loads
+   set to 0 instead, the flow timed the open flag of slot 3 without its 9.5 fF of wire and gave
+   +32.5 ps where sign-off found -2.1 ps (run 017).
 #. Create the new cells and nets, and move the loads of each replaced net onto the new output.
    Cells in front of the taps keep their loads, and the script stops if one of them drives anything
-   else up to the taps. Gates left without loads are removed.
+   else up to the taps. Gates left without loads are removed. On the breakpoint and open flags, which
+   the walk reads on its way to the next slot, eco1 gives the new gates a buffer of their own beside
+   the flag's driver (``eco_split_taps``), so that the walk's next gate sees the flag's short wire:
+   the open flag of slot 4, a NOR2, drove its three gates of the base and nine new mask gates up to
+   18 um off (run 017).
 #. Swap new flops to scan flops, place new cells on free sites near their pins with every other
-   cell locked, and join each new flop to the clock leaf of the nearest register of its unit. Each
+   cell locked, join each new flop's scan enable to the net of the nearest scan flop of the start
+   (the port's own net drives only the port's buffer, and is held), and join each new flop to the
+   clock leaf of the nearest register of its unit. Each
    new flop then enters the chain that passes nearest it among the scan flops of that leaf, beside
    one of them, at most 800 flops a chain. A link from a new flop thus stays on its leaf or takes the
    place of a link that already crossed leaves. The chain list of the revision is written for
@@ -379,7 +390,9 @@ sources, synthesized netlist and bench, and needs the sign-off command's parasit
 
 #. A session on the base (``flow/eco1_metal.tcl``, budget step) reads those parasitics and writes the
    time budget of ``tcu_breakpoint_stop``'s ports (``flow/eco_budget.tcl``): each input arrives when its
-   tap does, and each output is needed when the net that it takes over is.
+   tap does, and each output is needed when the net that it takes over is. This session keeps the
+   taps' loads of the base's constraints, which stand in for the change's gates and wires; the later
+   session times the rewired layout on its own wires, as eco1 does.
 #. Synthesis maps the module alone onto the spare kinds in SLVT against that budget
    (``tools/synth_spares.tcl``), and ``scripts/eco_cells`` takes its cells from that netlist in place
    of eco1's.
