@@ -19,7 +19,7 @@ tcu_eco1,bench_trace_lost_records,0
 tcu_eco1,cell_area_um2,12302.1
 tcu_eco1,core_area_um2,59340.7
 tcu_eco1,die_area_um2,60611.4
-tcu_eco1,eco_cells,109
+tcu_eco1,eco_cells,96
 tcu_eco1,excepted_endpoints,562
 tcu_eco1,exceptions,12
 tcu_eco1,hold_slack_ns,0.00719
@@ -29,7 +29,7 @@ tcu_eco1,power_mw,63.1729
 tcu_eco1,setup_slack_ns,0.022373
 tcu_eco1,synth_cells,71515
 tcu_eco1,timed_endpoints,59526
-tcu_eco1,wire_length_um,968345
+tcu_eco1,wire_length_um,926284
 tcu_eco1_metal,bench_trace_bits_per_cycle,253.65
 tcu_eco1_metal,bench_trace_lost_records,0
 tcu_eco1_metal,cell_area_um2,12160.7
@@ -48,17 +48,17 @@ tcu_eco1_metal,timed_endpoints,59622
 tcu_eco1_metal,wire_length_um,926646
 tcu_eco2,bench_trace_bits_per_cycle,253.65
 tcu_eco2,bench_trace_lost_records,0
-tcu_eco2,cell_area_um2,12329.1
+tcu_eco2,cell_area_um2,12196.6
 tcu_eco2,core_area_um2,59340.7
 tcu_eco2,die_area_um2,60611.4
-tcu_eco2,eco_cells,233
+tcu_eco2,eco_cells,242
 tcu_eco2,excepted_endpoints,562
 tcu_eco2,exceptions,12
-tcu_eco2,hold_slack_ns,0.007193
+tcu_eco2,hold_slack_ns,0.003781
 tcu_eco2,max_delays_ns,0.952
 tcu_eco2,period_ns,0.952
-tcu_eco2,power_mw,63.2132
-tcu_eco2,setup_slack_ns,0.018438
+tcu_eco2,power_mw,62.7366
+tcu_eco2,setup_slack_ns,0.024612
 tcu_eco2,synth_cells,71587
-tcu_eco2,timed_endpoints,59654
-tcu_eco2,wire_length_um,977291
+tcu_eco2,timed_endpoints,59750
+tcu_eco2,wire_length_um,931781
