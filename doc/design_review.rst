@@ -232,7 +232,8 @@ cells and ECO 1 in metal alone) against the records of release 1.1.
      - serious
      - The base takes no pending row for its spares, and eco1_metal's steps come last in ``make signoff``,
        so a miss there leaves base, eco1 and eco2 judged.
-     - ``make signoff`` on the release commit, not yet run (release 1.2 is open)
+     - ``make signoff`` on commit af49a43 (run 017): base, eco1 and eco2 in SIGNOFF PASS with their own
+       checks; eco1_metal's sign-off, last, the one failed step of 25
    * - 30
      - Dense fixed clusters where the late changes land crowd the region that overflowed before and take
        the sites that the all-layer ECOs need.
@@ -241,7 +242,8 @@ cells and ECO 1 in metal alone) against the records of release 1.1.
        gives half its share to the nearest bin outside the region's edge. Only the ECO 1 clusters stand at
        the taps.
      - Congestion by region and the all-layer eco1 and eco2 grafted on the placed base (run 016); the
-       all-layer eco1 on the routed base (run 016, which misses setup); eco2 not yet made again
+       all-layer eco1 and eco2 on the routed base, each in SIGNOFF PASS with 96 and 242 cells added and
+       moved (run 017)
    * - 31
      - The routed repair padded many ``ret_*`` input paths that the final report times at +30 ps or more,
        755 of release 1.1's 2,123 hold buffers.

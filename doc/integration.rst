@@ -120,9 +120,11 @@ Clock insertion delay
 The tile's clock plan must allow for the delay from each clock pin to the block's registers. The mean
 arrival at the registers below is what the port budgets count from. The tree is the same in every
 revision. Release 1.1 gates many more registers, and each gate's subtree adds levels, so the mean
-arrival is 35 ps later on ``core_clk`` and 109 ps later on ``dbg_clk`` at SS than in release 1.0.
+arrival was 35 ps later on ``core_clk`` and 109 ps later on ``dbg_clk`` at SS than in release 1.0.
+In release 1.2 the tree came out a level shallower on each clock, and the mean arrival is 27 ps
+earlier on ``core_clk`` and 31 ps earlier on ``dbg_clk`` at SS than in release 1.1.
 
-.. list-table:: Mean clock arrival at the registers (sign-off runs of release 1.1) and skew at SS (the flow's final clock report)
+.. list-table:: Mean clock arrival at the registers (sign-off run of the base of release 1.2, run 017) and skew at SS (the flow's final clock report)
    :header-rows: 1
 
    * - Clock
@@ -131,18 +133,20 @@ arrival is 35 ps later on ``core_clk`` and 109 ps later on ``dbg_clk`` at SS tha
      - FF
      - Skew at SS
    * - core_clk
-     - 451.0 ps
-     - 338.3 ps
-     - 274.1 ps
-     - 32 ps
+     - 424.0 ps
+     - 318.4 ps
+     - 258.2 ps
+     - 39 ps
    * - dbg_clk
-     - 350.9 ps
-     - 264.3 ps
-     - 215.1 ps
-     - 14 ps
+     - 320.3 ps
+     - 241.2 ps
+     - 196.5 ps
+     - 11 ps
 
-Every register on a port path is within 14.1 ps of its clock's mean at every corner. The SRAM clock pins
-are balanced with the registers that launch their inputs, within 15 ps at SS and FF.
+In functional mode every register on a port path is within 7.6 ps of its clock's mean at every corner
+(sign-off's clocks check, run 017; 14.1 ps in release 1.1). In release 1.1 the SRAM clock pins were
+balanced with the registers that launch their inputs within 15 ps at SS and FF; that figure was not
+measured again for release 1.2.
 
 Power
 -----
@@ -151,10 +155,11 @@ The block's supply pins are its M9 straps, 42 for ``VDD`` and 43 for ``VSS``, 10
 which end 1.071 um inside the north and south edges. The tile's grid joins them at both ends, on the
 north and south edges. The sign-off runs feed every strap of both nets at both ends (the 170 points of
 ``power.sources`` in the sign-off configurations, which ``make power-sources`` lists from the floorplan). Fed there, the block's own static drop on the
-workload is 1.53% of the supply (9.6 mV) on each rail, inside the 2% that the specification gives it, with every
-SRAM macro taken at 1.5 mW. The tile's drop up to those points comes on top. Power on the workload is
-63.1 mW at SS in release 1.1, of which 53.3 mW are the SRAM macros' figure (48.0 mW of it the 1.5 mW that
-the limits state for each of the 32 macros) and 9.8 mW the standard cells.
+workload is 1.52% of the supply (9.6 mV) on each rail in release 1.2 (run 017), inside the 2% that the
+specification gives it, with every SRAM macro taken at 1.5 mW. The tile's drop up to those points comes
+on top. Power on the workload is 62.7 mW at SS in release 1.2, of which 53.3 mW are the SRAM macros'
+figure (48.0 mW of it the 1.5 mW that the limits state for each of the 32 macros) and 9.4 mW the
+standard cells, the spare cells' 0.03 mW among them.
 
 Clocks and resets
 -----------------
@@ -193,8 +198,8 @@ oldest surviving sync line, which ``TRACE_STATUS`` locates.
 Results
 -------
 
-Each revision passed a whole run of the sign-off command with the release bars in release 1.1
-(run 013). The table is written from those runs' reports by ``scripts/results_table``. The frozen
+Each revision passed a whole run of the sign-off command with the release bars in release 1.2
+(run 017). The table is written from those runs' reports by ``scripts/results_table``. The frozen
 figures count the standard cells that each ECO changed against the revision that it starts from, fill
 and taps aside.
 
@@ -210,49 +215,49 @@ and taps aside.
      - PASS, 31 checks passed
      - PASS, 31 checks passed
    * - Setup at SS, func
-     - +23.7 ps
-     - +22.4 ps
-     - +17.6 ps
+     - +25.7 ps
+     - +25.0 ps
+     - +24.6 ps
    * - Setup at SS, shift
-     - +272.9 ps
-     - +272.9 ps
-     - +272.9 ps
+     - +436.5 ps
+     - +436.5 ps
+     - +436.5 ps
    * - Hold at FF, func
-     - +10.3 ps
-     - +7.2 ps
-     - +7.2 ps
+     - +3.8 ps
+     - +3.8 ps
+     - +3.8 ps
    * - Hold at FF, shift
-     - +10.3 ps
-     - +7.2 ps
-     - +7.2 ps
+     - +3.8 ps
+     - +3.8 ps
+     - +3.8 ps
    * - Static IR drop
-     - 1.53%
-     - 1.53%
-     - 1.53%
+     - 1.52%
+     - 1.52%
+     - 1.52%
    * - Power on the workload
-     - 63.1 mW
-     - 63.2 mW
-     - 63.2 mW
+     - 62.7 mW
+     - 62.7 mW
+     - 62.7 mW
    * - Equivalence, netlist to RTL
      - proved
      - proved
      - proved
    * - Cells added
      - n/a
-     - 79
+     - 86
      - 224
    * - Cells moved
      - n/a
-     - 30
-     - 9
+     - 10
+     - 18
    * - Added and moved (limit 300)
      - n/a
-     - 109
-     - 233
+     - 96
+     - 242
    * - Cells resized
      - n/a
-     - 778
-     - 86
+     - 78
+     - 66
    * - Cells removed
      - n/a
      - 0

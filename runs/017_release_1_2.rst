@@ -66,3 +66,96 @@ wires on the taps; without them the mapped logic came out slower and the flow's 
 byte for byte (the same DEF hash), whose sign-off stands at -222.3 ps; the flow's report on it moved
 from -217.2 to -269.1 ps, since it now times the rewired taps on their wires instead of the stand-in
 loads. eco1_metal stays open under its row in ``signoff/pending``.
+
+ECO 1's endpoints, eco1 against eco1_metal
+------------------------------------------
+
+``make eco1-endpoints`` and ``scripts/eco_endpoints.tcl`` on eco1_metal's netlist, each on the
+parasitics of the revision's own sign-off run (791 registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst setup at SS
+     - Worst hold at FF
+   * - Base with spares, before the change
+     - +147.4 ps (``arc_condition[178]``)
+     - +31.1 ps
+   * - eco1, all layers
+     - +36.5 ps (``arc_condition[178]``)
+     - +31.0 ps
+   * - eco1_metal, spares alone
+     - -222.3 ps (``g_counter[0].u_counter/count_low[2]``)
+     - +31.0 ps
+
+Release 1.2: ``make signoff`` on commit af49a43
+-----------------------------------------------
+
+``make signoff`` cloned commit af49a43 beside the working tree, built the base to GDS and ran 25 steps
+with the release bars in 126 minutes: 24 passed. The sign-off runs of base, eco1 and eco2 ended in
+SIGNOFF PASS with 30, 31 and 31 checks passed (the record check among them, against the figures
+recorded above), and the project's own checks passed after each: hand-off views and their self-test,
+the ECO 1 reserve (+147.4 ps, none of 791 registers under 95 ps) and its self-test, floorplan, targets,
+equivalence and scan checks with their self-tests, and each revision's targets, floorplan, scan and
+equivalence checks. The step that failed is eco1_metal's sign-off run: under the release bars its
+listed miss counts, and the run ended in SIGNOFF FAIL with 30 checks passed and slack failed at
+-222.3 ps, as in run 016. eco1_metal's build, hand-off views and own checks passed. The base, eco1 and
+eco2 built in the clone have the same DEF as those built in the working tree for the records above.
+
+``scripts/results_table`` wrote this table from the four runs' reports:
+
+.. include:: 017_results_table.rst
+
+Release 1.1 against release 1.2
+-------------------------------
+
+``scripts/release_table`` wrote the 1.2 column from the base's whole run of that ``make signoff``, its
+``power/instances.tsv``, ``scripts/hold_buffers.tcl`` on the routed database and the flow's final clock
+report. The 1.1 column is that of run 013's table (``013_release_table.rst``); the reports behind it
+were not kept, so the two columns were not written in one call.
+
+.. include:: 017_release_table.rst
+
+The 1.2 figures count the spares. Without them (the spares' rows of ``power/instances.tsv``, 1,145
+cells), standard-cell power on the workload is 9.39 mW (the spares take 0.028 mW), standard-cell area
+12,044 um2 (the spares take 116.5 um2), and no hold buffer is a spare. Against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 013)
+     - 1.2 with spares
+     - 1.2 without spares
+   * - Standard-cell power on the workload at SS
+     - 9.78 mW
+     - 9.41 mW
+     - 9.39 mW
+   * - Standard-cell area
+     - 12,296 um2
+     - 12,161 um2
+     - 12,044 um2
+   * - Hold buffers in the routed base
+     - 2,123
+     - 777
+     - 777
+   * - Setup at SS, func / hold at FF
+     - +23.7 / +10.3 ps
+     - +25.7 / +3.8 ps
+     - same layout
+   * - eco1 / eco2 cells added and moved (limit 300)
+     - 109 / 233
+     - 96 / 242
+     - n/a
+
+Outline, pins, pin order, macro places and the grid's feed points are as released in 1.1: the base's
+abstract and ``pin_order.txt`` did not change, and every revision's hand-off views were built again and
+matched the committed ones (the rebuilt check of each run).
+
+Not run
+-------
+
+The 1.1 column of the release table was not written again from reports. The SRAM clock pins' balance
+against their launching registers, which release 1.1 gave, was not measured again. No metal-only
+ECO 2 was built. The DRC deck judged 129 of the die's 644 windows in each run.

@@ -179,3 +179,14 @@ beside this table.
      - 0 judged (base)
      - 83,098 placed, 1,145 of them spares
      - standard-cell power 9.39 mW without spares, hold buffers 777, cell area 12,044 um2 without spares
+   * - `017 <017_release_1_2.rst>`_
+     - aff570f (RTL of release 1.1); release 1.2 is commit af49a43
+     - ``make signoff``: base, eco1, eco2 and eco1_metal to GDS, hand-off views, whole sign-off with the
+       release bars, own checks
+     - +25.7 / +25.0 / +24.6 (sign-off: base, eco1, eco2); -222.3 (eco1_metal, listed miss)
+     - 0 (base, eco1, eco2)
+     - +3.8 (FF, each)
+     - not recorded
+     - 0 judged (each)
+     - 83,098 placed (base), 1,145 of them spares; eco1 96, eco2 242 added and moved
+     - 24 of 25 steps in 126 minutes; the failed one is eco1_metal's sign-off, its listed miss

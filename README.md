@@ -9,105 +9,103 @@ back trace and status. It is built in ASAP7 at 1.05 GHz as one flat level, `tcu`
 
 ![Layout](doc/layout.png)
 
-*The final layout (458 x 132 um) of the base with spares (commit 84a7b28, run 016) with the routing hidden: the two rows of 16 SRAM macros along the south edge (mirrored macros brighter), the channels between the macro pairs, the logic strip above, the general spare clusters as short strokes where the logic leaves room, and the pin groups with their layers. Drawn by `make overview-picture` (flow/overview_picture.tcl).*
+*The final layout (458 x 132 um) of the base with spares (commit 84a7b28, run 016, the same layout as the base of release 1.2) with the routing hidden: the two rows of 16 SRAM macros along the south edge (mirrored macros brighter), the channels between the macro pairs, the logic strip above, the general spare clusters as short strokes where the logic leaves room, and the pin groups with their layers. Drawn by `make overview-picture` (flow/overview_picture.tcl).*
 
 ## Status
 
-**Release 1.1 is commit aff570f** (run 013). `make signoff` from a clean checkout of that commit built all three revisions with their hand-off views and ended each sign-off run, with the release bars, in **SIGNOFF PASS** (30, 31 and 31 checks passed), with the project's own checks passing after each: 21 of 21 steps in 104 minutes. Release 1.1 takes back the power
-and area that the base of release 1.0 spent on its standard cells, inside the same outline, pins, pin
-order, macro places and grid feed points, and makes ECO 1 and ECO 2 again on the new base by their
-own scripts. Standard-cell power on the workload fell from 16.37 to 9.78 mW, the routed base's hold
-buffers from 5,591 to 2,123 and the standard-cell area from 12,433 to 12,296 um2.
+**Release 1.2 is commit af49a43** (run 017). `make signoff` from a clean checkout of that commit built
+the base with spares, eco1, eco2 and eco1_metal with their hand-off views. The sign-off runs of base,
+eco1 and eco2, with the release bars, ended in **SIGNOFF PASS** (30, 31 and 31 checks passed), and the
+project's own checks passed after each. eco1_metal's run came last and ended in SIGNOFF FAIL, slack
+alone failed (setup at SS -222.3 ps), since the release bars allow no listed miss: 24 of 25 steps
+passed in 126 minutes. The figures in this README come from that run unless a row says otherwise.
 
-**Release 1.0 is commit 6563e90** (run 009). To build either release, check its commit out and run
-`make signoff`, which clones it beside the working tree and builds and signs off its revisions.
+Release 1.2 puts 1,145 spare cells (1.4% of the placed cells) into the base, inside the outline, pins,
+pin order, macro places and grid feed points of release 1.1, makes ECO 1 and ECO 2 again on it by
+their own scripts, and makes ECO 1 again in metal alone, on the spares (eco1_metal). Without the
+spares, the base's standard-cell power on the workload is 9.39 mW (release 1.1: 9.78 mW), its hold
+buffers 777 (2,123) and its standard-cell area 12,044 um2 (12,296); with them 9.41 mW and 12,161 um2.
+eco1_metal misses setup at SS by 222.3 ps after three attempts (run 016): the walk's last open flags
+reach the spares about 600 ps after their clock, and five levels of x1 spares do not fit in the time
+that the state and condition registers leave. It stands in `signoff/pending`, and release 1.2 goes out
+with base, eco1 and eco2 signed off. ECO 2 would not fit in metal alone (run 016).
 
-**Release 1.2 is not made yet.** It puts spare cells into the base and makes ECO 1 again as a
-metal-only revision, eco1_metal (run 016). The base of commit 84a7b28, with its 1,145 spares (1.4% of
-the cells), passed every check of the sign-off command but the record, whose wire length figure
-(4.3% under the recorded one) a routing run with `--record` renewed: setup +25.7 ps at SS, hold +3.8 ps
-at FF, standard-cell power 9.39 mW without the spares (9.41 with them), 777 hold buffers, 12,044 um2
-of standard cells without the spares. The all-layer eco1 misses setup at SS on that base by 25.9 ps in
-the flow's report (10.5 ps on an earlier build), from the open flag of slot 5 through ECO 1's mask into
-the arcs' condition registers, so eco2, which starts from eco1's sign-off, was not made again, and no
-`make signoff` was run. eco1_metal misses setup at SS by 222 ps at sign-off after three attempts and
-stands in `signoff/pending` with its cause: five levels of x1 spares after the walk's last flags do not
-fit in the time that the registers leave. A whole sign-off run of its layout ends in SIGNOFF OPEN: 29
-checks passed, frozen among them (the same cells in the same places, no change on V7 to M9), and slack
-open under that row.
+**Release 1.1 is commit aff570f** (run 013) and **release 1.0 is commit 6563e90** (run 009). To build
+any release, check its commit out and run `make signoff`, which clones it beside the working tree and
+builds and signs off its revisions.
 
-The figures below are release 1.1's, from the sign-off runs of its `make signoff` (run 013);
-`scripts/results_table` writes the first table from their reports.
+Sign-off figures of release 1.2 (`scripts/results_table` on the four runs' reports, run 017):
 
-| Figure | base | eco1 | eco2 |
-|---|---|---|---|
-| Sign-off verdict | PASS, 30 checks passed | PASS, 31 checks passed | PASS, 31 checks passed |
-| Setup at SS, func | +23.7 ps | +22.4 ps | +17.6 ps |
-| Setup at SS, shift | +272.9 ps | +272.9 ps | +272.9 ps |
-| Hold at FF, func | +10.3 ps | +7.2 ps | +7.2 ps |
-| Hold at FF, shift | +10.3 ps | +7.2 ps | +7.2 ps |
-| Static IR drop | 1.53% | 1.53% | 1.53% |
-| Power on the workload | 63.1 mW | 63.2 mW | 63.2 mW |
-| Equivalence, netlist to RTL | proved | proved | proved |
-| Cells added | n/a | 79 | 224 |
-| Cells moved | n/a | 30 | 9 |
-| Added and moved (limit 300) | n/a | 109 | 233 |
-| Cells resized | n/a | 778 | 86 |
-| Cells removed | n/a | 0 | 0 |
+| Figure | base | eco1 | eco2 | eco1_metal |
+|---|---|---|---|---|
+| Sign-off verdict | PASS, 30 checks passed | PASS, 31 checks passed | PASS, 31 checks passed | FAIL, 30 checks passed |
+| Setup at SS, func | +25.7 ps | +25.0 ps | +24.6 ps | -222.3 ps |
+| Setup at SS, shift | +436.5 ps | +436.5 ps | +436.5 ps | +436.5 ps |
+| Hold at FF, func | +3.8 ps | +3.8 ps | +3.8 ps | +3.8 ps |
+| Hold at FF, shift | +3.8 ps | +3.8 ps | +3.8 ps | +3.8 ps |
+| Static IR drop | 1.52% | 1.52% | 1.52% | 1.52% |
+| Power on the workload | 62.7 mW | 62.7 mW | 62.7 mW | 62.7 mW |
+| Equivalence, netlist to RTL | proved | proved | proved | proved |
+| Cells added | n/a | 86 | 224 | 0 |
+| Cells moved | n/a | 10 | 18 | 0 |
+| Added and moved (limit 300) | n/a | 96 | 242 | 0 |
+| Cells resized | n/a | 78 | 66 | 0 |
+| Cells removed | n/a | 0 | 0 | 0 |
 
-Release 1.0 against release 1.1 (`scripts/release_table`; run 013 names the runs behind each column):
+Release 1.1 against release 1.2, base (`scripts/release_table` wrote the 1.2 column from run 017; the
+1.1 column is run 013's table, whose reports were not kept). The 1.2 figures count the spares:
 
-| Figure | 1.0 | 1.1 |
+| Figure | 1.1 | 1.2 |
 |---|---|---|
-| Power on the workload at SS | 69.64 mW | 63.05 mW |
+| Power on the workload at SS | 63.05 mW | 62.69 mW |
 | of which macros | 53.28 mW | 53.28 mW |
-| Standard cells: clock + sequential + combinational | 16.37 mW | 9.78 mW |
-| Clock | 3.96 mW | 2.59 mW |
-| Sequential | 8.43 mW | 3.48 mW |
-| Combinational | 3.98 mW | 3.71 mW |
-| Standard-cell leakage (in the parts above) | 1.324 mW | 1.387 mW |
-| Leakage of SLVT cells | 1.081 mW (12,337 cells) | 1.114 mW (11,549 cells) |
-| Leakage of LVT cells | 0.120 mW (6,982 cells) | 0.146 mW (6,189 cells) |
-| Leakage of RVT cells | 0.123 mW (68,286 cells) | 0.127 mW (66,902 cells) |
-| Standard-cell area | 12,433 um2 | 12,296 um2 |
-| Hold buffers in the routed base | 5,591 | 2,123 |
-| Hold buffers, core_clk, scan links | 3,678 | 334 |
-| Hold buffers, core_clk, functional paths | 1,867 | 1,735 |
-| Hold buffers, dbg_clk, scan links | 42 | 47 |
-| Hold buffers, dbg_clk, functional paths | 4 | 7 |
-| core_clk insertion delay / skew at SS | 411.2 / 19.5 ps | 448.1 / 31.7 ps |
-| core_clk insertion delay / skew at FF | 251.1 / 23.7 ps | 270.5 / 27.1 ps |
-| dbg_clk insertion delay / skew at SS | 241.6 / 6.0 ps | 352.8 / 13.5 ps |
-| dbg_clk insertion delay / skew at FF | 147.4 / 7.4 ps | 215.2 / 12.8 ps |
+| Standard cells: clock + sequential + combinational | 9.78 mW | 9.41 mW |
+| Clock | 2.59 mW | 2.29 mW |
+| Sequential | 3.48 mW | 3.49 mW |
+| Combinational | 3.71 mW | 3.64 mW |
+| Standard-cell leakage (in the parts above) | 1.387 mW | 1.272 mW |
+| Leakage of SLVT cells | 1.114 mW (11,549 cells) | 1.013 mW (11,055 cells) |
+| Leakage of LVT cells | 0.146 mW (6,189 cells) | 0.132 mW (5,634 cells) |
+| Leakage of RVT cells | 0.127 mW (66,902 cells) | 0.127 mW (66,409 cells) |
+| Standard-cell area | 12,296 um2 | 12,161 um2 |
+| Hold buffers in the routed base | 2,123 | 777 |
+| Hold buffers, core_clk, scan links | 334 | 67 |
+| Hold buffers, core_clk, functional paths | 1,735 | 709 |
+| Hold buffers, dbg_clk, scan links | 47 | 0 |
+| Hold buffers, dbg_clk, functional paths | 7 | 1 |
+| core_clk insertion delay / skew at SS | 448.1 / 31.7 ps | 422.0 / 38.5 ps |
+| core_clk insertion delay / skew at FF | 270.5 / 27.1 ps | 255.8 / 35.0 ps |
+| dbg_clk insertion delay / skew at SS | 352.8 / 13.5 ps | 318.4 / 10.8 ps |
+| dbg_clk insertion delay / skew at FF | 215.2 / 12.8 ps | 194.0 / 6.1 ps |
 
-Power on the workload is 63.1 mW at SS, of which 48.0 mW is the 1.5 mW that the limits state for every
-one of the 32 macros, taken on all 32, and 5.3 mW the macro Liberty's own. The standard cells' part,
-which this release changes, is the clock, sequential and combinational rows above; their leakage is
-counted within them.
+Power on the workload is 62.7 mW at SS, of which 48.0 mW is the 1.5 mW that the limits state for every
+one of the 32 macros, taken on all 32, and 5.3 mW the macro Liberty's own. The standard cells' part is
+the clock, sequential and combinational rows above; their leakage is counted within them.
 
-Targets of the specification against the measured results (all three revisions unless a row says):
+Targets of the specification against the measured results (base, eco1 and eco2 of release 1.2 unless a
+row says):
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +23.7 / +22.4 / +17.6 ps, no failing endpoint | sign-off slack, run 013 |
-| Hold 10 ps, at SS and FF | +10.3 / +7.2 / +7.2 ps at FF | sign-off slack, run 013 |
-| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +272.9 ps at SS, base) | sign-off slack, run 013 |
-| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 14.1 ps of the mean | sign-off sdc, slack and clocks, run 013 |
+| Core clock 1.05 GHz, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | setup +25.7 / +25.0 / +24.6 ps, no failing endpoint | sign-off slack, run 017 |
+| Hold 10 ps, at SS and FF | +3.8 ps at FF in each | sign-off slack, run 017 |
+| Debug clock 350 MHz, 85 ps uncertainty; scan shift 100 MHz | met in both modes (shift setup +436.5 ps at SS) | sign-off slack, run 017 |
+| Port budgets: `ret_*` 430 ps, `bp_*` 475 ps, `link_*` 1.14 ns | constrained as stated, met; port registers within 7.6 ps of the mean in functional mode | sign-off sdc, slack and clocks, run 017 |
 | Breakpoint within six core cycles of its group | five cycles, checked every cycle | bench, `+test=sequencer` |
-| One 256-bit line a cycle, no loss at 42 bits a record | 253.65 stored record bits a cycle, 0 lost | bench workload, sign-off goals, run 013 |
-| About 80,000 placed instances, 8 to 28 comparators | 77,788 placed without taps at 8 comparators (base) | run 013 placement |
-| Outline at RTL freeze, die at most 61,000 um2 | 458.1 x 132.3 um, 60,611 um2, as released | sign-off goals, run 013 |
+| One 256-bit line a cycle, no loss at 42 bits a record | 253.65 stored record bits a cycle, 0 lost | bench workload, sign-off goals, run 017 |
+| About 80,000 placed instances, 8 to 28 comparators | 83,098 placed without taps at 8 comparators, 1,145 of them spares (base) | sign-off placement, run 017 |
+| Outline at RTL freeze, die at most 61,000 um2 | 458.1 x 132.3 um, 60,611 um2, as released | sign-off goals, run 017 |
 | Aspect about 3.5, 55% starting utilization | core aspect 3.50; 55.0% at RTL freeze, 54.5% for the gated netlist | `make check-floorplan` |
-| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 013 |
-| Static IR drop 2% per rail, 1.5 mW per macro | 1.53% (9.6 mV) | sign-off ir, run 013 |
-| SLVT at most 25% of cells | 13.6% (base) | `make check-targets`, `make eco1-checks`, `make eco2-checks` |
-| Full scan, chains of at most 800 flops | 24 chains of 559 to 579 flops (eco2: 559 to 603), each flushed | `make check-floorplan`, `make scan-check` |
-| Clock gating on comparators and trace banks | every comparator and bank gated, 143 clock gates in all | `make check-targets` |
-| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 013 |
-| Routed netlist equal to the RTL | proved in functional mode | sign-off equiv and rtl, run 013; `make equiv`, `make eco1-checks`, `make eco2-checks` |
-| ECO 1 reserve: 95 ps on every endpoint it touches (base) | 791 registers, worst +148.0 ps | `make eco1-reserve` on sign-off's parasitics, run 013 |
-| Each ECO adds or moves at most 300 cells | eco1 109, eco2 233 | sign-off frozen and goals, run 013 |
-| Power on the workload | 63.1 / 63.2 / 63.2 mW, of them 9.8 mW standard cells in the base | sign-off power, run 013 |
+| Signals M1 to M7, power M8 and M9 | no signal wire above M7 | sign-off routing, run 017 |
+| Static IR drop 2% per rail, 1.5 mW per macro | 1.52% (9.6 mV) | sign-off ir, run 017 |
+| SLVT at most 25% of cells | 13.3% (base), 13.4% (eco1), 13.6% (eco2) | `make check-targets`, `make eco1-checks`, `make eco2-checks`, run 017 |
+| Full scan, chains of at most 800 flops | 24 chains of 557 to 591 flops (eco2: 557 to 598), each flushed | `make check-floorplan`, `make scan-check`, run 017 |
+| Clock gating on comparators and trace banks | every comparator and bank gated, 143 clock gates in all | `make check-targets`, run 017 |
+| DRC, LVS | 0 markers on the judged rules (129 of 644 windows); LVS passes | sign-off drc and lvs, run 017 |
+| Routed netlist equal to the RTL | proved in functional mode | sign-off equiv and rtl, run 017; `make equiv`, `make eco1-checks`, `make eco2-checks` |
+| ECO 1 reserve: 95 ps on every endpoint it touches (base) | 791 registers, worst +147.4 ps | `make eco1-reserve` on sign-off's parasitics, run 017 |
+| Each ECO adds or moves at most 300 cells | eco1 96, eco2 242, eco1_metal 0 | sign-off frozen and goals, run 017 |
+| Power on the workload | 62.7 mW in each, of them 9.4 mW standard cells in the base | sign-off power, run 017 |
 
 Timing through the SRAM macros at SS and FF, and the SS and FF timing models of the hand-off, rest on the
 macro's typical view, derated by 10%, and are estimates.
@@ -116,25 +114,26 @@ Closed: the specification and interface, the reference model and bench (twelve r
 pass), the whole RTL at 8 comparators, constraints for both modes, the flow from synthesis to GDS, scan
 insertion and its shift check, the clock tree, routing with no overflow or router violation, timing at
 every corner in both modes, the grid with its drop, DRC and LVS, equivalence of the routed netlist to the
-RTL, ECO 1 and ECO 2 as scripts on the routed database with their revisions signed off in release 1.1, the
-hand-off views of every revision (`handoff/`), releases 1.0 and 1.1, the spare cells of the base with the base
-passing the sign-off command (run 016), the hold repair padded to its margin alone (run 015), and CI. Open at
-the sign-off command: eco1_metal's setup at SS (`signoff/pending`); eco1 and eco2 are not yet judged on
-the base with spares.
+RTL, ECO 1 and ECO 2 as scripts on the routed database, the spare cells of the base, the hand-off views of
+every revision (`handoff/`), releases 1.0, 1.1 and 1.2, the hold repair padded to its margin alone (run
+015), and CI. Open at the sign-off command: eco1_metal's setup at SS (`signoff/pending`).
 
-Open and known weaknesses: release 1.2 is open (see Status): the all-layer eco1 misses setup on the base with spares, eco2 was not made again on it, and eco1_metal misses setup by 222 ps. Of the three mutants of the sign-off command's draw that the bench of release 1.1
-let through (run 013), run 014 closes `rtl/tcu_link.sv` line 202 (102), which the `debug_reset` run now
-catches in the draw. `rtl/tcu_counter.sv` line 105 (15) is proved to change no port (`make
-counter-hit-proof`), and `rtl/tcu_packer.sv` line 302 (103) is caught only by runs that preload the
-lost-record count near its top (`make lost-preload`), which the sign-off command's runs cannot do, so the
-sign-off command still lists both as survivors. In release 1.1 eco2's 32 new flops joined the two chains that pass the
-counters' leaves, so chain 2 held 603 flops against 559 to 579 in the others (limit 800). In release 1.1 the
-routed repair padded many `ret_*` input paths beyond what the final report needed. Run 015 gives the
-cause, and the routed repair now pads hold to its margin alone; sign-off hold at FF fell to +3.8 ps
-at an SRAM's write data, where the flow's extraction gives +8.5 ps. The walk of commit
-890aafc is not proved equal to the one before it (run 007 says what was tried). The DRC deck judges a sample
-of windows, so the rest of the die is unchecked by it. The GDS holds the time it was written, so two builds
-of the same layout differ in their hash.
+Open and known weaknesses: eco1_metal misses setup by 222.3 ps (see above); a metal-only ECO 1 would
+need a base that keeps well over the 95 ps reserve at the walk's end. The all-layer eco1 closed on the
+base with spares only after the ECO script read the base's constraints without the stand-in loads on
+the taps (run 017); its ECO 1 endpoints keep +36.5 ps at SS, and its closure moved by 15 ps with an
+unrelated port-buffer change in run 016, so it is not robust. Sign-off hold at FF is +3.8 ps at an SRAM's
+write data in every revision, where the flow's extraction gives +8.5 ps (runs 015 to 017). Of the three
+mutants of the sign-off command's draw that the bench of release 1.1 let through (run 013), run 014
+closes `rtl/tcu_link.sv` line 202 (102), which the `debug_reset` run now catches in the draw.
+`rtl/tcu_counter.sv` line 105 (15) is proved to change no port (`make counter-hit-proof`), and
+`rtl/tcu_packer.sv` line 302 (103) is caught only by runs that preload the lost-record count near its
+top (`make lost-preload`), which the sign-off command's runs cannot do, so the sign-off command still
+lists both as survivors. eco2's new flops join the chains that pass the counters' leaves, so chain 2
+holds 598 flops against 557 to 591 in the others (limit 800). The walk of commit 890aafc is not proved
+equal to the one before it (run 007 says what was tried). The DRC deck judges a sample of windows, so
+the rest of the die is unchecked by it. The GDS holds the time it was written, so two builds of the
+same layout differ in their hash.
 
 This is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -174,7 +173,7 @@ to a folder elsewhere; every result is rebuilt from committed files.
 |---|---|
 | `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and then does the same for eco1_metal, and fails on any failure (commit aff570f, without eco1_metal: 21 of 21 steps passed, 104 minutes; run 013; not run on later commits) |
+| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and then does the same for eco1_metal, and fails on any failure (commit af49a43: 24 of 25 steps passed in 126 minutes, the failed one eco1_metal's sign-off, its listed miss; run 017) |
 | `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
 | `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2` |
 | `make eco1-metal` | ECO 1 on the routed base's spares alone, with every other wire held, into `build/eco1_metal` (`make eco1-metal-checks`, `make eco1-metal-signoff-run`) |
