@@ -184,8 +184,8 @@ to a folder elsewhere; every result is rebuilt from committed files.
 | `make overview-picture` | The picture above, from the final DEF |
 
 `.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
-commit 2b396d2, which builds the base with spares, took 21 minutes on this machine and passed 4 of 4
-steps: unit benches, function checks (bench, mutants and coverage), the benches of eco1 and eco2 on their
-RTL and on the RTL before each change, and the flow and its checks, where the ECO 1 reserve stood at
-+147.4 ps and the routed netlist was proved equal to the RTL. Later commits change documents, records and
-hand-off views only.
+commit 2992698, the README of release 1.2, took 21 minutes on this machine and passed 4 of 4 steps: unit
+benches, function checks (bench, mutants and coverage), the benches of eco1 and eco2 on their RTL and
+on the RTL before each change, and the flow of the base with spares and its checks, where the ECO 1
+reserve stood at +147.4 ps and the routed netlist was proved equal to the RTL. CI builds no ECO
+layout; `make signoff` does.
