@@ -15,7 +15,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $::env(SRAM_LIB)
 
 # Cells kept out of the netlist
 # DFFHQx4 and the asynchronous-reset flop have no scan twin, and scan flops enter only by the
@@ -36,7 +36,12 @@ if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
     set_keep_hierarchy -ports {*}$::env(KEEP_MODULES)
 }
 
-read_rtl -top tcu {*}$rtl_files
+# The derivative selects its trace macro by a define.
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top tcu {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/tcu_func.sdc
 
 # ECO 1 reserve: the registers that ECO 1 changes are built for 95 ps of slack beyond the clock's
