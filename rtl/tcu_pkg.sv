@@ -15,7 +15,13 @@ package tcu_pkg;
     localparam int LINE_NIBBLES = 64;
     localparam int ITEM_NIBBLES = 17;
     localparam int BANKS = 8;
+    // Macros of a bank: four 256x64 macros of one 64-bit slice each, or in the derivative `wide`
+    // (define TCU_WIDE) one 256x256 macro
+`ifdef TCU_WIDE
+    localparam int SLICES = 1;
+`else
     localparam int SLICES = 4;
+`endif
     localparam int BANK_WORDS = 256;
     localparam int LINE_NUMBER_BITS = 11;
     localparam int BACKLOG_NIBBLES = 192;

@@ -1,8 +1,9 @@
 // Trace buffer
-// Line L goes to bank L mod 8 at address L / 8, one 64-bit slice in each of four macros. Writes and
-// reads are registered once beside each slice's macros, and a read is taken only when the line write of
-// the same cycle goes to another bank, so the two never meet in a macro. Each slice selects its read
-// word in its own macro group and registers it in the cycle after the macro read.
+// Line L goes to bank L mod 8 at address L / 8. A bank is four 256x64 macros, one 64-bit slice each,
+// or in the derivative `wide` (define TCU_WIDE) one 256x256 macro. Writes and reads are registered
+// once, and a read is taken only when the line write of the same cycle goes to another bank, so the
+// two never meet in a macro. The read word is selected and registered in the cycle after the macro
+// read, for every bank alike: a read taken in cycle t returns in read_valid at t+3.
 module tcu_trace_buffer
     import tcu_pkg::*;
 (
@@ -22,6 +23,149 @@ module tcu_trace_buffer
     output logic [LINE_BITS-1:0]            read_data
 );
 
+`ifdef TCU_WIDE
+    localparam int BANK_BITS = $clog2(BANKS);
+    localparam int ADDRESS_BITS = $clog2(BANK_WORDS);
+    // Banks 2c and 2c+1 face each other across pin channel c.
+    localparam int CHANNELS = BANKS / 2;
+
+    // The line on line_valid reaches its macro in the next cycle, together with a read taken now.
+    assign read_accept = read_request & ~(line_valid & (line_number[BANK_BITS-1:0] == read_line[BANK_BITS-1:0]));
+
+    // Access registers, the bank and address apart for each channel
+    // Every access reaches its macro at the edge after these registers, with no further stage, so a
+    // write and a read taken in the same cycle go to different banks.
+    logic [CHANNELS-1:0] write_valid;
+    logic [CHANNELS-1:0][BANK_BITS-1:0] write_bank;
+    logic [CHANNELS-1:0][ADDRESS_BITS-1:0] write_address;
+    logic [LINE_BITS-1:0] write_data;
+    logic [CHANNELS-1:0] access_read;
+    logic [CHANNELS-1:0][BANK_BITS-1:0] read_bank;
+    logic [CHANNELS-1:0][ADDRESS_BITS-1:0] read_address;
+    logic [CHANNELS-1:0][BANK_BITS-1:0] channel_select;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_valid <= '0;
+            access_read <= '0;
+        end else begin
+            write_valid <= {CHANNELS{line_valid}};
+            access_read <= {CHANNELS{read_accept}};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            read_bank[channel] <= read_line[BANK_BITS-1:0];
+            read_address[channel] <= read_line[LINE_NUMBER_BITS-1:BANK_BITS];
+            channel_select[channel] <= read_bank[channel];
+        end
+    end
+
+    // Write registers, clocked in the cycle of a line
+    // Between lines they hold the last one, which write_valid keeps from the macros. The one data
+    // register feeds all four channels.
+    logic write_clk;
+
+    tcu_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (line_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            write_bank[channel] <= line_number[BANK_BITS-1:0];
+            write_address[channel] <= line_number[LINE_NUMBER_BITS-1:BANK_BITS];
+        end
+        write_data <= line_data;
+    end
+
+    // Bank clock enables
+    logic [BANKS-1:0] bank_active;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            bank_active <= '0;
+        end else begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                bank_active[bank] <= (line_valid & (line_number[BANK_BITS-1:0] == BANK_BITS'(bank)))
+                                   | (read_accept & (read_line[BANK_BITS-1:0] == BANK_BITS'(bank)));
+            end
+        end
+    end
+
+    // Banks, one macro each
+    logic [BANKS-1:0][LINE_BITS-1:0] bank_read;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        localparam int CHANNEL = bank / 2;
+        logic bank_clock;
+        logic write_hit;
+        logic read_hit;
+
+        tcu_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (bank_active[bank]),
+            .test_enable (scan_en),
+            .gated_clk   (bank_clock)
+        );
+
+        assign write_hit = write_valid[CHANNEL] & (write_bank[CHANNEL] == BANK_BITS'(bank));
+        assign read_hit = access_read[CHANNEL] & (read_bank[CHANNEL] == BANK_BITS'(bank));
+
+        tcu_sram u_sram (
+            .clk        (bank_clock),
+            .enable     (write_hit | read_hit),
+            .write      (write_hit),
+            .address    (write_hit ? write_address[CHANNEL] : read_address[CHANNEL]),
+            .write_data (write_data),
+            .read_data  (bank_read[bank])
+        );
+    end
+
+    // Read merge
+    // Each channel selects its bank, or nothing when the read bank is in another channel, with its
+    // own copy of the bank number; the register merges the four by an OR.
+    logic read_return;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_return <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            read_return <= access_read[0];
+            read_valid <= read_return;
+        end
+    end
+
+    logic [LINE_BITS-1:0] merged_read;
+
+    always_comb begin
+        merged_read = '0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (channel_select[channel][BANK_BITS-1:1] == (BANK_BITS-1)'(channel)) begin
+                merged_read = merged_read
+                            | (channel_select[channel][0] ? bank_read[2 * channel + 1] : bank_read[2 * channel]);
+            end
+        end
+    end
+
+    logic read_clk;
+
+    tcu_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_return),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= merged_read;
+    end
+
+`else
     localparam int SLICE_BITS = LINE_BITS / SLICES;
     localparam int BANK_BITS = $clog2(BANKS);
     localparam int ADDRESS_BITS = $clog2(BANK_WORDS);
@@ -163,5 +307,7 @@ module tcu_trace_buffer
             read_data[slice*SLICE_BITS +: SLICE_BITS] <= channel_low[slice] | channel_high[slice];
         end
     end
+
+`endif
 
 endmodule
