@@ -1,17 +1,43 @@
 # Rila-TCU build
 
-BUILD := build/tcu
+# Configuration: the base, or the derivative with the wide trace-buffer macro (make CONFIG=wide)
+CONFIG ?= base
+ifeq ($(CONFIG),wide)
+LEVEL := tcu_wide
+VARIANT := wide
+DESIGN_JSON := design_wide.json
+FLOW_CONFIGS := flow/config.mk flow/config_wide.mk
+else ifeq ($(CONFIG),base)
+LEVEL := tcu
+VARIANT := base
+DESIGN_JSON := design.json
+FLOW_CONFIGS := flow/config.mk
+else
+$(error CONFIG is base or wide, not $(CONFIG))
+endif
+FLOW_CONFIG := $(lastword $(FLOW_CONFIGS))
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
-RESULTS := $(BUILD)/results/asap7/tcu/base
-REPORTS := $(BUILD)/reports/asap7/tcu/base
-LOGS := $(BUILD)/logs/asap7/tcu/base
+RESULTS := $(BUILD)/results/asap7/tcu/$(VARIANT)
+REPORTS := $(BUILD)/reports/asap7/tcu/$(VARIANT)
+LOGS := $(BUILD)/logs/asap7/tcu/$(VARIANT)
 NETLIST := $(BUILD)/synth/tcu.v
 PYTHON ?= python3
 
+# The trace macro and the RTL's defines, from the configuration's design file
+SRAM_MACRO := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["macros"][0])')
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(f"{k}={v}" for k, v in json.load(open("$(DESIGN_JSON)")).get("defines", {}).items()))')
+export RTL_DEFINES
+
 include tools/tools.mk
 
-# RTL files in the order that design.json gives, else packages first and then every file in rtl/
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+export SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+
+# RTL files in the order that the design file gives, else packages first and then every file in rtl/
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -29,7 +55,7 @@ endef
 all: final
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc \
     constraints/tcu_reserve.tcl
 
 $(STAMPS)/synth: FORCE
@@ -44,7 +70,7 @@ $(NETLIST): $(STAMPS)/synth
 synth: $(NETLIST)
 
 # Floorplan: die, pins, scan swap, macros, taps and power grid
-FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_CONFIGS) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
     constraints/tcu_reserve.tcl tools/tools.mk
 
@@ -60,7 +86,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement: first placement and scan stitch, timing-driven placement, repair, detailed placement
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl
 
 $(STAMPS)/place: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call stamp,$(PLACE_INPUTS))
@@ -71,7 +97,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(RESULTS)/3_place.odb
 
 # Clock tree: trunks, tree, constraints read again with the tree built, repair, detailed placement
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/parasitics.tcl flow/clock_tree.tcl flow/post_cts.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_CONFIGS) flow/parasitics.tcl flow/clock_tree.tcl flow/post_cts.tcl \
     flow/scan_restitch.tcl flow/clock_report.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
     constraints/tcu_reserve.tcl tools/tools.mk
 
@@ -85,7 +111,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # Routing: global route, detailed route with antenna repair and repair on extracted parasitics, fillers
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/parasitics.tcl flow/global_route.tcl tools/tools.mk \
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIGS) flow/parasitics.tcl flow/global_route.tcl tools/tools.mk \
     tools/routed_repair.tcl
 
 $(STAMPS)/route: FORCE | $(RESULTS)/4_cts.odb
@@ -102,7 +128,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 route: $(RESULTS)/5_route.odb
 
 # Leakage recovery: cells with setup slack to spare move to a slower threshold, on the routed wires
-LEAKAGE_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/parasitics.tcl flow/leakage_recovery.tcl tools/tools.mk
+LEAKAGE_INPUTS = $(RESULTS)/5_route.odb $(FLOW_CONFIGS) flow/parasitics.tcl flow/leakage_recovery.tcl tools/tools.mk
 
 $(STAMPS)/leakage: FORCE | $(RESULTS)/5_route.odb
 	$(call stamp,$(LEAKAGE_INPUTS))
@@ -118,7 +144,7 @@ leakage: $(RESULTS)/5_4_leakage.odb
 
 # Final report, DEF and GDS, copied to the paths that the sign-off configuration names. The flow's
 # fill step would copy 5_route.odb, so the database of the leakage stage takes its place.
-FINAL_INPUTS = $(RESULTS)/5_4_leakage.odb flow/config.mk flow/parasitics.tcl flow/final_report.tcl flow/clock_report.tcl \
+FINAL_INPUTS = $(RESULTS)/5_4_leakage.odb $(FLOW_CONFIGS) flow/parasitics.tcl flow/final_report.tcl flow/clock_report.tcl \
     tools/tools.mk
 
 $(STAMPS)/final: FORCE | $(RESULTS)/5_4_leakage.odb
@@ -171,7 +197,7 @@ pin-order: $(BUILD)/pin_order.txt
 
 # Sign-off of slack and electrical rules on the final layout
 slack: $(BUILD)/final.def $(BUILD)/final.gds
-	signoff run signoff/tcu.toml -j 8 --only slack,electrical --out build/signoff_slack
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out build/signoff_slack_$(VARIANT)
 
 # Placed timing at the slow corner, with the endpoints that ECO 1 touches
 $(REPORTS)/placed_timing/summary.txt: $(STAMPS)/place flow/placed_timing.tcl | $(RESULTS)/3_place.odb
@@ -183,7 +209,7 @@ placed-timing: $(REPORTS)/placed_timing/summary.txt
 
 # Global route of the placed design, for overflow
 $(STAMPS)/grt: FORCE | $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb flow/route_check.tcl flow/config.mk)
+	$(call stamp,$(RESULTS)/3_place.odb flow/route_check.tcl $(FLOW_CONFIGS))
 
 ROUTING_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk))
 
@@ -223,11 +249,11 @@ $(BUILD)/power_sources.toml: $(STAMPS)/place | $(RESULTS)/3_place.odb
 power-sources: $(BUILD)/power_sources.toml
 
 early: $(BUILD)/placed.def
-	signoff run signoff/tcu.toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/placed.def
-	$(PYTHON) scripts/check_floorplan --def $(BUILD)/placed.def --netlist $(NETLIST) --settings flow/config.mk
+	$(PYTHON) scripts/check_floorplan --def $(BUILD)/placed.def --netlist $(NETLIST) --settings $(FLOW_CONFIG)
 
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan --selftest tests/cases/floorplan_bad

@@ -47,7 +47,7 @@ foreach clock {core_clk dbg_clk} {
 # Each is held against the mean arrival at the registers whose outputs reach its inputs.
 puts $report "\nSRAM clock pins against the registers that launch their inputs (ps)"
 puts $report [format "%-50s %-6s %8s %8s %8s %6s" macro corner clk launch offset regs]
-set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 if {![llength $macros]} {
     error "clock report: no SRAM found"
 }

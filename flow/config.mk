@@ -29,8 +29,10 @@ export FLOORPLAN_MARGIN = 1.08
 # The core of the outline sized at RTL freeze from these two settings (455.976 x 130.14 um)
 export CORE_SITES = 8444
 export CORE_ROWS = 482
+export TCU_MACRO_ROWS = 2
 export MACRO_CHANNEL = 19
 export MACRO_CHANNEL_DENSITY = 0.5
+export TCU_CHANNEL_BLOCKAGES = 0
 export MACRO_ROW_GAP = 0.27
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

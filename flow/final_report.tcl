@@ -42,7 +42,7 @@ foreach corner {slow fast} {
 }
 
 # Hold at the SRAM pins
-set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] \
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
     -filter "direction == input"]
 with_output_to_variable ends [list report_checks -path_delay min -scenes fast -to $sram_inputs -format end \
     -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]

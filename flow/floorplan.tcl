@@ -47,14 +47,22 @@ set sites $::env(CORE_SITES)
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 
-# The two macro rows and their pin channels must fit with room for the central gap and the logic strip.
-set macro_master [[ord::get_db] findMaster fakeram_256x64]
+# The macro rows and their pin channels must fit with room for the central gap and the logic strip.
+set macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_master [$inst getMaster]
+        incr macros
+    }
+}
+set macro_rows $::env(TCU_MACRO_ROWS)
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set macro_span [expr {8 * (2 * $macro_width + $::env(MACRO_CHANNEL))}]
+set pairs [expr {$macros / (2 * $macro_rows)}]
+set macro_span [expr {$pairs * (2 * $macro_width + $::env(MACRO_CHANNEL))}]
 set central_gap [expr {$core_width - $macro_span}]
-set strip_height [expr {$core_height - 2 * $macro_height}]
-if {$central_gap < $::env(MACRO_CHANNEL) || $strip_height < 2 * $macro_height / 3} {
+set strip_height [expr {$core_height - $macro_rows * $macro_height}]
+if {$central_gap < $::env(MACRO_CHANNEL) || $strip_height < $macro_rows * $macro_height / 3} {
     error "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um leaves a central gap of [format %.2f $central_gap] um and a strip of [format %.2f $strip_height] um"
 }
 

@@ -36,5 +36,11 @@ add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros: their supply pins on M4 reach the M5 straps that cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {0 0 0 0}
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -63,8 +63,12 @@ place_pin_row $link_pins M5 x $link_start $link_pitch 0
 # West edge above the macro rows: scan inputs, clocks and resets, scan outputs, from the top down
 set west_pins [concat [bits scan_in 0 23] [list core_clk core_rst_n test_mode scan_en dbg_rst_n dbg_clk] \
     [bits scan_out 0 23]]
-set macro_master [[ord::get_db] findMaster fakeram_256x64]
-set macro_top [expr {$core_bottom + 2.0 * [$macro_master getHeight] / $dbu}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_master [$inst getMaster]
+    }
+}
+set macro_top [expr {$core_bottom + $::env(TCU_MACRO_ROWS) * double([$macro_master getHeight]) / $dbu}]
 set strip_bottom [expr {$macro_top + $::env(MACRO_ROWS_HALO_Y)}]
 set west_pitch [expr {($core_top - $strip_bottom) / ([llength $west_pins] + 1)}]
 place_pin_row $west_pins M4 y [expr {$core_top - $west_pitch}] [expr {-$west_pitch}] 0

@@ -14,7 +14,7 @@ set macro_left {}
 set macro_right {}
 set macro_top 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
     if {[$box xMax] <= $centre} {

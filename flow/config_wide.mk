@@ -1,0 +1,13 @@
+# OpenROAD-flow-scripts settings of the derivative `wide`: the base's settings, with one 256x256
+# SRAM per trace bank and the floorplan that follows from it.
+include $(PROJECT_DIR)/flow/config.mk
+
+export FLOW_VARIANT = wide
+
+# Libraries: the wide macro in place of the 256x64 one
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# Floorplan: eight macros in one row of four facing pairs along the south edge
+export TCU_MACRO_ROWS = 1
+export MACRO_CHANNEL = 24
