@@ -2,10 +2,14 @@
 
 EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 EQUIV_STAGES ?= $(BUILD)/synth/stages
-EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+# Libraries and command for a trace macro and RTL defines (arguments: macro, defines)
+equiv_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-EQUIV = tools/equiv.sh --threads 6 --wall 1800 $(addprefix --lib ,$(EQUIV_LIBS))
+    $(PLATFORM_DIR)/lib/NLDM/$(1).lib
+equiv_command = tools/equiv.sh --threads 6 --wall 1800 $(addprefix --lib ,$(call equiv_libs,$(1))) \
+    $(addprefix --define ,$(2))
+EQUIV_LIBS = $(call equiv_libs,$(SRAM_MACRO))
+EQUIV = $(call equiv_command,$(SRAM_MACRO),$(RTL_DEFINES))
 
 .PHONY: equiv equiv-selftest
 

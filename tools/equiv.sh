@@ -13,6 +13,7 @@ tools=$(dirname "$(realpath "$0")")
 threads=6
 wall=1800
 libraries=()
+defines=()
 fault=()
 while [[ $# -gt 0 && $1 == --* ]]; do
     case $1 in
@@ -20,10 +21,11 @@ while [[ $# -gt 0 && $1 == --* ]]; do
         --threads) threads=$2; shift 2 ;;
         --wall) wall=$2; shift 2 ;;
         --tie-d) fault=(--tie-d "$2"); shift 2 ;;
+        --define) defines+=(-D "$2"); shift 2 ;;
         *) fail "unknown option $1" ;;
     esac
 done
-[[ $# -ge 4 ]] || fail "usage: equiv.sh [--threads N] [--wall SECONDS] [--tie-d INSTANCE] --lib FILE... WORK NETLIST STAGES RTL_FILE..."
+[[ $# -ge 4 ]] || fail "usage: equiv.sh [--threads N] [--wall SECONDS] [--tie-d INSTANCE] [--define NAME=VALUE]... --lib FILE... WORK NETLIST STAGES RTL_FILE..."
 [[ ${#libraries[@]} -gt 0 ]] || fail "no --lib given"
 netlist=$2
 stages=$3
@@ -43,7 +45,7 @@ library_options=()
 for library in "${libraries[@]}"; do
     library_options+=(--lib "$library")
 done
-gatesyn ref --top tcu "${library_options[@]}" --remove-port scan_out --threads "$threads" \
+gatesyn ref --top tcu "${library_options[@]}" "${defines[@]}" --remove-port scan_out --threads "$threads" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
     || fail "reference not written, see $work/ref.log"
 

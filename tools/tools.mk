@@ -26,9 +26,10 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl \
     ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
 
-# The flow in the build folder of an ECO revision (arguments: folder, revision, netlist)
+# The flow in the build folder of an ECO revision (arguments: folder, revision, netlist, and the
+# settings file when it is not the base's)
 FLOW_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) FLOW_VARIANT=$(2) \
+    DESIGN_CONFIG=$(CURDIR)/$(or $(4),flow/config.mk) WORK_HOME=$(abspath $(1)) FLOW_VARIANT=$(2) \
     OPENROAD_EXE=$(LAYOUT_EXE) PROJECT_DIR=$(CURDIR) TCU_NETLIST=$(abspath $(3)) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # Our own layout scripts (OpenROAD Tcl) run in laypnr, which reads the flow's databases.
