@@ -3,7 +3,8 @@
 // or in the derivative `wide` (define TCU_WIDE) one 256x256 macro. Writes and reads are registered
 // once, and a read is taken only when the line write of the same cycle goes to another bank, so the
 // two never meet in a macro. The read word is selected and registered in the cycle after the macro
-// read, for every bank alike: a read taken in cycle t returns in read_valid at t+3.
+// read, for every bank alike: a read taken in cycle t returns in read_valid at t+3, or at t+4 in
+// the derivative, whose channel words are merged in one more stage.
 module tcu_trace_buffer
     import tcu_pkg::*;
 (
@@ -127,28 +128,21 @@ module tcu_trace_buffer
 
     // Read merge
     // Each channel selects its bank, or nothing when the read bank is in another channel, with its
-    // own copy of the bank number; the register merges the four by an OR.
+    // own copy of the bank number, and registers the word beside its macros in the cycle after the
+    // macro read. The four channel words are merged by an OR into read_data one cycle later for
+    // every bank alike, so a read returns one cycle later than in the base.
     logic read_return;
+    logic read_merge;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             read_return <= 1'b0;
+            read_merge <= 1'b0;
             read_valid <= 1'b0;
         end else begin
             read_return <= access_read[0];
-            read_valid <= read_return;
-        end
-    end
-
-    logic [LINE_BITS-1:0] merged_read;
-
-    always_comb begin
-        merged_read = '0;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            if (channel_select[channel][BANK_BITS-1:1] == (BANK_BITS-1)'(channel)) begin
-                merged_read = merged_read
-                            | (channel_select[channel][0] ? bank_read[2 * channel + 1] : bank_read[2 * channel]);
-            end
+            read_merge <= read_return;
+            read_valid <= read_merge;
         end
     end
 
@@ -161,7 +155,37 @@ module tcu_trace_buffer
         .gated_clk   (read_clk)
     );
 
+    logic [CHANNELS-1:0][LINE_BITS-1:0] channel_read;
+
     always_ff @(posedge read_clk) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (channel_select[channel][BANK_BITS-1:1] == (BANK_BITS-1)'(channel)) begin
+                channel_read[channel] <= channel_select[channel][0] ? bank_read[2 * channel + 1] : bank_read[2 * channel];
+            end else begin
+                channel_read[channel] <= '0;
+            end
+        end
+    end
+
+    logic [LINE_BITS-1:0] merged_read;
+
+    always_comb begin
+        merged_read = '0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            merged_read = merged_read | channel_read[channel];
+        end
+    end
+
+    logic merge_clk;
+
+    tcu_clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (read_merge),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
         read_data <= merged_read;
     end
 
