@@ -445,11 +445,16 @@ run time                                    placement 55 s, clock tree 42 s, glo
 Checks
 ------
 
-``scripts/check_floorplan`` holds the placed DEF, the synthesized netlist and the flow's settings
-to the floorplan and scan targets: starting utilization, aspect ratio, keep-outs, pin sides and
-order, macro orientation and channels, chains, and the routing layers. It prints one line per
-item and fails on any miss. ``make check-floorplan-selftest`` runs it on a deliberately bad case
-in ``tests/cases/floorplan_bad`` and passes only if every expected miss is reported.
+``scripts/check_floorplan`` holds the placed DEF, the synthesized netlist and the flow's settings to
+the floorplan and scan targets: starting utilization, aspect ratio, keep-outs, pin sides and order,
+macro orientation and channels, chains, and the routing layers. It prints one line per item and
+fails on any miss. The settings file is read with the file that it includes, so the derivative
+``wide`` is checked with its own SRAM (the file name of ``SRAM_LEF``), its rows (``TCU_MACRO_ROWS``)
+and 8 banks of as many slices as the SRAM's word takes to fill a 256-bit line. Each macro's side of
+the centre and row follow from its bank and slice as in ``flow/macros.tcl``.
+``make check-floorplan-selftest`` runs it on two deliberately bad cases, ``tests/cases/floorplan_bad``
+(base) and ``tests/cases/floorplan_wide_bad`` (the eight wide macros in place and a buffer in a
+keep-out), and passes only if each reports exactly the misses in its ``expected.txt``.
 
 Equivalence
 -----------
@@ -471,16 +476,21 @@ Target checks
 -------------
 
 ``scripts/check_targets`` holds the final DEF, the routed netlist and ``6_clock_tree.rpt`` to the
-targets that the sign-off command does not measure. SLVT cells may be at most 25% of the logic
-cells (taps, fillers and decaps left out). Every comparator's configuration and match gates clock
-all of its flops and no others, and each trace bank's gate clocks exactly its four SRAMs. The skew
-of each clock, the spread of arrival over its register and SRAM clock pins, is held to 40 ps at SS
-and FF. That is about 4% of the core period, and the debug tree gets the same figure because what
-skew costs it is hold time. The insertion delay itself is not limited, since the port budgets count
-from its mean, but every clock pin stays within 30 ps of that mean, the sign-off bound for registers
-on port paths on ASAP7, so a flop that an ECO adds to any leaf may serve a port. The constraints set
-no slew limit on clock paths, so none is checked. ``make check-targets-selftest`` runs the script on a
-bad case in ``tests/cases/targets_bad`` and passes only if each check misses once.
+targets that the sign-off command does not measure. SLVT cells may be at most 25% of the logic cells
+(taps, fillers and decaps left out). Every comparator's configuration and match gates clock all of
+its flops and no others, and each trace bank's gate clocks exactly the SRAMs of its bank (four in
+the base, one in ``wide``). The SRAM is the netlist's one ``fakeram*`` master unless ``--sram``
+names it, and the bank's slices come from ``rtl/tcu_pkg.sv`` as ``--define`` selects its branches
+(``make check-targets`` passes ``RTL_DEFINES``). The skew of each clock, the spread of arrival over
+its register and SRAM clock pins, is held to 40 ps at SS and FF. That is about 4% of the core
+period, and the debug tree gets the same figure because what skew costs it is hold time. The
+insertion delay itself is not limited, since the port budgets count from its mean, but every clock
+pin stays within 30 ps of that mean, the sign-off bound for registers on port paths on ASAP7, so a
+flop that an ECO adds to any leaf may serve a port. The constraints set no slew limit on clock
+paths, so none is checked. ``make check-targets-selftest`` runs the script on a bad case in
+``tests/cases/targets_bad`` and passes only if each check misses once. The case's ``SLICES`` sits in
+an ``ifdef TCU_WIDE`` branch, but its banks have the base's name form, so the wide name
+``g_bank[B].u_sram`` is not part of the self-test.
 
 ``make scan-check`` follows each of the 24 chains in the routed netlist from ``scan_in`` to
 ``scan_out``, checks it against the chain list that the stitch wrote, and then shifts a marker and a

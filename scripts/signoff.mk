@@ -6,7 +6,8 @@
 # Threshold, clock gating and clock tree targets
 check-targets: $(BUILD)/final.def
 	$(PYTHON) scripts/check_targets --def $(BUILD)/final.def --netlist $(RESULTS)/6_final.v \
-	    --clock-report $(REPORTS)/6_clock_tree.rpt --parameters rtl/tcu.sv rtl/tcu_pkg.sv
+	    --clock-report $(REPORTS)/6_clock_tree.rpt --parameters rtl/tcu.sv rtl/tcu_pkg.sv \
+	    $(foreach define,$(RTL_DEFINES),--define $(define))
 
 check-targets-selftest:
 	$(PYTHON) scripts/check_targets --selftest tests/cases/targets_bad

@@ -6,3 +6,5 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M9
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export TCU_MACRO_ROWS = 2
