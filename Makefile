@@ -16,6 +16,7 @@ else
 $(error CONFIG is base or wide, not $(CONFIG))
 endif
 FLOW_CONFIG := $(lastword $(FLOW_CONFIGS))
+export TCU_ECO1_RESERVE_PS := $(shell sed -n 's/^export TCU_ECO1_RESERVE_PS *= *//p' $(FLOW_CONFIGS))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 BUILD := build/$(LEVEL)
@@ -57,6 +58,8 @@ all: final
 # Synthesis
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc \
     constraints/tcu_reserve.tcl
+# The derivative's settings hold its ECO 1 reserve, which synthesis reads.
+SYNTH_INPUTS += $(filter-out flow/config.mk,$(FLOW_CONFIGS))
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -71,7 +74,7 @@ synth: $(NETLIST)
 
 # Floorplan: die, pins, scan swap, macros, taps and power grid
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_CONFIGS) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
+    flow/macros.tcl flow/trace_region.tcl flow/tapcell.tcl flow/pdn.tcl constraints/tcu_flow.sdc constraints/tcu_interface.sdc \
     constraints/tcu_reserve.tcl tools/tools.mk
 
 $(STAMPS)/floorplan: FORCE | $(NETLIST)
@@ -256,7 +259,7 @@ check-floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan --def $(BUILD)/placed.def --netlist $(NETLIST) --settings $(FLOW_CONFIG)
 
 check-floorplan-selftest:
-	$(PYTHON) scripts/check_floorplan --selftest tests/cases/floorplan_bad
+	$(PYTHON) scripts/check_floorplan --selftest tests/cases/floorplan_bad tests/cases/floorplan_wide_bad
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -9,9 +9,15 @@
 
 set eco1_reserve_ps 95
 
-# The flow and synthesis aim this far beyond it, since ECO 1's stop logic reaches these registers from
+# The derivative keeps 140 ps (TCU_ECO1_RESERVE_PS), since on the base ECO 1 took 111 ps of these
+# registers' slack even after its own repair.
+if {[info exists ::env(TCU_ECO1_RESERVE_PS)] && $::env(TCU_ECO1_RESERVE_PS) ne ""} {
+    set eco1_reserve_ps $::env(TCU_ECO1_RESERVE_PS)
+}
+
+# The flow and synthesis aim 30 ps beyond it, since ECO 1's stop logic reaches these registers from
 # the taps through two gates and their buffers.
-set eco1_aim_ps 125
+set eco1_aim_ps [expr {$eco1_reserve_ps + 30}]
 
 # Register cells by name, in the RTL and in every netlist, since the registers keep their names.
 proc eco1_registers {} {

@@ -8,6 +8,10 @@ export FLOW_VARIANT = wide
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
+# ECO 1 reserve at sign-off (ps), beyond the base's 95
+export TCU_ECO1_RESERVE_PS = 140
+
 # Floorplan: eight macros in one row of four facing pairs along the south edge
 export TCU_MACRO_ROWS = 1
 export MACRO_CHANNEL = 24
+export TCU_TRACE_REGION = 0

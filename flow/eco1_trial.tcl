@@ -1,7 +1,8 @@
 # Trial of the metal-only ECO 1 on the placed base with spares, before the clock tree: the change
 # mapped onto the spare kinds takes spares, the design is routed globally, and setup at ECO 1's
 # endpoints is timed at the slow corner with ideal clocks and no resizing. A second session grafts the
-# all-layer ECO 1 and ECO 2 as new cells on the same placement, to see that they still find sites.
+# all-layer ECO 1, and ECO 2 when its cells are given, as new cells on the same placement, to see that
+# they still find sites and, on the derivative, that ECO 1 closes setup there.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -26,6 +27,13 @@ proc eco1_slacks {file} {
 
 proc route_and_time {stem} {
     global out
+    # With TRIAL_REPAIR, setup is repaired first as after the clock tree, on sign-off's terms and
+    # ideal clocks, so that the trial shows whether the change can close where it was placed.
+    if {[info exists ::env(TRIAL_REPAIR)] && $::env(TRIAL_REPAIR)} {
+        estimate_parasitics -placement
+        repair_timing_helper -setup
+        detailed_placement
+    }
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
     global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $out/${stem}_congestion.rpt
@@ -56,9 +64,11 @@ if {$::env(TRIAL) eq "base"} {
     source $::env(PROJECT_DIR)/flow/eco1_nets.tcl
     source $::env(ECO1_GRAFT)
     eco_graft $eco_cells $eco_ports replaced_net
-    source $::env(PROJECT_DIR)/flow/eco2_nets.tcl
-    source $::env(ECO2_GRAFT)
-    eco_graft $eco_cells $eco_ports replaced_net
+    if {[info exists ::env(ECO2_GRAFT)] && $::env(ECO2_GRAFT) ne ""} {
+        source $::env(PROJECT_DIR)/flow/eco2_nets.tcl
+        source $::env(ECO2_GRAFT)
+        eco_graft $eco_cells $eco_ports replaced_net
+    }
     eco_place
     set worst [route_and_time all_layer]
 }

@@ -62,3 +62,7 @@ foreach inst $macros {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
+
+if {$::env(TCU_TRACE_REGION)} {
+    source $::env(PROJECT_DIR)/flow/trace_region.tcl
+}
