@@ -304,10 +304,17 @@ Unit benches
      - ``tcu_compressor``, ``tcu_packer`` with the clock gate model
      - See below.
    * - ``tests/unit/tb_trace_buffer.sv``
-     - ``tcu_trace_buffer`` with the macro and clock gate models
-     - 5,000 line writes through two wraps and reads near the write pointer, held until taken. The accept
-       rule, read data three cycles after a read is taken, one bank clock edge for each access, and no read
-       waiting more than one cycle.
+     - ``tcu_trace_buffer`` with the macro and clock gate models, on the base and on the derivative
+       ``wide`` (define ``TCU_WIDE``, with the model of the 256x256 macro)
+     - ``random``: 5,000 line writes through two wraps and reads near the write pointer, held until taken.
+       ``rotation``: a line write every cycle, and in each of four rounds a read of every bank at every
+       phase of the bank rotation (the bank that the cycle's write goes to), for each of three kinds of
+       line: the bank's newest line, its next line (which still holds the last wrap's data) and a random
+       one. A read of the bank being written must be refused, and it is held into the next cycle, where it
+       reads the line written the cycle before. Both tests check the accept rule and the read data three
+       cycles after a read is taken, against the contents at the macro access. ``random`` also requires
+       that no read waits more than one cycle, and the whole run checks one bank clock edge for each
+       access. ``+test=random`` or ``+test=rotation`` runs one test.
    * - ``tests/unit/tb_link.sv``
      - ``tcu_link``, ``tcu_config``, ``tcu_reset``, ``tcu_async_fifo``, and a stand-in register unit
      - A host model with random traffic and back-pressure, core resets at each quarter of a debug cycle
@@ -354,7 +361,15 @@ Makefile. The simulator command is set in ``tools/check.mk``.
      - ``tb_trigger`` from ``tests/unit/tb_trigger.f``, seed 1. It must print ``1 passed, 0 failed``, and its
        ``FIGURE`` lines (checks, breakpoints, captured slots, event rises, wraps, chained groups) are shown.
    * - ``make capture-unit``
-     - ``tests/unit/capture_tests.py`` with the simulator of ``tools/check.mk``.
+     - ``tests/unit/capture_tests.py`` with the simulator of ``tools/check.mk``, in ``build/unit/capture``
+       (``UNIT_WORK`` moves ``build/unit``).
+   * - ``make trace-buffer-selftest``
+     - The ``rotation`` test of ``tb_trace_buffer`` on the derivative, first on ``tcu_trace_buffer``, where
+       it must pass, then on three faulty copies of its ``TCU_WIDE`` branch that
+       ``tests/unit/trace_buffer_faults.py`` writes: an accept rule that ignores the bank, a second write
+       stage with none on the read request, and a read merge with one more stage after channels 0 and 1.
+       It passes only if the test fails on each copy with the error that the fault makes (a read taken with
+       the write to its bank, or wrong read data).
    * - ``make counter-hit-proof``
      - The proof that survivor 15 of the sign-off draw changes no output, with its self-test (see
        `Mutants and coverage`_).
@@ -383,9 +398,11 @@ that the bench dumps for each cycle in two independent ways. A cycle-level model
 same line writes, line numbers and data, and the same lost and stored counts, loss flag, flush waiting, next
 line and wrapped flag. A decoder that knows only the trace format must find the captured records in the lines
 in order, with whole groups missing only where overflow items count them, correct sync pointers and at most
-five records after a sync pointer before a full one. It then runs the trace buffer bench, which checks itself.
-Verilator is used unless ``--command`` gives another simulator, ``--seed`` sets the seed (1 by default) and
-``--use FILE=PATH`` runs a changed copy of a source to see the checks fail.
+five records after a sync pointer before a full one. It then runs the trace buffer bench, which checks itself,
+on the base and on the derivative ``wide``. Verilator is used unless ``--command`` gives another simulator,
+``--seed`` sets the seed (1 by default), ``--trace-buffer-test`` picks one test of the trace buffer bench and
+``--use FILE=PATH`` runs a changed copy of a source to see the checks fail. A Verilator build is redone
+whenever its command or a source changes.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +443,9 @@ Verilator is used unless ``--command`` gives another simulator, ``--seed`` sets 
    * - ``trace_buffer``
      - ``tb_trace_buffer``
      - its own checks
+   * - ``trace_buffer_wide``
+     - ``tb_trace_buffer`` on the derivative ``wide``
+     - its own checks, and banks of one macro
 
 All tests must also end with flush waiting at 0. The runner prints a line for each test and closes with
 ``N passed, M failed``, and it fails if any test failed.

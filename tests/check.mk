@@ -1,19 +1,51 @@
 # Checks that CI runs, included from the top Makefile. scripts/run_checks runs each named step,
 # keeps its log under build/check and ends with the count of passed and failed steps.
 
-.PHONY: check unit trigger-unit capture-unit function-check flow-check layout-check
+.PHONY: check unit trigger-unit capture-unit trace-buffer-selftest function-check flow-check layout-check
 
 # Unit benches
+UNIT_WORK ?= build/unit
+
 trigger-unit: simulator-set
-	@mkdir -p build/unit
-	$(SIMULATE) -f tests/unit/tb_trigger.f --top tb_trigger --seed 1 > build/unit/trigger.log 2>&1; \
-	    grep -qx "1 passed, 0 failed" build/unit/trigger.log || { tail -20 build/unit/trigger.log; exit 1; }
-	@grep "^FIGURE" build/unit/trigger.log
+	@mkdir -p $(UNIT_WORK)
+	$(SIMULATE) -f tests/unit/tb_trigger.f --top tb_trigger --seed 1 > $(UNIT_WORK)/trigger.log 2>&1; \
+	    grep -qx "1 passed, 0 failed" $(UNIT_WORK)/trigger.log || { tail -20 $(UNIT_WORK)/trigger.log; exit 1; }
+	@grep "^FIGURE" $(UNIT_WORK)/trigger.log
 
+# The capture tests and the trace buffer bench, on the base and on the derivative `wide`
 capture-unit:
-	$(PYTHON) tests/unit/capture_tests.py $(CAPTURE_SIMULATOR)
+	$(PYTHON) tests/unit/capture_tests.py $(CAPTURE_SIMULATOR) --work $(UNIT_WORK)/capture
 
-unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit survivor-checks
+# The rotation test of the trace buffer bench must fail on each faulty copy of the derivative's trace
+# buffer, with the error that the fault makes: an accept rule that ignores the bank (a read taken with
+# the write to its bank), a write stage with no stage on the read request, and a read merge with one
+# more stage after channels 0 and 1 (both wrong read data). The test must first pass on the design itself.
+TRACE_BUFFER_BAD = $(UNIT_WORK)/trace_buffer_bad
+TRACE_BUFFER_FAULTS = accept_any_bank write_stage merge_stage
+TRACE_BUFFER_RTL ?= rtl/tcu_trace_buffer.sv
+
+trace-buffer-selftest:
+	@mkdir -p $(TRACE_BUFFER_BAD)
+	@$(PYTHON) tests/unit/capture_tests.py trace_buffer_wide --trace-buffer-test rotation $(CAPTURE_SIMULATOR) \
+	    --work $(TRACE_BUFFER_BAD)/design --use rtl/tcu_trace_buffer.sv=$(TRACE_BUFFER_RTL) \
+	    > $(TRACE_BUFFER_BAD)/design.log 2>&1 \
+	    || { tail -20 $(TRACE_BUFFER_BAD)/design.log; \
+	    echo "trace-buffer-selftest: the rotation test fails on the design"; exit 1; }
+	@for fault in $(TRACE_BUFFER_FAULTS); do \
+	    copy=$(TRACE_BUFFER_BAD)/tcu_trace_buffer_$$fault.sv; log=$(TRACE_BUFFER_BAD)/$$fault.log; \
+	    case $$fault in accept_any_bank) error="read_accept 1 for bank";; *) error="taken with the write to bank";; esac; \
+	    $(PYTHON) tests/unit/trace_buffer_faults.py $$fault $(TRACE_BUFFER_RTL) $$copy || exit 1; \
+	    $(PYTHON) tests/unit/capture_tests.py trace_buffer_wide --trace-buffer-test rotation $(CAPTURE_SIMULATOR) \
+	        --work $(TRACE_BUFFER_BAD)/$$fault --use rtl/tcu_trace_buffer.sv=$$copy > $$log 2>&1; \
+	    if grep -q "^FAIL trace_buffer_wide: rotation: " $$log && grep -q "^    ERROR: rotation, .*$$error" $$log; then \
+	        echo "trace-buffer-selftest: the rotation test fails on $$fault, as it should"; \
+	    else \
+	        tail -20 $$log; echo "trace-buffer-selftest: the rotation test did not fail on $$fault with '$$error'"; \
+	        exit 1; \
+	    fi; \
+	done
+
+unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit trace-buffer-selftest survivor-checks
 
 # Function checks of the sign-off command: bench, mutants and coverage on the RTL
 function-check:

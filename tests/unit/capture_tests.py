@@ -6,11 +6,13 @@ independent ways: a cycle-level model of the packer must give the same line writ
 decoder that knows only the trace format must find the captured records in the lines, with whole groups
 missing only where overflow items count them. The trace buffer bench checks itself.
 
-Verilator is used unless --command gives another simulator's command line, to which the sources, the
-option naming the top module and the bench's plusargs are added.
+Verilator is used unless --command gives another simulator's command line, to which the defines, the
+sources, the option naming the top module and the bench's plusargs are added. The trace buffer bench runs
+on the base (trace_buffer) and on the derivative `wide` (trace_buffer_wide, define TCU_WIDE).
 """
 
 import argparse
+import hashlib
 import os
 import random
 import shlex
@@ -32,6 +34,15 @@ BENCHES = {
                    "rtl/tcu_packer.sv", "tests/unit/tb_capture.sv"],
     "tb_trace_buffer": ["rtl/tcu_pkg.sv", "rtl/tcu_sram.sv", "rtl/tcu_clock_gate.sv", "tb/cells/fakeram_256x64.sv",
                         "tb/cells/ICGx1_ASAP7_75t_R.sv", "rtl/tcu_trace_buffer.sv", "tests/unit/tb_trace_buffer.sv"],
+    "tb_trace_buffer_wide": ["rtl/tcu_pkg.sv", "rtl/tcu_sram.sv", "rtl/tcu_clock_gate.sv",
+                             "tb/cells/fakeram7_256x256.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "rtl/tcu_trace_buffer.sv",
+                             "tests/unit/tb_trace_buffer.sv"],
+}
+
+# Trace buffer runs: bench, top module, defines and macros a bank
+TRACE_BUFFERS = {
+    "trace_buffer": ("tb_trace_buffer", "tb_trace_buffer", [], 4),
+    "trace_buffer_wide": ("tb_trace_buffer_wide", "tb_trace_buffer", ["-DTCU_WIDE"], 1),
 }
 
 # Codes by item length
@@ -570,22 +581,35 @@ def parse_row(text):
             "loss_flag": loss_flag, "flush_waiting": flush_waiting}
 
 
-def run_bench(top, sources, args, command, work):
-    """Runs a bench and returns its printed output."""
+def run_bench(top, sources, args, command, work, name=None, defines=(), failing=False):
+    """Runs a bench and returns its printed output. A run that ends with an error status raises, unless
+    failing allows it and the output is returned for the bench's own lines."""
     if command:
-        line = shlex.split(command) + ["--top", top] + sources + args
+        line = shlex.split(command) + list(defines) + ["--top", top] + sources + args
     else:
-        build = os.path.join(work, "verilator_" + top)
+        build = os.path.join(work, "verilator_" + (name or top))
         binary = os.path.join(build, "V" + top)
-        if not os.path.exists(binary):
-            compile_line = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "-Wno-fatal", "-Wno-lint",
-                            "--top-module", top, "--Mdir", build] + sources
+        compile_line = ["verilator", "--binary", "--timing", "-j", "2", "-O2", "-Wno-fatal", "-Wno-lint",
+                        "--top-module", top, "--Mdir", build] + list(defines) + sources
+        # The build is redone when the command or a source changes, so that --use never runs an old binary.
+        digest = hashlib.sha256(" ".join(compile_line).encode())
+        for source in sources:
+            with open(os.path.join(ROOT, source), "rb") as text:
+                digest.update(text.read())
+        stamp = os.path.join(build, "sources.sha256")
+        current = None
+        if os.path.exists(binary) and os.path.exists(stamp):
+            with open(stamp) as saved:
+                current = saved.read().strip()
+        if current != digest.hexdigest():
             result = subprocess.run(compile_line, cwd=ROOT, capture_output=True, text=True)
             if result.returncode != 0:
                 raise RuntimeError("verilator build failed:\n" + result.stdout[-3000:] + result.stderr[-3000:])
+            with open(stamp, "w") as saved:
+                saved.write(digest.hexdigest() + "\n")
         line = [binary] + args
     result = subprocess.run(line, cwd=ROOT, capture_output=True, text=True)
-    if result.returncode != 0:
+    if result.returncode != 0 and not failing:
         raise RuntimeError("simulation failed:\n" + result.stdout[-3000:] + result.stderr[-3000:])
     return result.stdout
 
@@ -608,14 +632,25 @@ def simulate(name, stimulus, command, work, sources):
     return table
 
 
-def trace_buffer(command, work, sources):
-    """The trace buffer bench checks itself and closes with its own count line."""
+def trace_buffer(name, command, work, benches, test):
+    """The trace buffer bench checks itself, prints a line for each of its tests and closes with BENCH PASS.
+    It also prints the macros of a bank, which tells that the configuration's define took effect."""
+    bench, top, defines, slices = TRACE_BUFFERS[name]
     os.makedirs(work, exist_ok=True)
-    output = run_bench("tb_trace_buffer", sources, [], command, work)
-    summary = [line for line in output.splitlines() if line.startswith("trace buffer:")]
-    if "1 passed, 0 failed" not in output.splitlines() or not summary:
-        return [line for line in output.splitlines() if "rror" in line][:10] or ["no result line"], "failed"
-    return [], summary[0][len("trace buffer: "):]
+    output = run_bench(top, benches[bench], ["+test=" + test], command, work, bench, defines,
+                       failing=True).splitlines()
+    names = ["random", "rotation"] if test == "all" else [test]
+    tests = [line for line in output if line.split(":")[0] in names]
+    summary = "; ".join(tests) or "did not run"
+    errors = []
+    if "trace buffer: banks of %d macros" % slices not in output:
+        errors.append("the bench does not report banks of %d macros" % slices)
+    if len(tests) != len(names):
+        errors.append("%d of the %d test lines" % (len(tests), len(names)))
+    if [line for line in output if line.startswith("BENCH")] != ["BENCH PASS"]:
+        errors += [line for line in output if "error:" in line.lower() or line.startswith("BENCH")][:10] \
+            or ["no result line"]
+    return errors, summary
 
 
 def check(name, stimulus, table, expect):
@@ -768,9 +803,11 @@ def check(name, stimulus, table, expect):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("tests", nargs="*", default=list(TESTS) + ["trace_buffer"])
+    parser.add_argument("tests", nargs="*", default=list(TESTS) + list(TRACE_BUFFERS))
     parser.add_argument("--command", help="simulator command line to run instead of Verilator")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trace-buffer-test", default="all", choices=["all", "random", "rotation"],
+                        help="the test that the trace buffer bench runs")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "unit", "capture"))
     parser.add_argument("--use", action="append", default=[], metavar="FILE=PATH",
                         help="simulate PATH in place of the source FILE, to see the checks fail on a changed design")
@@ -790,8 +827,9 @@ def main():
     missed = 0
     for name in options.tests:
         try:
-            if name == "trace_buffer":
-                errors, summary = trace_buffer(options.command, options.work, benches["tb_trace_buffer"])
+            if name in TRACE_BUFFERS:
+                errors, summary = trace_buffer(name, options.command, options.work, benches,
+                                               options.trace_buffer_test)
             elif name in TESTS:
                 generator, expect = TESTS[name]
                 stimulus = Stimulus(options.seed)
