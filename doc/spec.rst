@@ -472,6 +472,75 @@ inside its own group: a 4:1 selection in each channel and a 2:1 at the channel t
 wires of the selected line reach the centre, and each 64-bit quarter of the write bus travels only to its
 own group. Every bank has a clock gate, opened for the cycle of a write or read of that bank.
 
+Derivative with the wide trace-buffer macro
+-------------------------------------------
+
+The derivative ``wide`` is the same block to the core tile: the same top module, ports, function,
+outline, pin places and order, grid feed points and targets. Each trace bank is one 256x256
+single-port macro (``fakeram7_256x256``, 33.25 x 84.0 um) in place of four 256x64 macros. The RTL
+selects it by the define ``TCU_WIDE``, which the derivative's design file sets, in ``tcu_pkg``
+(``SLICES`` = 1), ``tcu_sram`` and ``tcu_trace_buffer``. The base's netlist does not change.
+
+The macro's 523 signal pins all stand on one 84 um edge on M4 at a 0.144 um pitch: ``rd_out`` in the
+lower 36.8 um, ``wd_in`` in the next 36.8 um, then the address, ``we_in``, ``ce_in`` and ``clk``. Every
+macro therefore needs all 256 write bits, and every macro's 256 read bits must be merged into the
+returned line, so the slice groups of the base do not carry over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base
+     - ``wide``
+   * - Bank
+     - 4 x ``fakeram_256x64``, one 64-bit slice each
+     - 1 x ``fakeram7_256x256``
+   * - Macros
+     - 32, two rows of 16 along the south edge
+     - 8, one row along the south edge
+   * - Pin channel
+     - 19 um, two macro edges of 139 pins in each row
+     - 36 um, two macro edges of 523 pins
+   * - Write bus
+     - each 64-bit quarter to its own group
+     - one 256-bit register to all four channels
+   * - Read merge
+     - 4:1 and 2:1 inside each slice group, one register
+     - 2:1 and a register in each channel, then an OR of the four into one register
+   * - Read latency (``read_accept`` to ``read_valid``)
+     - 3 cycles
+     - 4 cycles
+   * - Macro power for the static drop
+     - 1.5 mW a macro, 48 mW on 32
+     - 6.0 mW a macro, 48 mW on 8
+
+Banks 2c and 2c+1 face each other across pin channel c (west macro mirrored, east macro unturned),
+so a line write touches one channel at a time. Channels 0 and 1 stand west and channels 2 and 3 east
+of the central gap, which keeps the link logic under the link pins. Each pair is 2 x 33.25 + 36 =
+102.5 um wide, so the four take 410.0 um of the 455.98 um core and leave a central gap of 45.98 um,
+which the link pin row (68 pins at 0.48 um, 32.6 um) needs. The logic strip above the macro row is
+130.14 - 84.0 = 46.14 um high, as in the base.
+
+The access registers are kept once for each channel (the bank, address, valid and read copies),
+and one write data register feeds every channel. Every access reaches its macro at the edge after
+these registers, with no further stage, so the accept rule of the base holds unchanged: a read is
+refused only in the cycle in which the line write goes to its bank. Each channel selects the bank
+that it reads and registers the 256 bits beside its macros in the cycle after the macro read, since a
+macro drives new read data after every clocked access, writes included. The four channel words are
+merged by an OR into ``read_data`` one stage later for every bank alike, with ``read_valid`` delayed to
+match, so a read accepted in cycle t returns in cycle t+4. The configuration unit waits for
+``read_valid``, so the response words and their order at the link do not change. No path from
+``rd_out`` takes a multicycle exception.
+
+The channel registers are clocked through ``u_read_gate``, open in the cycle of a read's return from
+the macros, and ``read_data`` through ``u_merge_gate``, open in the cycle after. Each bank keeps its
+own gate, ``g_bank[*].u_clock_gate``.
+
+With one merge stage, as in the base, the read paths of the far channels crossed the macro row into
+the strip and the strip's logic lost its timing at placement (run 018). The channel registers cost
+1,024 flops and one cycle of read latency.
+
 Floorplan
 ---------
 

@@ -219,13 +219,13 @@ $(1)-checks: build/$(1)/final.gds
 	    $$(foreach define,$$($(1)_DEFINES),--define $$(define))
 	$$(PYTHON) scripts/check_floorplan --def build/$(1)/final.def --netlist build/$$($$($(1)_CONFIG)_LEVEL)/synth/tcu.v \
 	    --settings $$($(1)_FLOW_CONFIG)
-	$$(MAKE) --no-print-directory scan-check SCAN_BUILD=build/$(1)/scan SCAN_CHAIN_LIST=$$($(1)_RESULTS)/scan_chains.txt \
+	$$(MAKE) --no-print-directory CONFIG=$$($(1)_CONFIG) scan-check SCAN_BUILD=build/$(1)/scan SCAN_CHAIN_LIST=$$($(1)_RESULTS)/scan_chains.txt \
 	    SCAN_NETLIST=build/$(1)/final.v
 	$$($(1)_EQUIV) build/$(1)/equiv build/$(1)/final.v build/$(1)/synth/stages $$($(1)_RTL)
 
 # The sign-off command on the revision's layout
 $(1)-signoff-run: build/$(1)/final.gds
-	@status=0; signoff run $$($(1)_SIGNOFF_CONFIG) -j 8 $$(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
+	@status=0; $$(SIGNOFF_ONE_AT_A_TIME) signoff run $$($(1)_SIGNOFF_CONFIG) -j 8 $$(SIGNOFF_FLAGS) > build/signoff_$(1).log 2>&1 || status=$$$$?; \
 	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_$(1).log; \
 	verdict=$$$$(grep '^SIGNOFF ' build/signoff_$(1).log | tail -1); \
 	echo "$$$${verdict:-no verdict from the sign-off command, exit $$$$status}"; \

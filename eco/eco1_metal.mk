@@ -101,7 +101,7 @@ eco1-metal-checks: $(ECO1_METAL)/final.gds
 
 # The sign-off command on the revision's layout
 eco1-metal-signoff-run: $(ECO1_METAL)/final.gds
-	@status=0; signoff run $(eco1_metal_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) > build/signoff_eco1_metal.log 2>&1 || status=$$?; \
+	@status=0; $(SIGNOFF_ONE_AT_A_TIME) signoff run $(eco1_metal_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) > build/signoff_eco1_metal.log 2>&1 || status=$$?; \
 	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_eco1_metal.log; \
 	verdict=$$(grep '^SIGNOFF ' build/signoff_eco1_metal.log | tail -1); \
 	echo "$${verdict:-no verdict from the sign-off command, exit $$status}"; \

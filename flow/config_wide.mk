@@ -13,5 +13,5 @@ export TCU_ECO1_RESERVE_PS = 140
 
 # Floorplan: eight macros in one row of four facing pairs along the south edge
 export TCU_MACRO_ROWS = 1
-export MACRO_CHANNEL = 24
+export MACRO_CHANNEL = 36
 export TCU_TRACE_REGION = 0

@@ -1,7 +1,8 @@
 # Sign-off of the committed design and the targets that the sign-off command does not measure
 
 .PHONY: check-targets check-targets-selftest signoff signoff-run eco1-reserve eco1-reserve-selftest \
-    handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal handoff-selftest
+    handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal handoff-wide \
+    handoff-wide_eco1 handoff-wide_eco2 handoff-selftest
 
 # Threshold, clock gating and clock tree targets
 check-targets: $(BUILD)/final.def
@@ -13,8 +14,9 @@ check-targets-selftest:
 	$(PYTHON) scripts/check_targets --selftest tests/cases/targets_bad
 
 # ECO 1 reserve: setup slack at SS at every register that ECO 1 changes, on the parasitics that the
-# sign-off command extracted from the routed layout (its run of this tree, signoff-run)
-SIGNOFF_OUT ?= build/signoff/tcu
+# sign-off command extracted from the routed layout (its run of this tree, signoff-run), against the
+# configuration's reserve (95 ps, the derivative's 140 ps)
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 ECO1_RESERVE = LIBS="$(EQUIV_LIBS)" NETLIST=$(RESULTS)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
     sta -no_init -no_splash -exit scripts/eco1_reserve.tcl
 
@@ -35,10 +37,14 @@ eco1-reserve-selftest: $(BUILD)/final.def
 # signoff/pending; a release run allows none.
 SIGNOFF_FLAGS ?=
 
+# A whole run of the sign-off command takes most of the machine's memory, so runs of both designs
+# wait for each other.
+SIGNOFF_ONE_AT_A_TIME = flock build/signoff.lock
+
 signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
-	@status=0; signoff run signoff/tcu.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_run.log 2>&1 || status=$$?; \
-	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_run.log; \
-	verdict=$$(grep '^SIGNOFF ' build/signoff_run.log | tail -1); \
+	@status=0; $(SIGNOFF_ONE_AT_A_TIME) signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) > build/signoff_run_$(VARIANT).log 2>&1 || status=$$?; \
+	grep -E '^\S+ +\S+ +[0-9]+ of [0-9]+ items' build/signoff_run_$(VARIANT).log; \
+	verdict=$$(grep '^SIGNOFF ' build/signoff_run_$(VARIANT).log | tail -1); \
 	echo "$${verdict:-no verdict from the sign-off command, exit $$status}"; \
 	case "$$verdict" in \
 	    "SIGNOFF PASS"*) ;; \
@@ -54,6 +60,9 @@ HANDOFF_CONFIG_base = signoff/tcu.toml
 HANDOFF_CONFIG_eco1 = signoff/tcu_eco1.toml
 HANDOFF_CONFIG_eco2 = signoff/tcu_eco2.toml
 HANDOFF_CONFIG_eco1_metal = signoff/tcu_eco1_metal.toml
+HANDOFF_CONFIG_wide = signoff/tcu_wide.toml
+HANDOFF_CONFIG_wide_eco1 = signoff/tcu_wide_eco1.toml
+HANDOFF_CONFIG_wide_eco2 = signoff/tcu_wide_eco2.toml
 HANDOFF_PARASITICS = build/signoff_views/$(REVISION)
 
 handoff-parasitics:
@@ -62,12 +71,12 @@ handoff-parasitics:
 	    && test -f $(HANDOFF_PARASITICS)/parasitics/SS.spef && test -f $(HANDOFF_PARASITICS)/parasitics/FF.spef; then \
 	    echo "handoff-parasitics: $(HANDOFF_PARASITICS) belongs to $(HANDOFF_DEF)"; \
 	else \
-	    signoff run $(HANDOFF_CONFIG_$(REVISION)) -j 8 --only parasitics --out $(HANDOFF_PARASITICS) \
+	    $(SIGNOFF_ONE_AT_A_TIME) signoff run $(HANDOFF_CONFIG_$(REVISION)) -j 8 --only parasitics --out $(HANDOFF_PARASITICS) \
 	        > build/signoff_views_$(REVISION).log 2>&1 || { tail -5 build/signoff_views_$(REVISION).log; exit 1; }; \
 	    grep -E '^(PASS|FAIL) ' build/signoff_views_$(REVISION).log; \
 	fi
 
-handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal:
+handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal handoff-wide handoff-wide_eco1 handoff-wide_eco2:
 	$(MAKE) --no-print-directory handoff REVISION=$(patsubst handoff-%,%,$@)
 
 # The views' check must fail on an abstract whose pin bp_req has another name, and on a sign-off
@@ -96,18 +105,29 @@ handoff-selftest:
 	else cat $(HANDOFF_SELFTEST)/inputs.txt; echo "handoff-selftest: the inputs' check did not fail (exit $$status)"; exit 1; fi
 
 # Whole sign-off
-# A fresh checkout of the committed design is built to GDS with its hand-off views, and the sign-off
-# command (with the release bars), our own checks and their self-tests run there, each logged under build/signoff_steps of the
-# checkout. Then ECO 1 and ECO 2 are made on the routed databases, each with its views, its sign-off
-# run and own checks, and last the metal-only ECO 1 on the base's spares, whose steps come after the
-# other three revisions' so that a miss there leaves them judged.
+# A fresh checkout of the committed design builds both designs to GDS side by side. In it, the base's
+# steps and the derivative's run as two lists at once, each logged under build/signoff_steps/DESIGN of
+# the checkout: the hand-off views, the sign-off command with the release bars, our own checks and their
+# self-tests, then ECO 1 and ECO 2 on the routed databases, each with its views, sign-off run and own
+# checks. The base's list ends with the metal-only ECO 1 on its spares, whose steps come after the other
+# revisions' so that a miss there leaves them judged. The sign-off runs themselves take turns.
 # The sign-off command compares the project with files at a path relative to its parent folder,
 # so the checkout stands beside this one.
 SIGNOFF_CHECKOUT ?= $(abspath ../$(notdir $(CURDIR))-signoff)
-SIGNOFF_STEPS = handoff-base handoff-selftest signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
-    check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest \
+SIGNOFF_CHECKS = signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
+    check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest
+SIGNOFF_STEPS_base = handoff-base handoff-selftest $(SIGNOFF_CHECKS) \
     eco1 handoff-eco1 eco1-signoff-run eco1-checks eco2 handoff-eco2 eco2-signoff-run eco2-checks \
     eco1-metal handoff-eco1_metal eco1-metal-signoff-run eco1-metal-checks
+SIGNOFF_STEPS_wide = handoff-wide $(SIGNOFF_CHECKS) \
+    wide_eco1 handoff-wide_eco1 wide_eco1-signoff-run wide_eco1-checks \
+    wide_eco2 handoff-wide_eco2 wide_eco2-signoff-run wide_eco2-checks
+
+signoff_steps = scripts/run_checks build/signoff_steps/$(1) \
+    $(foreach step,$(SIGNOFF_STEPS_$(1)),$(step):"$(MAKE) --no-print-directory CONFIG=$(1) SIGNOFF_FLAGS=--release $(step)")
+
+signoff-build-base signoff-build-wide:
+	$(MAKE) --no-print-directory -j 1 CONFIG=$(patsubst signoff-build-%,%,$@) final placed-def
 
 signoff:
 	@if [ "$(SIGNOFF_CHECKOUT)" = "$(CURDIR)" ]; then echo "signoff: SIGNOFF_CHECKOUT is this tree"; exit 1; fi
@@ -116,6 +136,10 @@ signoff:
 	@echo "signoff: commit $$(git -C $(SIGNOFF_CHECKOUT) log -1 --format='%h %s')"
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
 	    echo "signoff: the changes not committed in $(CURDIR) are left out"; fi
-	$(MAKE) --no-print-directory -C $(SIGNOFF_CHECKOUT) final placed-def
-	cd $(SIGNOFF_CHECKOUT) && scripts/run_checks build/signoff_steps \
-	    $(foreach step,$(SIGNOFF_STEPS),$(step):"$(MAKE) --no-print-directory SIGNOFF_FLAGS=--release $(step)")
+	$(MAKE) --no-print-directory -C $(SIGNOFF_CHECKOUT) -j 2 signoff-build-base signoff-build-wide
+	cd $(SIGNOFF_CHECKOUT) && mkdir -p build/signoff_steps && \
+	    { $(call signoff_steps,base) > build/signoff_steps/base.log 2>&1 & base=$$!; \
+	      $(call signoff_steps,wide) > build/signoff_steps/wide.log 2>&1 & wide=$$!; \
+	      wait $$base; base_status=$$?; wait $$wide; wide_status=$$?; \
+	      cat build/signoff_steps/base.log build/signoff_steps/wide.log; \
+	      [ $$base_status -eq 0 ] && [ $$wide_status -eq 0 ]; }

@@ -1,7 +1,8 @@
 # Checks that CI runs, included from the top Makefile. scripts/run_checks runs each named step,
 # keeps its log under build/check and ends with the count of passed and failed steps.
 
-.PHONY: check unit trigger-unit capture-unit trace-buffer-selftest function-check flow-check layout-check
+.PHONY: check unit trigger-unit capture-unit trace-buffer-selftest function-check flow-check layout-check \
+    function-checks flow-checks
 
 # Unit benches
 UNIT_WORK ?= build/unit
@@ -49,7 +50,7 @@ unit: top-lint link-unit xcheck xcheck-selftest trigger-unit capture-unit trace-
 
 # Function checks of the sign-off command: bench, mutants and coverage on the RTL
 function-check:
-	signoff run signoff/tcu.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_function_$(VARIANT)
 
 # Survivors of the sign-off command's mutant draw (run 014). Each test runs on a copy of the RTL with the
 # survivor's change, which sed makes and which must change exactly one line, and must fail there.
@@ -124,18 +125,30 @@ lost-preload-selftest: simulator-set $(MUTANT_BUILD)/tcu_packer_103.sv
 # the ECO 1 reserve on the parasitics of those checks, and the equivalence of the routed netlist to the
 # RTL. A sign-off miss fails unless signoff/pending lists it.
 flow-check: grt placed-def final
-	$(MAKE) --no-print-directory SIGNOFF_OUT=build/signoff_layout check-floorplan-selftest check-floorplan \
+	$(MAKE) --no-print-directory SIGNOFF_OUT=build/signoff_layout_$(VARIANT) check-floorplan-selftest check-floorplan \
 	    check-targets-selftest check-targets scan-check scan-check-selftest early layout-check \
 	    eco1-reserve eco1-reserve-selftest equiv equiv-selftest
 
 # The early run holds the constraints (sdc, constrained, exceptions) in every mode and corner, so the
 # routed run takes only the layout and slack checks.
 layout-check:
-	signoff run signoff/tcu.toml -j 8 --only placement,macros,grid,routing,slack --out build/signoff_layout
+	$(SIGNOFF_ONE_AT_A_TIME) signoff run $(SIGNOFF_CONFIG) -j 8 --only placement,macros,grid,routing,slack --out build/signoff_layout_$(VARIANT)
+
+# Both configurations side by side, each logged in build/check
+both_configurations = $(MAKE) -j 1 --no-print-directory CONFIG=$(1) $(2) > build/check/$(2)_$(1).log 2>&1 \
+    || { tail -30 build/check/$(2)_$(1).log; echo "$(2) of $(1) failed"; exit 1; }
+
+function-checks-base function-checks-wide flow-checks-base flow-checks-wide:
+	@mkdir -p build/check
+	@$(call both_configurations,$(lastword $(subst -, ,$@)),$(subst -checks-$(lastword $(subst -, ,$@)),-check,$@))
+	@tail -3 build/check/$(subst -checks-$(lastword $(subst -, ,$@)),-check,$@)_$(lastword $(subst -, ,$@)).log
+
+function-checks: function-checks-base function-checks-wide
+flow-checks: flow-checks-base flow-checks-wide
 
 check:
 	scripts/run_checks build/check \
 	    unit:"$(MAKE) --no-print-directory unit" \
-	    function:"$(MAKE) --no-print-directory function-check" \
-	    eco:"$(MAKE) --no-print-directory eco-benches" \
-	    flow:"$(MAKE) --no-print-directory flow-check"
+	    function:"$(MAKE) --no-print-directory -j 2 function-checks" \
+	    eco:"$(MAKE) --no-print-directory -j 2 eco-benches wide-eco-benches" \
+	    flow:"$(MAKE) --no-print-directory -j 2 flow-checks"

@@ -6,7 +6,7 @@ SCAN_BUILD = $(BUILD)/scan
 SCAN_CHAIN_LIST = $(RESULTS)/scan_chains.txt
 SCAN_NETLIST = $(RESULTS)/6_final.v
 SCAN_SELFTEST_CHAIN = 22
-SCAN_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) tb/cells/fakeram_256x64.sv
+SCAN_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) tb/cells/$(SRAM_MACRO).sv
 
 .PHONY: scan-check scan-check-selftest
 
