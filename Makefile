@@ -33,6 +33,7 @@ RTL_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(f"{k}={v}" for 
 export RTL_DEFINES
 
 include tools/tools.mk
+include tools/messages.mk
 
 export SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 export SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
@@ -122,7 +123,7 @@ $(STAMPS)/route: FORCE | $(RESULTS)/4_cts.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(FLOW) do-route
-	@{ awk '/^global_route / && !/-start_incremental/ {last = "no overflow"} /GRT-9010/ {last = $$0} \
+	@{ awk '/^global_route / && !/-start_incremental/ {last = "no overflow"} /$(GRT_OVERFLOW_MESSAGE)/ {last = $$0} \
 	    END {print "global route: " last}' $(LOGS)/5_1_grt.log; \
 	  grep "DRT-0199" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*Number of/detailed route: number of/'; \
 	  grep "ANT-0002" $(LOGS)/5_2_route.log | tail -1 | sed 's/.*Found/antennas after detailed route:/'; } \
@@ -220,7 +221,7 @@ $(REPORTS)/route_check.rpt: $(STAMPS)/grt
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(ROUTING_LAYERS) $(LAYOUT) flow/route_check.tcl > $(BUILD)/route_check.log 2>&1 \
 	    || { tail -20 $(BUILD)/route_check.log; exit 1; }
 	@grep -A12 "GRT-0096" $(BUILD)/route_check.log | grep "^Total" | sed 's/^/final congestion (resource, demand, usage, overflow H \/ V \/ total): /' >> $@
-	@grep -h "GRT-9011" $(BUILD)/route_check.log >> $@
+	@grep -h "$(GRT_TIGHTEST_MESSAGE)" $(BUILD)/route_check.log >> $@
 	@cat $@
 
 grt: $(REPORTS)/route_check.rpt

@@ -103,9 +103,12 @@ south edge in the central gap, also on M5. Clocks, resets, test pins and scan po
 west edge on M4, above the macro rows.
 
 The tap step (``flow/tapcell.tcl``) cuts the rows 2 um around every macro, which is the macros'
-keep-out, and drops row pieces under 14 um, which would get no tap. Each pin channel gets a
-partial placement blockage of 50%, so the placer leaves room for the SRAM pins' wiring and their
-hold buffers.
+keep-out, and drops row pieces under 14 um, which would get no tap. A partial placement blockage of
+50% over each pin channel (``TCU_CHANNEL_BLOCKAGES``) is off in both designs. Releases 1.0 to 1.2
+were built without it, since the first test for a pair, a channel narrower than a macro, never held
+for 19 um channels beside 16.7 um macros, and the base keeps that layout. In the derivative, whose
+channels are narrower than its macros, the blockage covered the channels' end caps and stopped
+detailed placement (DPL-0033).
 
 Power grid
 ----------
@@ -358,6 +361,33 @@ that the ECO adds or moves to 300. ``make eco1`` and ``make eco2`` build the rev
 floorplan and scan checks and the equivalence check on them, and ``make eco1-bench`` and ``make
 eco2-bench`` run each revision's bench. An ECO is redone when the content of its inputs changes,
 where a SPEF's date line does not count.
+
+Derivative wide
+---------------
+
+The derivative is built by the same scripts with ``make CONFIG=wide``, into ``build/tcu_wide``, and
+its settings are ``flow/config_wide.mk``, which reads ``flow/config.mk`` and changes the trace macro,
+the macro rows (``TCU_MACRO_ROWS`` = 1), the pin channel (``MACRO_CHANNEL`` = 36 um) and the ECO 1
+reserve (``TCU_ECO1_RESERVE_PS`` = 140). Its design file ``design_wide.json`` sets the define
+``TCU_WIDE``, which synthesis, the benches and the equivalence check take from it, and
+``signoff/tcu_wide.toml`` is its sign-off configuration. The scripts find the macros as the blocks of
+the netlist and size the rows, pairs and channels from the master's geometry, so the base builds to
+the same netlist and DEF as in release 1.2 (run 018).
+
+The macros stand in one row of four facing pairs. ``flow/macros.tcl`` takes a name without a slice
+for slice 0, and places pair P from the west edge, or from the east edge for the second half. The
+channel width came from the trial of run 018: at 24 and 32 um the channels' south mouths overflowed
+and the placed paths were shorter, and the central gap left at 36 um (45.98 um) still holds the link
+pin row. ``flow/trace_region.tcl`` can hold the write and read data registers in a region of the
+central gap (``TCU_TRACE_REGION``); it is off, since the far channels' read paths then missed by up
+to 269 ps at placement.
+
+The revisions ``wide_eco1`` and ``wide_eco2`` are made by ``flow/eco1.tcl`` and ``flow/eco2.tcl`` on
+the derivative's routed databases (``make wide_eco1``, ``make wide_eco2``), into ``build/wide_eco1``
+and ``build/wide_eco2``. ``eco/eco.mk`` gives each revision its configuration: the design file, which
+stands as ``design.json`` in its patched sources, the settings, the defines and the macro. The
+derivative carries the base's spare cells, placed by region from its own free area, and no
+metal-only revision is made on it.
 
 Spare cells
 -----------

@@ -1,6 +1,7 @@
 # Sign-off of the committed design and the targets that the sign-off command does not measure
 
 .PHONY: check-targets check-targets-selftest signoff signoff-run eco1-reserve eco1-reserve-selftest \
+    macro-pins macro-pins-selftest hold-buffers design-table-folder design-table design-table-selftest \
     handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal handoff-wide \
     handoff-wide_eco1 handoff-wide_eco2 handoff-selftest
 
@@ -31,6 +32,74 @@ eco1-reserve-selftest: $(BUILD)/final.def
 	if [ $$status -eq 1 ] && grep -q "eco1-reserve: FAIL" $(BUILD)/eco1_reserve_selftest.log && grep -q "under 400 ps" $(BUILD)/eco1_reserve_selftest.log; then \
 	    echo "eco1-reserve-selftest: the check fails at a reserve of 400 ps, as it should"; \
 	else tail -5 $(BUILD)/eco1_reserve_selftest.log; echo "eco1-reserve-selftest: the check did not fail (exit $$status)"; exit 1; fi
+
+# Trace SRAM pins: setup at SS and hold at FF at the macros' inputs, and setup at SS from their read
+# data, on the sign-off command's parasitics of the routed layout (its run of this tree, signoff-run)
+MACRO_PINS = NETLIST=$(RESULTS)/6_final.v sta -no_init -no_splash -exit scripts/macro_pins.tcl
+
+macro-pins: $(BUILD)/macro_pins_SS.txt $(BUILD)/macro_pins_FF.txt
+
+# The sign-off report must name the final DEF as it is, so that the parasitics are those of this layout.
+$(BUILD)/macro_pins_%.txt: $(BUILD)/final.def $(SIGNOFF_OUT)/parasitics/%.spef $(SIGNOFF_OUT)/report.json \
+    scripts/macro_pins.tcl scripts/sta_routed.tcl constraints/tcu_func.sdc constraints/tcu_interface.sdc
+	@$(PYTHON) scripts/check_handoff inputs --report $(SIGNOFF_OUT)/report.json $(BUILD)/final.def > $(BUILD)/macro_pins_$*.log 2>&1 \
+	    || { cat $(BUILD)/macro_pins_$*.log; echo "macro-pins: the parasitics in $(SIGNOFF_OUT) are not of $(BUILD)/final.def"; exit 1; }
+	@rm -f $@
+	@LIBS="$(if $(filter FF,$*),$(subst _SS_,_FF_,$(EQUIV_LIBS)),$(EQUIV_LIBS))" SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	    CHECK=$(if $(filter FF,$*),min,max) OUT=$@ $(MACRO_PINS) >> $(BUILD)/macro_pins_$*.log 2>&1 \
+	    || { tail -5 $(BUILD)/macro_pins_$*.log; exit 1; }
+	@test -f $@ || { tail -5 $(BUILD)/macro_pins_$*.log; echo "macro-pins: no $@"; exit 1; }
+	@echo "$*: $$(grep '^macro-pins:' $(BUILD)/macro_pins_$*.log)"
+
+$(SIGNOFF_OUT)/parasitics/%.spef:
+	@echo "no $@; run the sign-off command first"; exit 1
+
+$(SIGNOFF_OUT)/report.json:
+	@echo "no $@; run the sign-off command first"; exit 1
+
+# The report's check must fail on a layout whose macros it cannot time: here the SRAM's library is
+# left out, so that the macros have no library cell.
+macro-pins-selftest: $(BUILD)/final.def
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "macro-pins-selftest: no parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	@rm -f $(BUILD)/macro_pins_selftest.txt
+	@status=0; LIBS="$(filter-out %/$(SRAM_MACRO).lib,$(EQUIV_LIBS))" SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK=max \
+	    OUT=$(BUILD)/macro_pins_selftest.txt $(MACRO_PINS) > $(BUILD)/macro_pins_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^macro-pins: FAIL, .*has no library cell" $(BUILD)/macro_pins_selftest.log \
+	    && ! test -f $(BUILD)/macro_pins_selftest.txt; then \
+	    echo "macro-pins-selftest: the report fails without the SRAM's library, as it should"; \
+	else tail -5 $(BUILD)/macro_pins_selftest.log; echo "macro-pins-selftest: the report did not fail (exit $$status)"; exit 1; fi
+
+# Hold buffers of the routed layout by clock, kind of path and unit
+$(BUILD)/hold_buffers.log: $(BUILD)/final.def scripts/hold_buffers.tcl
+	DB=$(RESULTS)/6_final.odb $(LAYOUT) scripts/hold_buffers.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+hold-buffers: $(BUILD)/hold_buffers.log
+	@grep '^hold-buffers:' $<
+
+# Base and derivative side by side. Each design's sign-off report, final reports, global route log,
+# hold buffers and SRAM pin slack are copied into a folder of its own, so that the table's inputs
+# stay together.
+DESIGN_TABLE = build/design_table
+
+design-table-folder: $(BUILD)/macro_pins_SS.txt $(BUILD)/macro_pins_FF.txt $(BUILD)/hold_buffers.log
+	rm -rf $(DESIGN_TABLE)/$(VARIANT)
+	mkdir -p $(DESIGN_TABLE)/$(VARIANT)
+	cp $(SIGNOFF_OUT)/report.json $(REPORTS)/6_timing.rpt $(REPORTS)/6_clock_tree.rpt $(LOGS)/5_1_grt.log $^ \
+	    $(DESIGN_TABLE)/$(VARIANT)/
+
+design-table:
+	$(MAKE) --no-print-directory CONFIG=base design-table-folder
+	$(MAKE) --no-print-directory CONFIG=wide design-table-folder
+	$(PYTHON) scripts/design_table base=$(DESIGN_TABLE)/base wide=$(DESIGN_TABLE)/wide > $(DESIGN_TABLE)/table.rst.tmp
+	mv $(DESIGN_TABLE)/table.rst.tmp $(DESIGN_TABLE)/table.rst
+	@cat $(DESIGN_TABLE)/table.rst
+
+# The table must stop on the base's folder with each of its files left out, a line garbled in each
+# table that it reads and a figure dropped from the report.
+design-table-selftest:
+	@test -f $(DESIGN_TABLE)/base/report.json || { echo "design-table-selftest: make CONFIG=base design-table-folder first"; exit 1; }
+	$(PYTHON) scripts/design_table --selftest $(DESIGN_TABLE)/base
 
 # The sign-off command on the layout of this tree. SIGNOFF_FLAGS = --release applies the release
 # bars, as make signoff does. SIGNOFF OPEN passes here, since every miss that it leaves stands in

@@ -175,6 +175,8 @@ to a folder elsewhere; every result is rebuilt from committed files.
 | `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
 | `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and then does the same for eco1_metal, and fails on any failure (commit af49a43: 24 of 25 steps passed in 126 minutes, the failed one eco1_metal's sign-off, its listed miss; run 017) |
 | `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
+| `make macro-pins` | Setup at SS and hold at FF at the trace SRAMs' input pins, and setup at SS from their read data, on the parasitics of a sign-off run, into `build/LEVEL/macro_pins_SS.txt` and `_FF.txt` (`CONFIG=base` or `wide`) |
+| `make design-table` | The base and the derivative side by side (cells, area, power, hold buffers, wire length, overflow, clock trees and SRAM pin slack) from both designs' whole sign-off runs and final reports, into `build/design_table/table.rst` |
 | `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2` |
 | `make eco1-metal` | ECO 1 on the routed base's spares alone, with every other wire held, into `build/eco1_metal` (`make eco1-metal-checks`, `make eco1-metal-signoff-run`) |
 | `make eco1-checks` / `make eco2-checks` | Targets, floorplan, scan and equivalence checks of a revision |
