@@ -4,17 +4,12 @@
 set netlist [lindex $argv 0]
 set report_dir [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 set_thread_count 8
 
 # Libraries
 # The first library sets the time unit (ps), so the SRAM's view (ns) is read last.
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-    }
-}
+source tools/synth_libraries.tcl
 read_liberty $::env(SRAM_LIB)
 
 # Cells kept out of the netlist

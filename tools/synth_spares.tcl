@@ -7,15 +7,10 @@ set report_dir [lindex $argv 1]
 set module [lindex $argv 2]
 set budget [lindex $argv 3]
 set rtl_files [lrange $argv 4 end]
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 set_thread_count 8
 
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-    }
-}
+source tools/synth_libraries.tcl
 
 # Only the spare kinds, in SLVT as the clusters at the taps hold them
 set dont_use {}
