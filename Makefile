@@ -57,8 +57,8 @@ endef
 all: final
 
 # Synthesis
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc constraints/tcu_interface.sdc \
-    constraints/tcu_reserve.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/synth_libraries.tcl tools/tools.mk \
+    constraints/tcu_func.sdc constraints/tcu_interface.sdc constraints/tcu_reserve.tcl
 # The derivative's settings hold its ECO 1 reserve, which synthesis reads.
 SYNTH_INPUTS += $(filter-out flow/config.mk,$(FLOW_CONFIGS))
 
@@ -116,7 +116,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Routing: global route, detailed route with antenna repair and repair on extracted parasitics, fillers
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIGS) flow/parasitics.tcl flow/global_route.tcl tools/tools.mk \
-    tools/routed_repair.tcl
+    tools/routed_repair.tcl flow/rcx_parasitics.tcl flow/rcx_extract.tcl
 
 $(STAMPS)/route: FORCE | $(RESULTS)/4_cts.odb
 	$(call stamp,$(ROUTE_INPUTS))
@@ -149,7 +149,7 @@ leakage: $(RESULTS)/5_4_leakage.odb
 # Final report, DEF and GDS, copied to the paths that the sign-off configuration names. The flow's
 # fill step would copy 5_route.odb, so the database of the leakage stage takes its place.
 FINAL_INPUTS = $(RESULTS)/5_4_leakage.odb $(FLOW_CONFIGS) flow/parasitics.tcl flow/final_report.tcl flow/clock_report.tcl \
-    tools/tools.mk
+    flow/rcx_parasitics.tcl flow/rcx_extract.tcl tools/tools.mk
 
 $(STAMPS)/final: FORCE | $(RESULTS)/5_4_leakage.odb
 	$(call stamp,$(FINAL_INPUTS))

@@ -220,6 +220,17 @@ since its budget counts from the early arrival at the register nearest the mean 
 register captures at its late arrival. The buffer that the flow put on each of these ports is made
 an HB4xp67 before the repair, so that it gives most of that delay itself.
 
+The routed repair times on the router's own extraction, and that differs from OpenRCX net by net.
+On the base of release 1.2, hold at FF into an SRAM's write data was +8.5 ps in the flow and +3.8 ps
+at sign-off (runs 015 to 017). The constraints and the corners loaded make no difference on that
+path; OpenRCX reads the SRAM's clock branch heavier, so the SRAM is clocked later. With
+``RCX_HOLD_REPAIR = 1`` (``flow/config.mk``) the routed repair is followed by hold rounds on OpenRCX
+parasitics: OpenROAD extracts the routed layout from DEF with the platform's via resistances
+(``flow/rcx_extract.tcl``), every corner reads that file, ends under the hold margin get buffers,
+and an incremental round places and routes them, until none is left or three rounds have run. The
+setting is off for the base, whose layout of release 1.2 it would change, and on for the derivative
+wide.
+
 Routing
 -------
 
@@ -283,13 +294,15 @@ threshold, and the worst slacks and the endpoints under the margins before and a
 Final layout
 ------------
 
-The final report extracts the routed layout, reads the parasitics for each corner and writes
+The final report has OpenROAD extract the final DEF with OpenRCX and the platform's via
+resistances (``flow/rcx_parasitics.tcl``), reads the parasitics for each corner and writes
 ``6_timing.rpt`` (``flow/final_report.tcl``): worst and total negative slack and the failing
 endpoints for setup and hold at each corner, hold at the SRAM input pins at the fast corner, and
 the logic cells with their hold buffers. ``6_clock_tree.rpt`` repeats the clock report on the
-extracted layout. The final DEF and the GDS, which the flow merges from the DEF with the cells'
-layouts, are copied to ``build/tcu/final.def`` and ``build/tcu/final.gds``, where the sign-off
-configuration reads them.
+same parasitics. The router's own extraction of the stage is still written as ``6_final.spef``,
+which the ECO scripts' threshold swap reads. The final DEF and the GDS, which the flow merges from
+the DEF with the cells' layouts, are copied to ``build/tcu/final.def`` and ``build/tcu/final.gds``,
+where the sign-off configuration reads them.
 
 ``scripts/pin_order`` lists the signal pins of the final DEF for the neighbours, one line each:
 edge, layer, position along the edge in um (x on the north and south edges, y on the east and

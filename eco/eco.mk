@@ -110,7 +110,7 @@ $(1)_RTL = $$(shell $$(PYTHON) -c 'import json; print(" ".join(json.load(open("b
 
 # Synthesis of the revision, with the changed logic in modules of its own
 build/$(1)/stamps/eco_synth: build/$(1)/src/stamp FORCE
-	$$(call stamp,$$($(1)_RTL) tools/synth.tcl tools/tools.mk constraints/tcu_func.sdc \
+	$$(call stamp,$$($(1)_RTL) tools/synth.tcl tools/synth_libraries.tcl tools/tools.mk constraints/tcu_func.sdc \
 	    constraints/tcu_interface.sdc constraints/tcu_reserve.tcl eco/eco.mk $$($(1)_FLOW_CONFIGS))
 
 build/$(1)/synth/tcu.v: build/$(1)/stamps/eco_synth
@@ -128,7 +128,8 @@ build/$(1)/graft.tcl: build/$(1)/synth/tcu.v scripts/eco_cells
 ECO_INPUTS_$(1) = $$($$($(1)_START)_RESULTS)/6_final.odb $$($$($(1)_START)_RESULTS)/6_final.sdc \
     $$($$($(1)_START)_RESULTS)/scan_chains.txt build/$(1)/start_parasitics.txt build/$(1)/graft.tcl \
     flow/$$($(1)_SCRIPT).tcl flow/$$($(1)_SCRIPT)_nets.tcl flow/eco_graft.tcl flow/eco_swap.tcl \
-    $$($(1)_FLOW_CONFIGS) flow/final_report.tcl flow/clock_report.tcl constraints/tcu_reserve.tcl tools/tools.mk eco/eco.mk
+    $$($(1)_FLOW_CONFIGS) flow/final_report.tcl flow/clock_report.tcl flow/rcx_parasitics.tcl flow/rcx_extract.tcl \
+    constraints/tcu_reserve.tcl tools/tools.mk eco/eco.mk
 
 # The start revision's parasitics by content: a sign-off run writes its date into each SPEF, which
 # alone does not make the ECO again.

@@ -26,8 +26,8 @@ ECO1_METAL_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/sca
     $(ECO1_METAL)/start_parasitics.txt build/eco1/graft.tcl build/eco1/synth/tcu.v $(eco1_RTL) \
     flow/eco1_metal.tcl flow/eco1_nets.tcl flow/eco_graft.tcl flow/eco_spares.tcl flow/eco_budget.tcl \
     flow/metal_route.tcl flow/eco_metal_db.tcl scripts/eco_cells scripts/splice_def tools/synth_spares.tcl \
-    flow/config.mk flow/final_report.tcl flow/clock_report.tcl constraints/tcu_reserve.tcl tools/tools.mk \
-    eco/eco1_metal.mk
+    tools/synth_libraries.tcl flow/config.mk flow/final_report.tcl flow/clock_report.tcl flow/rcx_parasitics.tcl \
+    flow/rcx_extract.tcl constraints/tcu_reserve.tcl tools/tools.mk eco/eco1_metal.mk
 
 $(ECO1_METAL)/start_parasitics.txt: FORCE
 	@mkdir -p $(dir $@)

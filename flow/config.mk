@@ -73,6 +73,12 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # Repair at both corners, after the tree and after detailed routing
 export HOLD_SLACK_MARGIN = 10
+# After the routed repair, hold is repaired once more on the parasitics that OpenRCX extracts with the
+# platform's via resistances (flow/rcx_parasitics.tcl). The router's own extraction read the SRAM's
+# clock branch lighter on the base of release 1.2, where the write data kept 8.5 ps of hold at FF
+# against 3.8 ps at sign-off (runs 015 to 017). Off for the base, because it would change the layout
+# of release 1.2.
+export RCX_HOLD_REPAIR = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2

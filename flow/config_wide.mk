@@ -15,3 +15,7 @@ export TCU_ECO1_RESERVE_PS = 140
 export TCU_MACRO_ROWS = 1
 export MACRO_CHANNEL = 36
 export TCU_TRACE_REGION = 0
+
+# Repair
+# Hold is repaired on OpenRCX parasitics after the routed repair too (flow/config.mk says why).
+export RCX_HOLD_REPAIR = 1

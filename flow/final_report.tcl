@@ -1,14 +1,13 @@
-# Routed timing of tcu on the extracted parasitics
+# Routed timing of tcu on OpenRCX parasitics
 
 # The flow's constraints time the registers that ECO 1 changes with a reserve on top of the clock's
 # uncertainty; it is taken off here, so that every figure is on sign-off's terms.
 source constraints/tcu_reserve.tcl
 eco1_signoff_terms
 
-# One set of extraction rules serves both corners; each corner reads the file for itself.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# Parasitics of the final DEF as OpenRCX extracts them, for each corner
+source $::env(PROJECT_DIR)/flow/rcx_parasitics.tcl
+read_rcx_parasitics $::env(RESULTS_DIR)/6_final.def $::env(RESULTS_DIR)/6_final_rcx.spef $::env(LOG_DIR)/6_rcx.log
 
 # Worst and total negative slack, and the endpoints that fail, of one check at one corner
 proc check_summary {delay corner} {
@@ -34,7 +33,7 @@ proc check_summary {delay corner} {
 }
 
 set report [open $::env(REPORTS_DIR)/6_timing.rpt w]
-puts $report "Routed timing (ps) on extracted parasitics"
+puts $report "Routed timing (ps) on OpenRCX parasitics"
 puts $report [format "%-6s %-6s %8s %10s %8s" corner check worst total failing]
 foreach corner {slow fast} {
     puts $report [format "%-6s %-6s %s" $corner setup [check_summary max $corner]]

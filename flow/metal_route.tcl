@@ -82,8 +82,10 @@ proc ndr_margin {net layer} {
     return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
 }
 
-proc hold_net {net patches} {
-    set swire [odb::dbSWire_create $net ROUTED]
+# A net's wiring as it is stored: {wire LAYER X1 Y1 X2 Y2} for a segment, {via VIA X Y BOXES} for a via
+# at its origin, with BOXES the via's {LAYER X1 Y1 X2 Y2} there. Layers and vias are database objects.
+proc wire_shapes {net} {
+    set shapes {}
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -93,10 +95,7 @@ proc hold_net {net patches} {
             set shape [$path_shape cget -shape]
             set box [$shape getBox]
             if {![$shape isVia]} {
-                set layer [$shape getTechLayer]
-                set margin [ndr_margin $net $layer]
-                odb::dbSBox_create $swire $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] NONE
+                lappend shapes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 continue
             }
             set via [$shape getTechVia]
@@ -106,15 +105,35 @@ proc hold_net {net patches} {
             set via_box [$via getBBox]
             set x [expr {[$box xMin] - [$via_box xMin]}]
             set y [expr {[$box yMin] - [$via_box yMin]}]
-            odb::dbSBox_create $swire $via $x $y NONE
+            set boxes {}
             foreach via_layer_box [$via getBoxes] {
-                set layer [$via_layer_box getTechLayer]
-                set margin [ndr_margin $net $layer]
-                if {$margin == 0} continue
-                odb::dbSBox_create $swire $layer [expr {$x + [$via_layer_box xMin] - $margin}] \
-                    [expr {$y + [$via_layer_box yMin] - $margin}] [expr {$x + [$via_layer_box xMax] + $margin}] \
-                    [expr {$y + [$via_layer_box yMax] + $margin}] NONE
+                lappend boxes [list [$via_layer_box getTechLayer] [expr {$x + [$via_layer_box xMin]}] \
+                    [expr {$y + [$via_layer_box yMin]}] [expr {$x + [$via_layer_box xMax]}] [expr {$y + [$via_layer_box yMax]}]]
             }
+            lappend shapes [list via $via $x $y $boxes]
+        }
+    }
+    return $shapes
+}
+
+proc hold_net {net patches} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $net] {
+        if {[lindex $shape 0] eq "wire"} {
+            lassign $shape -> layer x1 y1 x2 y2
+            set margin [ndr_margin $net $layer]
+            odb::dbSBox_create $swire $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                [expr {$x2 + $margin}] [expr {$y2 + $margin}] NONE
+            continue
+        }
+        lassign $shape -> via x y boxes
+        odb::dbSBox_create $swire $via $x $y NONE
+        foreach box $boxes {
+            lassign $box layer x1 y1 x2 y2
+            set margin [ndr_margin $net $layer]
+            if {$margin == 0} continue
+            odb::dbSBox_create $swire $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                [expr {$x2 + $margin}] [expr {$y2 + $margin}] NONE
         }
     }
     if {[dict exists $patches [$net getName]]} {
@@ -192,32 +211,18 @@ if {[llength $changed_markers] > 0} {
 # Each changed net's wires, vias and pins are joined where they touch on a layer; one group must hold them all.
 proc net_shapes {net} {
     set shapes {}
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            set box [$shape getBox]
-            if {![$shape isVia]} {
-                lappend shapes [list [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-                continue
-            }
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            set via_box [$via getBBox]
-            set x [expr {[$box xMin] - [$via_box xMin]}]
-            set y [expr {[$box yMin] - [$via_box yMin]}]
-            set rects {}
-            foreach via_layer_box [$via getBoxes] {
-                lappend rects [list [[$via_layer_box getTechLayer] getName] [expr {$x + [$via_layer_box xMin]}] \
-                    [expr {$y + [$via_layer_box yMin]}] [expr {$x + [$via_layer_box xMax]}] [expr {$y + [$via_layer_box yMax]}]]
-            }
-            lappend shapes $rects
+    foreach shape [wire_shapes $net] {
+        if {[lindex $shape 0] eq "wire"} {
+            lassign $shape -> layer x1 y1 x2 y2
+            lappend shapes [list [list [$layer getName] $x1 $y1 $x2 $y2]]
+            continue
         }
+        set rects {}
+        foreach box [lindex $shape 4] {
+            lassign $box layer x1 y1 x2 y2
+            lappend rects [list [$layer getName] $x1 $y1 $x2 $y2]
+        }
+        lappend shapes $rects
     }
     return $shapes
 }
