@@ -32,6 +32,20 @@ either change takes ``eco2``, which holds both. ``eco1`` serves where the counte
 present, and ``base`` where neither change is wanted. The results of each revision are under
 `Results`_.
 
+The derivative ``wide``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A second product builds the block with one 256x256 SRAM in each trace bank (*Rila-TCU design
+specification*, Derivative with the wide trace-buffer macro), in revisions ``wide``, ``wide_eco1`` and
+``wide_eco2`` with the functions of ``base``, ``eco1`` and ``eco2``. It is the same block to the
+tile: the same outline, pins and pin order, the same supply straps and feed points, and the same
+ports' budgets, so it drops into the same place. ``make handoff`` holds its abstract's pins and pin
+order to the base's. What differs for the integrator is the timing models, since the derivative has
+its own layout, clock tree and insertion delays, and the abstract's obstructions, which cover the
+die on the same layers but come from the derivative's wiring. The trace read latency inside the
+block is one cycle longer, which the link's response words do not show. Its figures are in
+*Results*, and its views in ``handoff/wide``, ``handoff/wide_eco1`` and ``handoff/wide_eco2``.
+
 Placement and pins
 ------------------
 
