@@ -7,7 +7,9 @@ gives the failing case, its severity, the change to the plan or the reason for n
 that covers it. Bench runs are named by their ``+test`` argument (see *Verification*). A second reading of
 the plan added rows 13 to 15. Rows 23 to 25 are the mutants of the sign-off command's draw that the bench of
 release 1.1 let through (run 013). Rows 26 to 33 come from a reading of the plan for release 1.2 (spare
-cells and ECO 1 in metal alone) against the records of release 1.1.
+cells and ECO 1 in metal alone) against the records of release 1.1. Rows 34 to 36 come from a reading of
+the plan for the derivative ``wide`` against the records of release 1.2, and rows 37 to 39 from the
+review of release 1.2 itself.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,52 @@ cells and ECO 1 in metal alone) against the records of release 1.1.
      - minor
      - Releases are named by their commits.
      - none, documents only
+   * - 34
+     - A write stage per pair with no stage on the read request puts a read and a write on one macro in
+       the same cycle: line L to bank 3 at cycle t with a read of bank 3 refused, then line L+1 to bank 4
+       at t+1 with the read of bank 3 taken, both reach bank 3 at edge t+3.
+     - serious
+     - The derivative has no write stage: every access reaches its macro at the edge after the access
+       registers, as in the base, so the accept rule stands unchanged.
+     - The trace buffer bench's ``rotation`` test on both designs (a read of every bank at every phase of
+       the rotation during full-rate writes, the refused read taken a cycle later), and its self-test, which
+       fails on a write stage without a read stage (``make trace-buffer-selftest``); the top-level bench
+       on the derivative's RTL
+   * - 35
+     - A read-merge stage after some channels alone gives banks different latencies, and a bank's read
+       data is lost when the next line is written to it one edge after its read.
+     - serious
+     - Each channel registers its word beside its macros in the cycle after the macro read, and the four
+       are merged one stage later for every bank, with ``read_valid`` delayed to match (latency 4). No
+       multicycle path is set on ``rd_out``.
+     - The ``rotation`` test at the derivative's latency, and its self-test with a merge stage after
+       channels 0 and 1 alone; the top-level bench and gate-level runs of the derivative
+   * - 36
+     - The 95 ps ECO 1 reserve does not cover ECO 1's cost: on the base ECO 1 took 111 ps of its
+       endpoints' slack after its own repair, so a derivative that kept 95 ps would end wide_eco1 near
+       -16 ps.
+     - serious
+     - The derivative keeps 140 ps (``TCU_ECO1_RESERVE_PS``), and ECO 1 was grafted on its placement
+       before the floorplan was fixed.
+     - ECO 1 on the placed derivative, +23.4 ps after repair (run 018); ``make eco1-reserve CONFIG=wide``
+       on the derivative's sign-off parasitics; wide_eco1 to GDS and its sign-off run (run 019)
+   * - 37
+     - Sign-off hold at FF is +3.8 ps at an SRAM's write data where the flow's report gives +8.5 ps, so the
+       flow's hold repair works on other parasitics than sign-off's.
+     - serious
+     - The cause is the extraction: OpenRCX with the platform's via resistances reads the SRAM's clock
+       branch 1.1 fF heavier. The final report reads OpenRCX parasitics in both designs, and the derivative
+       repairs hold on them after the routed repair; the base keeps release 1.2's layout.
+     - The base's final report, +3.8 ps as sign-off (run 019); the derivative's hold repair on OpenRCX,
+       5.9 to 8.1 ps, and its sign-off run
+   * - 38
+     - The SRAM clock pins' balance against their launching registers was not measured for release 1.2.
+     - minor
+     - Measured for both designs from the final clock reports.
+     - Run 019
+   * - 39
+     - ``flow/metal_route.tcl`` walked wire shapes in two similar loops, and the spare-cell synthesis script
+       repeated the other's library reading.
+     - minor
+     - Folded into one procedure and one shared file.
+     - eco1_metal rebuilt to the same DEF and spare netlist (run 019)

@@ -190,3 +190,14 @@ beside this table.
      - 0 judged (each)
      - 83,098 placed (base), 1,145 of them spares; eco1 96, eco2 242 added and moved
      - 24 of 25 steps in 126 minutes; the failed one is eco1_metal's sign-off, its listed miss
+   * - `018 <018_wide_floorplan.rst>`_
+     - e9cc07a (derivative ``wide``: a read register in each channel)
+     - floorplan trial of the derivative at placement and global route (six arrangements), two of them
+       to GDS
+     - +45.3 placed, +18.5 routed (flow, 36 um channels)
+     - 0
+     - +8.5 (FF, flow)
+     - 218 gcells at placement; 3 gcell edges over the adjusted capacity in the flow's global route
+     - 0 router violations
+     - 86,787 logic cells and 1,146 spares
+     - chosen: 36 um channels; ECO 1 grafted on the placement closes at +23.4 ps after repair
