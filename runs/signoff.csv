@@ -62,3 +62,18 @@ tcu_eco2,setup_slack_ns,0.024612
 tcu_eco2,synth_cells,71587
 tcu_eco2,timed_endpoints,59750
 tcu_eco2,wire_length_um,931781
+tcu_wide,bench_trace_bits_per_cycle,253.58
+tcu_wide,bench_trace_lost_records,0
+tcu_wide,cell_area_um2,12727.2
+tcu_wide,core_area_um2,59340.7
+tcu_wide,die_area_um2,60611.4
+tcu_wide,excepted_endpoints,562
+tcu_wide,exceptions,12
+tcu_wide,hold_slack_ns,0.008296
+tcu_wide,max_delays_ns,0.952
+tcu_wide,period_ns,0.952
+tcu_wide,power_mw,59.3034
+tcu_wide,setup_slack_ns,0.014373
+tcu_wide,synth_cells,72371
+tcu_wide,timed_endpoints,63196
+tcu_wide,wire_length_um,1.04467e+06
