@@ -526,8 +526,8 @@ The access registers are kept once for each channel (the bank, address, valid an
 and one write data register feeds every channel. Every access reaches its macro at the edge after
 these registers, with no further stage, so the accept rule of the base holds unchanged: a read is
 refused only in the cycle in which the line write goes to its bank. Each channel selects the bank
-that it reads and registers the 256 bits beside its macros in the cycle after the macro read, since a
-macro drives new read data after every clocked access, writes included. The four channel words are
+that it reads and registers the 256 bits in the cycle after the macro read, since a macro drives new
+read data after every clocked access, writes included. The four channel words are
 merged by an OR into ``read_data`` one stage later for every bank alike, with ``read_valid`` delayed to
 match, so a read accepted in cycle t returns in cycle t+4. The configuration unit waits for
 ``read_valid``, so the response words and their order at the link do not change. No path from

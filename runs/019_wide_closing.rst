@@ -81,6 +81,12 @@ but the clock.
 
 .. include:: 019_design_table.rst
 
+The placer did not keep every channel's read register in its own channel. By the median place of
+each channel's 256 registers, channel 3's stand in channel 3 (394 um), channel 2's at the gap's edge of
+channel 2 (291 um), channel 1's in the central gap (220 um) and channel 0's in channel 1 (140 um), so
+channel 0's read wires cross the next pair's west macro. The read paths still meet timing, and the
+SRAM outputs keep +284.3 ps of setup at SS.
+
 The derivative takes 4,955 more placed cells than the base, most of them the 1,024 channel registers
 with their select and scan, and more hold buffers end at SRAM pins (234 against 109), since each write
 data register drives eight macro pins along the whole macro row. Its wire is 13% longer. Its macros'

@@ -149,6 +149,51 @@ the standard cells' power) and the counters' upper parts free-running again in c
 that left the ECO 1 endpoints under the reserve). The late changes come as patches in `eco/` applied to a
 copy, so that the frozen database can always be rebuilt; both were rebased onto the gated RTL.
 
+## Derivative `wide`
+
+A second product builds the same block with one 256x256 SRAM (`fakeram7_256x256`) in each trace bank,
+eight macros in one row of four facing pairs with 36 um pin channels, in the base's outline, pins, pin
+order and grid feed points (`make CONFIG=wide`, settings `flow/config_wide.mk`, design file
+`design_wide.json`, sign-off configuration `signoff/tcu_wide.toml`). Each channel registers its read
+word in the cycle after the macro read and the four are merged one stage later, so a trace read returns
+one cycle later inside the block; the link's responses are unchanged. Its revisions `wide_eco1` and `wide_eco2` are made by the same ECO scripts (`make
+wide_eco1`, `make wide_eco2`). The spec's section "Derivative with the wide trace-buffer macro" gives
+the organization and its sizes, run 018 the floorplan trial and run 019 the closing.
+
+![Derivative layout](doc/layout_wide.png)
+
+*The final layout of the derivative (run 019) with the routing hidden: the eight 256x256 macros along
+the south edge (mirrored macros brighter), the four 36 um pin channels, the central gap under the link
+pins and the logic strip above. The channel registers and the read merge fill the lower halves of the
+inner channels and the gap. Drawn by `make overview-picture CONFIG=wide`.*
+
+**Status.** The derivative is signed off (SIGNOFF PASS, 29 checks, run 019) in a whole run that
+recorded its figures; wide_eco1 and wide_eco2 are described in run 019. No run of the derivative used
+the release bars, and release 1.3 (`make signoff` over every revision of both designs) has not been
+made. The sign-off figures below are those of that run of commit 19c2d7c's layout.
+
+| Target (specification) | Measured, `wide` | Source |
+|---|---|---|
+| Setup at SS, 1.05 GHz, 5% OCV, 28 ps uncertainty | +14.4 ps (func), +301.5 ps (shift) | sign-off slack, run 019 |
+| Hold at FF | +8.3 ps | sign-off slack, run 019 |
+| Port budgets, port registers near the mean arrival | met, port skew 22.9 ps | sign-off sdc, slack, clocks, run 019 |
+| One line a cycle, no loss | 253.58 stored record bits a cycle, 0 lost | bench and goals, run 019 |
+| Die within 61,000 um2 at the base's outline | 458.1 x 132.3 um, 60,611 um2 | goals, run 019 |
+| Signals M1 to M7 | no signal above M7 | sign-off routing, run 019 |
+| Static IR drop 2%, 6.0 mW per macro | 1.40% (8.8 mV) | sign-off ir, run 019 |
+| SLVT at most 25% | 14.7% | `make CONFIG=wide check-targets` |
+| 24 chains of at most 800 flops, flushed | 568 to 651 flops, each flushed | `make CONFIG=wide scan-check` |
+| Clock gates on every comparator and bank | met | `make CONFIG=wide check-targets` |
+| DRC, LVS | 0 markers on the judged rules; LVS passes | sign-off drc, lvs, run 019 |
+| Equivalence | proved | sign-off equiv, `make CONFIG=wide equiv` |
+| ECO 1 reserve 140 ps at every endpoint ECO 1 touches | 791 registers, worst +185.0 ps | `make CONFIG=wide eco1-reserve`, run 019 |
+| Abstract pins and pin order equal to the base's | equal in all three revisions | `make handoff CONFIG=wide REVISION=...` |
+
+The base against the derivative (`make design-table`, run 019) is in `runs/019_design_table.rst`:
+power on the workload 62.7 against 59.3 mW, standard cells 9.41 against 9.98 mW, 83,098 against 88,053
+placed cells, hold buffers 777 against 684, wire 924,463 against 1,044,669 um, and the SRAM clock pins
+within 22.9 ps (base) and 12.1 ps (derivative) of their launching registers at SS.
+
 ## Documents
 
 | Document | Contents |
