@@ -123,7 +123,13 @@ ECO 1 and ECO 2 on the derivative
      - +23.9 ps
 
 ECO 1 took 150 ps of its endpoints' slack here, against 111 ps on the base, so the 140 ps reserve held
-with 35 ps to spare. ``make wide_eco1-checks`` and ``make wide_eco2-checks`` passed: targets, floorplan,
+with 35 ps to spare. On sign-off's parasitics (``make wide_eco1-endpoints``) the 791 registers that ECO 1
+changes went from +185.0 ps to +35.8 ps of setup at SS, and their hold at FF stayed at +34.9 ps.
+
+wide_eco1's whole sign-off run (``--record``) ended in SIGNOFF PASS with 30 checks passed: setup
++14.4 ps at SS, hold +8.3 ps at FF, 103 cells added and 10 moved (113 of the 300 allowed), 20 resized,
+none removed, and the frozen check held ports, pins and their order, outline, clock tree and the
+supply layers above M7 to the derivative's. ``make wide_eco1-checks`` and ``make wide_eco2-checks`` passed: targets, floorplan,
 24 chains each flushed (wide_eco2: 568 to 651 flops), and each routed netlist equal to its patched RTL.
 
 Not run

@@ -77,3 +77,19 @@ tcu_wide,setup_slack_ns,0.014373
 tcu_wide,synth_cells,72371
 tcu_wide,timed_endpoints,63196
 tcu_wide,wire_length_um,1.04467e+06
+tcu_wide_eco1,bench_trace_bits_per_cycle,253.58
+tcu_wide_eco1,bench_trace_lost_records,0
+tcu_wide_eco1,cell_area_um2,12737.8
+tcu_wide_eco1,core_area_um2,59340.7
+tcu_wide_eco1,die_area_um2,60611.4
+tcu_wide_eco1,eco_cells,113
+tcu_wide_eco1,excepted_endpoints,562
+tcu_wide_eco1,exceptions,12
+tcu_wide_eco1,hold_slack_ns,0.008296
+tcu_wide_eco1,max_delays_ns,0.952
+tcu_wide_eco1,period_ns,0.952
+tcu_wide_eco1,power_mw,59.3143
+tcu_wide_eco1,setup_slack_ns,0.014425
+tcu_wide_eco1,synth_cells,72663
+tcu_wide_eco1,timed_endpoints,63196
+tcu_wide_eco1,wire_length_um,1.04657e+06

@@ -216,15 +216,15 @@ to a folder elsewhere; every result is rebuilt from committed files.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches, the sign-off command's bench, mutants and coverage, the flow at full size as far as CI takes it, the early sign-off and the floorplan and scan checks. It ends with `N passed, N failed`. |
-| `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF |
-| `make signoff` | From a clean checkout: builds base, eco1 and eco2 to GDS with their hand-off views, runs the sign-off command on each with the release bars and the project's own checks, and then does the same for eco1_metal, and fails on any failure (commit af49a43: 24 of 25 steps passed in 126 minutes, the failed one eco1_metal's sign-off, its listed miss; run 017) |
-| `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve |
+| `make check` | The test command, for the base and the derivative side by side: unit benches, the sign-off command's bench, mutants and coverage, the ECO benches, the flow at full size through routing, the early sign-off, the floorplan, target and scan checks, the layout and slack checks, the ECO 1 reserve and equivalence. It ends with `N passed, N failed`. |
+| `make place` / `make route` / `make final` | The flow to placement, routing, and GDS with a final DEF; `CONFIG=wide` builds the derivative into `build/tcu_wide` |
+| `make signoff` | From a clean checkout: builds both designs to GDS side by side, then in two lists at once, the base's and the derivative's, makes each revision with its hand-off views and runs the sign-off command on it with the release bars (one sign-off run at a time) and the project's own checks; eco1_metal comes last in the base's list. It fails on any failure. As of release 1.2 it covered the base alone (commit af49a43: 24 of 25 steps passed in 126 minutes, the failed one eco1_metal's sign-off, its listed miss; run 017); with both designs it has not been run |
+| `make eco1-reserve` | Setup at SS at every register that ECO 1 changes, on the parasitics of a sign-off run (`SIGNOFF_OUT`), against the 95 ps reserve (140 ps with `CONFIG=wide`) |
 | `make macro-pins` | Setup at SS and hold at FF at the trace SRAMs' input pins, and setup at SS from their read data, on the parasitics of a sign-off run, into `build/LEVEL/macro_pins_SS.txt` and `_FF.txt` (`CONFIG=base` or `wide`) |
 | `make design-table` | The base and the derivative side by side (cells, area, power, hold buffers, wire length, overflow, clock trees and SRAM pin slack) from both designs' whole sign-off runs and final reports, into `build/design_table/table.rst` |
-| `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2` |
+| `make eco1` / `make eco2` | ECO 1 on the routed base, and ECO 2 on eco1, as scripts on the routed database, into `build/eco1` and `build/eco2`; `make wide_eco1` / `make wide_eco2` the same on the derivative |
 | `make eco1-metal` | ECO 1 on the routed base's spares alone, with every other wire held, into `build/eco1_metal` (`make eco1-metal-checks`, `make eco1-metal-signoff-run`) |
-| `make eco1-checks` / `make eco2-checks` | Targets, floorplan, scan and equivalence checks of a revision |
+| `make eco1-checks` / `make eco2-checks` | Targets, floorplan, scan and equivalence checks of a revision (`wide_eco1-checks`, `wide_eco2-checks` for the derivative's) |
 | `make eco1-bench` / `make eco2-bench` | A revision's bench on its patched RTL; `-bench-before` shows it failing on the RTL before the change |
 | `make eco1-endpoints` / `make eco2-endpoints` | Worst setup at SS and hold at FF at the registers that the ECO changes, before and after |
 | `make handoff REVISION=...` | The hand-off views of a revision in `build/handoff/REVISION`; `make handoff-update` copies the committed views to `handoff/REVISION` |
