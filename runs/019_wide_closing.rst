@@ -46,6 +46,17 @@ more on OpenRCX parasitics (``RCX_HOLD_REPAIR``), which the base leaves off to k
 derivative that round found +5.9 ps and added 7 buffers, and the next read +8.1 ps. Sign-off's hold at
 FF went from +7.0 ps on the derivative built without the round to +8.3 ps with it.
 
+SRAM clock balance and the folds
+--------------------------------
+
+Release 1.2's final clock report (router's extraction) put the base's 32 SRAM clock pins from 7.8 ps
+before to 17.9 ps after the mean arrival at their launching registers at SS (mean +5.4 ps), and from
+9.5 ps before to 4.4 ps after at FF (mean -2.9 ps), within the registers' spread of 38.5 and 35.0 ps.
+On OpenRCX parasitics the same layout reads 22.9 and 9.6 ps at the worst (the table below). Wire
+shapes in ``flow/metal_route.tcl`` are walked by one procedure now, and both synthesis scripts read the
+kit's libraries from ``tools/synth_libraries.tcl``: ``make eco1-metal`` rebuilt after both folds gave
+the same final DEF, spare netlist and routed netlist byte for byte.
+
 Sign-off of wide
 ----------------
 
