@@ -140,7 +140,49 @@ changes went from +185.0 ps to +35.8 ps of setup at SS, and their hold at FF sta
 wide_eco1's whole sign-off run (``--record``) ended in SIGNOFF PASS with 30 checks passed: setup
 +14.4 ps at SS, hold +8.3 ps at FF, 103 cells added and 10 moved (113 of the 300 allowed), 20 resized,
 none removed, and the frozen check held ports, pins and their order, outline, clock tree and the
-supply layers above M7 to the derivative's. ``make wide_eco1-checks`` and ``make wide_eco2-checks`` passed: targets, floorplan,
+supply layers above M7 to the derivative's.
+
+wide_eco2's whole sign-off run (``--record``) ended in SIGNOFF PASS with 30 checks passed: setup
++14.8 ps at SS, hold +8.0 ps at FF, 232 cells added and none moved (232 of 300), 7 resized, held to
+wide_eco1 by the frozen check. On sign-off's parasitics (``make wide_eco2-endpoints``) the registers that
+ECO 2 changes, its own flops among them, end at +15.9 ps of setup at SS (+38.0 ps on wide_eco1) and
++31.1 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, ``--record`` runs
+     - wide
+     - wide_eco1
+     - wide_eco2
+   * - Verdict
+     - PASS, 29 checks
+     - PASS, 30 checks
+     - PASS, 30 checks
+   * - Setup at SS, func / shift
+     - +14.4 / +301.5 ps
+     - +14.4 / +300.6 ps
+     - +14.8 / +294.5 ps
+   * - Hold at FF
+     - +8.3 ps
+     - +8.3 ps
+     - +8.0 ps
+   * - Static IR drop
+     - 1.40%
+     - 1.40%
+     - 1.40%
+   * - Power on the workload
+     - 59.30 mW
+     - 59.31 mW
+     - 59.35 mW
+   * - Cells added, moved, resized
+     - n/a
+     - 103, 10, 20
+     - 232, 0, 7
+   * - Placed cells
+     - 88,053
+     - 88,156
+     - 88,388 ``make wide_eco1-checks`` and ``make wide_eco2-checks`` passed: targets, floorplan,
 24 chains each flushed (wide_eco2: 568 to 651 flops), and each routed netlist equal to its patched RTL.
 
 Not run

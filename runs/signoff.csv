@@ -93,3 +93,19 @@ tcu_wide_eco1,setup_slack_ns,0.014425
 tcu_wide_eco1,synth_cells,72663
 tcu_wide_eco1,timed_endpoints,63196
 tcu_wide_eco1,wire_length_um,1.04657e+06
+tcu_wide_eco2,bench_trace_bits_per_cycle,253.58
+tcu_wide_eco2,bench_trace_lost_records,0
+tcu_wide_eco2,cell_area_um2,12765
+tcu_wide_eco2,core_area_um2,59340.7
+tcu_wide_eco2,die_area_um2,60611.4
+tcu_wide_eco2,eco_cells,232
+tcu_wide_eco2,excepted_endpoints,562
+tcu_wide_eco2,exceptions,12
+tcu_wide_eco2,hold_slack_ns,0.008018
+tcu_wide_eco2,max_delays_ns,0.952
+tcu_wide_eco2,period_ns,0.952
+tcu_wide_eco2,power_mw,59.3488
+tcu_wide_eco2,setup_slack_ns,0.014827
+tcu_wide_eco2,synth_cells,72432
+tcu_wide_eco2,timed_endpoints,63324
+tcu_wide_eco2,wire_length_um,1.05206e+06

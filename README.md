@@ -167,10 +167,13 @@ the south edge (mirrored macros brighter), the four 36 um pin channels, the cent
 pins and the logic strip above. The channel registers and the read merge fill the lower halves of the
 inner channels and the gap. Drawn by `make overview-picture CONFIG=wide`.*
 
-**Status.** The derivative is signed off (SIGNOFF PASS, 29 checks, run 019) in a whole run that
-recorded its figures; wide_eco1 and wide_eco2 are described in run 019. No run of the derivative used
-the release bars, and release 1.3 (`make signoff` over every revision of both designs) has not been
-made. The sign-off figures below are those of that run of commit 19c2d7c's layout.
+**Status.** `wide`, `wide_eco1` and `wide_eco2` each ended their whole sign-off run in SIGNOFF PASS
+(29, 30 and 30 checks, run 019), in runs that recorded their figures, with the project's own checks
+passing on each: setup at SS +14.4, +14.4 and +14.8 ps, hold at FF +8.3, +8.3 and +8.0 ps, ECO 1 with
+113 cells added and moved and ECO 2 with 232, each routed netlist proved equal to its RTL. No run of
+the derivative used the release bars, and release 1.3 (`make signoff` over every revision of both
+designs from a clean checkout, over four hours at one sign-off run at a time) has not been made. The
+figures below are those of `wide`'s run, on the layout built at commit 19c2d7c.
 
 | Target (specification) | Measured, `wide` | Source |
 |---|---|---|
