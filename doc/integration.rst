@@ -159,8 +159,10 @@ earlier on ``core_clk`` and 31 ps earlier on ``dbg_clk`` at SS than in release 1
 
 In functional mode every register on a port path is within 7.6 ps of its clock's mean at every corner
 (sign-off's clocks check, run 017; 14.1 ps in release 1.1). In release 1.1 the SRAM clock pins were
-balanced with the registers that launch their inputs within 15 ps at SS and FF; that figure was not
-measured again for release 1.2.
+balanced with the registers that launch their inputs within 15 ps at SS and FF. In release 1.2 they
+stand from 7.8 ps before to 17.9 ps after those registers at SS and within 9.5 ps at FF in the flow's
+final clock report, and within 22.9 and 9.6 ps on OpenRCX parasitics; in the derivative within 12.1
+and 5.2 ps (run 019).
 
 Power
 -----

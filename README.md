@@ -123,7 +123,9 @@ need a base that keeps well over the 95 ps reserve at the walk's end. The all-la
 base with spares only after the ECO script read the base's constraints without the stand-in loads on
 the taps (run 017); its ECO 1 endpoints keep +36.5 ps at SS, and its closure moved by 15 ps with an
 unrelated port-buffer change in run 016, so it is not robust. Sign-off hold at FF is +3.8 ps at an SRAM's
-write data in every revision, where the flow's extraction gives +8.5 ps (runs 015 to 017). Of the three
+write data in every revision of the base. The flow's report gave +8.5 ps there on the router's own
+extraction; it now reads OpenRCX parasitics and gives +3.8 ps as sign-off does, and the derivative
+repairs hold on them, but the base keeps its released layout and its 3.8 ps (run 019). Of the three
 mutants of the sign-off command's draw that the bench of release 1.1 let through (run 013), run 014
 closes `rtl/tcu_link.sv` line 202 (102), which the `debug_reset` run now catches in the draw.
 `rtl/tcu_counter.sv` line 105 (15) is proved to change no port (`make counter-hit-proof`), and
