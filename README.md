@@ -236,8 +236,9 @@ to a folder elsewhere; every result is rebuilt from committed files.
 | `make overview-picture` | The picture above, from the final DEF |
 
 `.ci/run` calls `make check` on a clean clone with an empty HOME and a fresh build folder. A run of it on
-commit 2992698, the README of release 1.2, took 21 minutes on this machine and passed 4 of 4 steps: unit
-benches, function checks (bench, mutants and coverage), the benches of eco1 and eco2 on their RTL and
-on the RTL before each change, and the flow of the base with spares and its checks, where the ECO 1
-reserve stood at +147.4 ps and the routed netlist was proved equal to the RTL. CI builds no ECO
-layout; `make signoff` does.
+commit 8e0316b took 40 minutes on this machine and passed 4 of 4 steps, each for the base and the
+derivative side by side: unit benches (59 s), function checks (bench, mutants and coverage, 410 s), the
+benches of the ECO revisions on their RTL and on the RTL before each change (111 s), and both flows
+with their checks (1,814 s), where the ECO 1 reserve stood at +147.4 ps (base) and +185.0 ps (wide, the
+same as the layout signed off in run 019) and each routed netlist was proved equal to its RTL. The
+commits after 8e0316b change documents only. CI builds no ECO layout; `make signoff` does.
