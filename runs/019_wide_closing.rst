@@ -185,9 +185,18 @@ ECO 2 changes, its own flops among them, end at +15.9 ps of setup at SS (+38.0 p
      - 88,388 ``make wide_eco1-checks`` and ``make wide_eco2-checks`` passed: targets, floorplan,
 24 chains each flushed (wide_eco2: 568 to 651 flops), and each routed netlist equal to its patched RTL.
 
+Release bars
+------------
+
+After the records, ``wide`` and ``wide_eco1`` were run again in the working tree with the release bars
+(``--release``, each into a folder of its own, the second started eight minutes after the first):
+both ended in SIGNOFF PASS, with 30 and 31 checks passed, the record check among them (17 and 18
+figures within 2% of the records above). The two runs side by side took the machine's memory to 44.8 GB of its 47 GB at their worst,
+so ``make signoff`` keeps one sign-off run at a time.
+
 Not run
 -------
 
 ``make signoff`` for release 1.3, which builds and signs off every revision of both designs with the
 release bars from a clean checkout, was not run: at about 35 minutes a sign-off run, one at a time, its
-seven runs take over four hours. No run of the derivative's revisions used the release bars.
+seven runs take over four hours. wide_eco2 was not run with the release bars.

@@ -172,8 +172,9 @@ inner channels and the gap. Drawn by `make overview-picture CONFIG=wide`.*
 **Status.** `wide`, `wide_eco1` and `wide_eco2` each ended their whole sign-off run in SIGNOFF PASS
 (29, 30 and 30 checks, run 019), in runs that recorded their figures, with the project's own checks
 passing on each: setup at SS +14.4, +14.4 and +14.8 ps, hold at FF +8.3, +8.3 and +8.0 ps, ECO 1 with
-113 cells added and moved and ECO 2 with 232, each routed netlist proved equal to its RTL. No run of
-the derivative used the release bars, and release 1.3 (`make signoff` over every revision of both
+113 cells added and moved and ECO 2 with 232, each routed netlist proved equal to its RTL. `wide` and
+`wide_eco1` passed again with the release bars (30 and 31 checks, their records compared), in the
+working tree; `wide_eco2` was not run with them. Release 1.3 (`make signoff` over every revision of both
 designs from a clean checkout, over four hours at one sign-off run at a time) has not been made. The
 figures below are those of `wide`'s run, on the layout built at commit 19c2d7c.
 
