@@ -55,12 +55,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=armstop +seed=2",
+      "+test=sync_budget+armstop +seed=2",
       "+test=overload +seed=3",
       "+test=comparators +seed=4",
       "+test=counters +seed=5",
       "+test=sequencer +seed=6",
-      "+test=config +seed=7",
+      "+test=config+rewrite +seed=7",
       "+test=link +seed=8",
       "+test=core_reset +seed=9",
       "+test=debug_reset +seed=10",

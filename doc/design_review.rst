@@ -9,7 +9,7 @@ the plan added rows 13 to 15. Rows 23 to 25 are the mutants of the sign-off comm
 release 1.1 let through (run 013). Rows 26 to 33 come from a reading of the plan for release 1.2 (spare
 cells and ECO 1 in metal alone) against the records of release 1.1. Rows 34 to 36 come from a reading of
 the plan for the derivative ``wide`` against the records of release 1.2, and rows 37 to 39 from the
-review of release 1.2 itself.
+review of release 1.2 itself. Rows 40 and 41 are two faults of the RTL and their mends.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +41,9 @@ review of release 1.2 itself.
      - The trace could not be decoded after a wrap or a drop. The oldest surviving line started mid-record,
        and a group after a drop was coded against a record that was never stored.
      - serious
-     - The first record after a drop is stored full. Every 16th line carries a pointer to its first item,
-       and the first group after it starts with a full record. The overhead is 2.1 bits a line at 42 bits a
-       record.
+     - The first record after a drop is stored full. Every 32nd line carries a pointer to its first item,
+       and the first group after it starts with a full record. The overhead is at most 2.25 bits a line,
+       within the 4 spare bits of a line at 252 bits a group.
      - ``+test=workload`` (decode from the oldest sync line after the wrap), ``+test=overload`` (decode
        across every overflow item)
    * - 4
@@ -298,7 +298,7 @@ review of release 1.2 itself.
      - serious
      - The cause is the extraction: OpenRCX with the platform's via resistances reads the SRAM's clock
        branch 1.1 fF heavier. The final report reads OpenRCX parasitics in both designs, and the derivative
-       repairs hold on them after the routed repair; the base keeps release 1.2's layout.
+       repairs hold on them after the routed repair; the base does not.
      - The base's final report, +3.8 ps as sign-off (run 019); the derivative's hold repair on OpenRCX,
        5.9 to 8.1 ps, and its sign-off run
    * - 38
@@ -312,3 +312,24 @@ review of release 1.2 itself.
      - minor
      - Folded into one procedure and one shared file.
      - eco1_metal rebuilt to the same DEF and spare netlist (run 019)
+   * - 40
+     - Records were lost at 252 bits a group when a group's first record was short. A sync point costs up
+       to 18 nibbles (two pointer nibbles and a full record of 17 nibbles in place of a one-nibble record),
+       more than the 16 spare nibbles of the 16 lines between sync lines at 63 nibbles a group.
+     - serious
+     - Line L is a sync line when L mod 32 is 0. The 32 spare nibbles between two sync lines at the
+       loss-free bound carry a sync point of 18 nibbles.
+     - ``+test=sync_budget+armstop`` (252 bits a group, each led by a one-nibble record, no loss allowed)
+       and the capture test ``short_first``. Both were seen to fail on the RTL before the mend, with 18 and
+       72 records lost (the capture test with the runner's ``SYNC`` at 16)
+   * - 41
+     - One write to an arc or to a counter's ``CTR_CONTROL`` made the group in the sequencer's decide stage
+       in the write cycle act on a mixture of the old and the new word. Two arc words of which neither can
+       fire gave breakpoints, and two counter words of which neither counts gave a count.
+     - serious
+     - In the decide stage of the write cycle every field of the written arc, and the counter's new
+       comparator index, are taken from the written word. Each group acts on the whole of a register as
+       written before it or after it.
+     - ``+test=config+rewrite`` and the arc and counter rewrite cases of ``tb_trigger``. All three were
+       seen to fail on the RTL before the mend, with 12 breakpoints in 24 arc writes and a count of 72 in
+       24 ``CTR_CONTROL`` writes

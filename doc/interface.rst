@@ -360,7 +360,7 @@ take 252 of a line's 256 bits.
 Sync lines
 ~~~~~~~~~~
 
-Line number L counts every written line from 0, modulo 2048. Line L is a sync line when L mod 16 is 0.
+Line number L counts every written line from 0, modulo 2048. Line L is a sync line when L mod 32 is 0.
 The first two nibbles of a sync line are not items: bits 7:0 of the line hold the nibble index (2 to 63)
 at which the first item that starts in this line begins. The stream continues at nibble 2. The first group
 accepted at or after the start of a sync line stores its first record full. A decoder that starts at the
@@ -384,7 +384,7 @@ capture goes on, and always before the items of any later group. The loss count 
 stored record is full.
 
 A sync line starts when a placement crosses or ends exactly at the start of a line whose number is a multiple
-of 16. The first group accepted after that stores its first record full. The pointer gives the nibble at which
+of 32. The first group accepted after that stores its first record full. The pointer gives the nibble at which
 the first item that starts in the sync line begins. Where only the tail of an item and then pad fall in the
 line, it points at the first pad nibble.
 
@@ -405,12 +405,15 @@ after the group at the packer, that group captured nothing, and no flush waits. 
 clear never drops a partial line. The first record stored after it is full.
 
 Throughput: no record is lost while every group's captured records take at most 252 bits (six records of 42
-bits on average within each group). Every 16 lines the sync point costs the two pointer nibbles and a full
-record in place of a coded one, which at this load is 8 + 26 bits, or 2.1 bits a line. The four spare bits of
-each line carry it, and the backlog absorbs the single long group. The bound is per group because a backlog of
-any finite size loses records now and then when group sizes vary around a mean this close to a line's
-capacity: with per-record lengths drawn at random around a 42-bit mean, the unit tests lose about 0.05% of
-records.
+bits on average within each group). Such groups leave 4 bits of each line spare, 128 bits over the 32 lines
+from one sync line to the next. A sync point costs its two pointer nibbles and a full record in place of the
+first record's coded form, at most 8 + 64 bits when that record would have coded to its code nibble alone,
+so the spare bits carry it, and the backlog absorbs the single long group. The bound is per group, which is
+less than no loss at every load whose records average 42 bits: the unit does not meet that. With
+record lengths that vary around a mean of 42 bits, groups above 252 bits come in runs that a backlog of any
+finite size overflows now and then, and records are lost: with six records a group whose lengths are drawn
+one by one from 36, 36, 36, 40, 52 and 52 bits, the packer loses 0.008% of the records (run 020, in the
+packer's model).
 
 Trace buffer
 ~~~~~~~~~~~~

@@ -454,11 +454,19 @@ the group's first captured record against the last captured record of the latest
 The packer stores the first record of a group full when the group after it would otherwise refer to a
 record that was dropped, after a sync line started, and after reset or a clear.
 
-Line budget at the planned load: six records of 42 bits make 252 bits, which leaves 4 bits a line. The sync
-point (two pointer nibbles and a full record of 68 bits in place of a 42-bit one every 16 lines) costs 34
-bits per 16 lines, 2.1 bits a line, and the overflow item costs nothing without loss, so the load fits with
-1.9 bits a line to spare. The backlog of three lines absorbs the longest group (six full records, 102
-nibbles) on top of a partial line.
+Line budget at the planned load: six records of 42 bits make 252 bits, which leaves 4 bits a line, 128 bits
+over the 32 lines from one sync line to the next. A sync point costs its two pointer nibbles and a full record
+of 68 bits in place of the first record's coded form, which can be its code nibble alone: at most 72 bits, or
+2.25 bits a line. The overflow item costs nothing without loss. Every load of at most 252 bits a group
+therefore fits with 1.75 bits a line to spare, and no record is lost. The backlog of three lines absorbs the
+longest group (six full records, 102 nibbles) on top of a partial line, and the 18 nibbles of a sync point
+are worked off within 18 groups, long before the next one.
+
+Records of random lengths that average 42 bits make groups above and below 252 bits, and only the backlog
+absorbs the excess. A first record of the mean length makes a sync point cost 34 bits, so 0.73 nibble a line
+is left to work the backlog off, and the chance that a run of long groups fills it falls only exponentially
+with its depth. The unit loses some records at this load (run 020 gives the figures for three backlog depths
+in the packer's model), and the throughput requirement holds only for loads of at most 252 bits a group.
 
 Lines go to bank (line mod 8) at address (line / 8) mod 256, and the buffer wraps. A trace read of bank b
 waits for a cycle in which b is not written, at most one cycle, so reads never stall capture.

@@ -33,7 +33,7 @@ captured without a break, and a wrong sync pointer.
 
 The model tests itself first (``self_test``). The encoder, the line placement and the decoder run against
 each other on 600 random groups with drops and flushes, and the stream is decoded from line 0, from a later
-sync line and in a window of 16 lines. Each of 20 single corrupted nibbles must then be reported. The
+sync line and in a window of 32 lines. Each of 20 single corrupted nibbles must then be reported. The
 workload run calls the self-test before anything else.
 
 The random source of the model is a small xorshift generator, so any simulator draws the same run from a
@@ -43,11 +43,12 @@ Top-level bench
 ---------------
 
 ``tb/tcu_tb.sv`` instantiates ``tcu`` at its default size and runs the case named by ``+test`` from the seed
-given by ``+seed``. core_clk runs at 0.952 ns (``+period_ns`` changes it) and dbg_clk at 2.857 ns, with a
-phase against core_clk that the seed sets. A run starts with both resets low for the minimum core reset
-length and releases them in a random order, up to 20 ns apart. The bench then reads ``ID`` and builds the
-model for the comparator count that it reports. An ``ID`` that is not 0x5443_01NN with NN from 8 to 28 ends
-the run.
+given by ``+seed``. Cases joined by '+' in ``+test`` run one after another in one simulation, with no reset
+between them, and the first name seeds the run. core_clk runs at 0.952 ns (``+period_ns`` changes it) and
+dbg_clk at 2.857 ns, with a phase against core_clk that the seed sets. A run starts with both resets low for
+the minimum core reset length and releases them in a random order, up to 20 ns apart. The bench then reads
+``ID`` and builds the model for the comparator count that it reports. An ``ID`` that is not 0x5443_01NN
+with NN from 8 to 28 ends the run.
 
 Retirement driver and breakpoint monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,6 +76,12 @@ these sources.
    * - stop burst
      - Long groups until the model's packer would drop the group that carries the stop marker, or until a
        loss count waits when the stop is in slot 1, then that group.
+   * - short first
+     - Six valid records that code to 63 nibbles. The first continues the record before it (micro-PC plus
+       1, the same control word and data) and codes to its code nibble alone. The others code to 14, 14,
+       14, 10 and 10 nibbles in a shuffled order.
+   * - low micro-PC
+     - Six valid random records with micro-PCs below 0x8000.
 
 While core_rst_n is low the driver puts random valid bits and records on the pins, which the block must
 ignore. The same process checks ``bp_req`` and ``bp_slot`` at each falling edge against the result of the
@@ -125,8 +132,8 @@ A run that is still going after ``+watchdog_us`` of simulated time (800 by defau
 Bench runs
 ----------
 
-Sign-off runs the twelve cases below, with the arguments that ``design.json`` gives. The monitors above run
-for the whole length of each case.
+Sign-off makes the twelve runs below, with the arguments that ``design.json`` gives. Two of them join two
+cases each, so the runs hold fourteen cases. The monitors above run for the whole length of each run.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +148,15 @@ for the whole length of each case.
        comparators and reads registers back. After the stop the whole trace is checked from the oldest sync
        line with no loss allowed, and the run prints the figures below. TRACE_READs across line 2047 and with
        address bits above 10 must return the same lines as plain reads.
-   * - ``+test=armstop +seed=2``
-     - State 0 arms and moves to state 1, and state 1 stops and moves back, so capture is off after every
-       group. All records of 700 workload groups must be stored with no pad between groups.
+   * - ``+test=sync_budget+armstop +seed=2``
+     - In ``sync_budget`` capture is armed with the sequencer disabled, and 1,950 short-first groups
+       follow, one on every core edge. Every group takes 252 bits, and every sync point stores its
+       one-nibble record full. After the stop ``LOST_RECORDS`` must read 0, ``STATUS.LOSS`` 0 and
+       ``STORED_RECORDS`` 11,700, and the whole trace (about 1,940 lines) is checked from line 0 with no
+       loss and no overflow item allowed. In ``armstop`` state 0 then arms and moves to state 1, and state
+       1 stops and moves back, so capture is off after every group. All records of 700 workload groups must
+       be stored with no pad between groups, and its trace check decodes the lines of both cases from
+       line 0.
    * - ``+test=overload +seed=3``
      - Eight bursts of long groups ending in a stop (arc on comparator 0 matching micro-PC 0xFACE) in slot 1
        or slot 5. At least one stop must fall inside a dropped group and one right after a drop. Then 500
@@ -194,10 +207,13 @@ for the whole length of each case.
        exactly the slots where an arc fires are captured. Each program takes 300 groups that fire arcs from
        every state at every slot, and the state, the counters and the trace are checked after it. Five
        rounds of random programs follow, each with a trace check.
-   * - ``+test=config +seed=7``
-     - A random program with no STOP keeps capture on, while the host rewrites and reads back comparators 8
-       to 11, which nothing uses. Between rounds one comparator, arc or counter in use is rewritten at rest.
-       Registers and the trace are checked at the end.
+   * - ``+test=config+rewrite +seed=7``
+     - In ``config`` a random program with no STOP keeps capture on, while the host rewrites and reads
+       back comparators 8 to 11, which nothing uses. Between rounds one comparator, arc or counter in use
+       is rewritten at rest. Registers and the trace are checked at the end. ``rewrite`` then restarts the
+       sequencer and clears every arc. Low micro-PC groups come on every core edge while arc 0 of state 0
+       is written 24 times, and then ``CTR_CONTROL`` of counter 2 24 times, each time between two words of
+       which neither can fire or count. No ``bp_req`` may come and the count must stay 0.
    * - ``+test=link +seed=8``
      - Reset values of all registers and unmapped blocks. After a short trace, 400 random requests (WRITE,
        READ, TRACE_READ with and without high address bits, and opcodes 0 and 4 to 15) with several in
@@ -239,6 +255,47 @@ For a debug reset shorter than the settling edges, the host goes on until those 
 forgets its requests then, as for a whole one. It drops ``link_out_ready`` at a falling edge before such a
 pulse, since in Verilator a change that the bench's procedures make between clock edges can miss the
 link's combinational handshake, so that a word would move without the host seeing it.
+
+Joined cases
+~~~~~~~~~~~~
+
+``sync_budget`` and ``rewrite`` share runs with ``armstop`` and ``config``, so that sign-off keeps to its
+twelve runs. The runs of revisions eco1 and eco2 join their own cases in the same way
+(``+test=sequencer+breakpoint_walk``, ``+test=counters+counter_hold``). A case that checks the whole trace
+from line 0 must come first in a join, because a case after it sees the lines and the totals of the case
+before. ``sync_budget`` therefore comes before ``armstop``. ``rewrite`` first restarts the sequencer and
+clears every arc, so it does not depend on the case before it.
+
+This is a weakness of the bench. The joined cases do not reset between them, and the bench does not support
+a reset there, since a second case that checks the trace fails its check against the model after one. Each
+case after the first thus runs from the state that the case before it leaves, not from reset.
+
+Loss-free bound and whole-register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sync_budget`` drives the load at which *Rila-TCU interface*, Acceptance, loss and flush, still promises
+that no record is lost, and makes each sync point as costly as it can be. Every group's first record codes
+to one nibble, so the first group accepted after a sync line started stores 16 nibbles more, and the line's
+pointer takes two. Those 18 nibbles must come out of the spare nibble that each line has at 63 nibbles a
+group. The case arms capture with ``CONTROL`` = 0x4, sends 1,950 such groups, stops capture and reads
+``LOST_RECORDS`` before the trace. It requires no lost record, ``STATUS.LOSS`` clear, all 11,700 records
+stored and decoded in order from line 0, and no overflow item. The trace does not wrap, so every sync
+pointer and every full record is checked. With a sync line every 16 lines the spare nibbles between two
+sync points are 16, and the same groups lose 18 records in three dropped groups.
+
+``rewrite`` checks the rule of *Rila-TCU interface*, Registers, that each group acts on the whole of a
+register as written before it or after it. Comparator 0 matches micro-PC 0xFFFF only, which no group
+carries, counter 0 stands at ``COUNT`` 0 and ``THRESHOLD`` 0 (event 1), and counter 1 at 0 and 1 (event
+0). Arc 0 of state 0 is written 24 times, alternately 0x0002_0083 (comparator 0 and the event of counter
+0) and 0x0002_0181 (the event of counter 1 alone), both with BREAKPOINT. Neither word can fire, but a group
+that took the comparator term of the second word and the event term of the first would. Each write is
+issued 5 to 15 core cycles after the response to the one before, all eleven spacings in turn, and since
+every core cycle carries a valid group, every write meets groups in the stages that read the arc. The case
+counts the ``bp_req`` pulses, which must be none, and the breakpoint monitor judges every group against
+the model. Then comparator 1 matches every valid slot, counter 2 counts nothing at ``CTR_CONTROL`` 0x04
+(disabled, comparator 1), and its ``CTR_CONTROL`` is written 24 times in the same way, alternately 0x25
+(enabled, comparator 9, at or above ``NUM_COMPARATORS``) and 0x04. Neither word counts, so ``COUNT`` must
+read 0, where a group with the enable of one word and the comparator of the other would add six.
 
 A run outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -297,9 +354,10 @@ Unit benches
      - A model in the bench follows the pipeline edges. Register reads and ``bus_hit`` are checked, and in
        each cycle the captured slots, ``capture_on``, ``bp_req``, ``bp_slot``, the state, each counter's
        count and event and the captured records. Directed cases cover all register addresses, event timing
-       by match, by action and behind an empty group, the wrap event in its corner cases, range mode and the
-       comparator's two clock gates. Then 6,000 random groups with commands, counter writes and a new random
-       configuration every 500 groups.
+       by match, by action and behind an empty group, the wrap event in its corner cases, range mode, the
+       comparator's two clock gates, and an arc and a counter's ``CTR_CONTROL`` rewritten while every slot
+       is valid. Then 6,000 random groups with commands, counter writes and a new random configuration
+       every 500 groups.
    * - ``tests/unit/tb_capture.sv`` with ``tests/unit/capture_tests.py``
      - ``tcu_compressor``, ``tcu_packer`` with the clock gate model
      - See below.
@@ -332,6 +390,16 @@ Unit benches
      - ``tcu`` in ``tb/tcu_tb.sv``
      - The top-level bench's ``lost_saturation`` run, with the deposit that it asks for (see
        `A run outside sign-off`_).
+
+The two rewrite cases of ``tb_trigger`` send a group of six valid slots on every edge. The first writes arc
+0 of state 0 24 times, 5 to 15 cycles apart, alternately with comparator 0 (which matches micro-PC 0xFFFF
+only) and the event of counter 0 (which is 1), and with the event of counter 1 (which is 0), both with
+BREAKPOINT. The second writes counter 2's ``CTR_CONTROL`` 24 times in the same way, alternately enabled on
+an index at or above ``NUM_COMPARATORS`` and disabled on comparator 1, which matches every valid slot.
+Neither word of either case fires or counts, and the bench's model gives no breakpoint and no count for
+any timing of the writes. Besides the checks of every cycle, each case prints ``PASS arc rewrite`` or
+``FAIL arc rewrite`` with the number of breakpoints, and ``PASS counter rewrite`` or ``FAIL counter
+rewrite`` with the count, and a failure counts as a mismatch.
 
 The make targets are in ``tests/unit/link.mk`` and ``tests/check.mk``, both included from the top-level
 Makefile. The simulator command is set in ``tools/check.mk``.
@@ -420,6 +488,10 @@ whenever its command or a source changes.
    * - ``sustained_random``
      - 6,000 groups of six records, each length drawn from 9, 9, 9, 10, 13 and 13 nibbles (mean 10.5)
      - no loss
+   * - ``short_first``
+     - 6,000 groups of six records coding to 63 nibbles, the first of one nibble and the others 14, 14,
+       14, 10 and 10 nibbles in a random order
+     - no loss
    * - ``arm_stop``
      - 3,000 groups that capture all six slots and leave capture off
      - no loss, one padded line
@@ -447,20 +519,26 @@ whenever its command or a source changes.
      - ``tb_trace_buffer`` on the derivative ``wide``
      - its own checks, and banks of one macro
 
-All tests must also end with flush waiting at 0. The runner prints a line for each test and closes with
-``N passed, M failed``, and it fails if any test failed.
+``short_first`` is the unit form of ``sync_budget``. Every sync point there costs 18 nibbles, the most that
+one can cost, while every group takes 252 bits, so the test loses records unless the spare nibbles between
+two sync lines make up a whole sync point. The packer model and the decoder take the sync interval of
+*Rila-TCU interface*, Sync lines, from the runner's constant ``SYNC``. All tests must also end with flush
+waiting at 0. A failing test prints the errors of its goals first, ahead of those of the line and decoder
+checks. The runner prints a line for each test and closes with ``N passed, M failed``, and it fails if any
+test failed.
 
 Known miss
 ~~~~~~~~~~
 
-``sustained_random`` loses about 0.05% of its records. Its mean is 42 bits a record, but the lengths vary
+``sustained_random`` loses 6 of its 36,000 records. Its mean is 42 bits a record, but the lengths vary
 record by record, so some groups take more than 252 bits. The loss-free bound of *Rila-TCU interface*,
 Acceptance, loss and flush, holds per group of 252 bits, and a backlog of any finite size loses records now
-and then when group sizes vary around a mean this close to a line's capacity. The test stays in with its goal
-of no loss. The runner keeps it in ``LISTED_MISSES`` with that reason. A listed test that fails prints
-``LISTED MISS`` with its summary, reason and first errors, is counted apart from the passes and failures, and
-does not fail the run. A listed test that passes is reported as a failure, so the list cannot outlive the
-miss.
+and then when group sizes vary around a mean this close to a line's capacity. At these lengths the packer's
+cycle-level model loses 0.008% of the records with the design's backlog of three lines and a sync line every
+32 lines (run 020). The test stays in with its goal of no loss. The runner keeps it in ``LISTED_MISSES``
+with that reason. A listed test that fails prints ``LISTED MISS`` with its summary, reason and first errors,
+is counted apart from the passes and failures, and does not fail the run. A listed test that passes is
+reported as a failure, so the list cannot outlive the miss.
 
 Mutants and coverage
 --------------------

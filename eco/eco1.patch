@@ -74,7 +74,7 @@ diff -ruN base/rtl/tcu_breakpoint_stop.sv eco1/rtl/tcu_breakpoint_stop.sv
 diff -ruN base/rtl/tcu_sequencer.sv eco1/rtl/tcu_sequencer.sv
 --- base/rtl/tcu_sequencer.sv
 +++ eco1/rtl/tcu_sequencer.sv
-@@ -427,16 +427,48 @@
+@@ -422,16 +422,48 @@
          end
      end
  
@@ -129,7 +129,7 @@ diff -ruN base/rtl/tcu_sequencer.sv eco1/rtl/tcu_sequencer.sv
              endcase
          end
      end
-@@ -492,9 +524,9 @@
+@@ -487,9 +519,9 @@
              bp_req <= 1'b0;
              bp_slot <= '0;
          end else begin
@@ -147,7 +147,7 @@ diff -ruN base/model/tcu_model.sv eco1/model/tcu_model.sv
 +++ eco1/model/tcu_model.sv
 @@ -11,6 +11,10 @@
    localparam int LINE_NIBBLES = 64;
-   localparam int SYNC_INTERVAL = 16;
+   localparam int SYNC_INTERVAL = 32;
  
 +  // Revisions of the block
 +  localparam int REVISION_BASE = 0;
@@ -205,8 +205,8 @@ diff -ruN base/model/tcu_model.sv eco1/model/tcu_model.sv
 diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
 --- base/tb/tcu_tb.sv
 +++ eco1/tb/tcu_tb.sv
-@@ -66,6 +66,17 @@
-   localparam int SOURCE_LONG_PLACEMENT = 5;
+@@ -68,6 +68,17 @@
+   localparam int SOURCE_LOW_PC = 7;
    localparam bit [15:0] STOP_PC = 16'hFACE;
  
 +  // Slot kinds of the breakpoint cases. Kind n (1 to 7) is matched on its micro-PC by comparator n - 1.
@@ -223,16 +223,15 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
    typedef struct {
      bit [5:0] valid;
      bit [383:0] records;
-@@ -97,6 +108,8 @@
- 
+@@ -100,6 +111,7 @@
    // Run control
    string test_name;
-+  string test_names [$];
+   string test_names [$];
 +  string revision_name;
    int seed;
    real core_period;
    real dbg_phase;
-@@ -2209,6 +2222,301 @@
+@@ -2287,6 +2299,301 @@
        end
      endtask
  
@@ -534,25 +533,8 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -2958,26 +3266,55 @@
-     preload_done = 0;
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     if (!$value$plusargs("seed=%d", seed)) seed = 1;
--    random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
-+
-+    // Tests joined by '+' run one after another. The first one's name seeds the run, so that it draws
-+    // as it does alone.
-+    begin
-+      int start;
-+      start = 0;
-+      for (int i = 0; i <= test_name.len(); i++) begin
-+        if (i == test_name.len() || test_name.getc(i) == "+") begin
-+          test_names.push_back(test_name.substr(start, i - 1));
-+          start = i + 1;
-+        end
-+      end
-+    end
-+    random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
+@@ -3115,6 +3422,19 @@
+     random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
      trace_check = new();
      tasks = new();
 +
@@ -569,44 +551,17 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
 +    end
 +
      tasks.start_run();
--    case (test_name)
--      "workload": tasks.run_workload();
--      "armstop": tasks.run_armstop();
--      "overload": tasks.run_overload();
--      "comparators": tasks.run_comparators();
--      "counters": tasks.run_counters();
--      "sequencer": tasks.run_sequencer();
--      "config": tasks.run_config();
--      "link": tasks.run_link();
--      "core_reset": tasks.run_core_reset();
--      "debug_reset": tasks.run_debug_reset();
--      "both_resets": tasks.run_both_resets();
--      "random": tasks.run_random();
--      "lost_saturation": tasks.run_lost_saturation();
--      default: tasks.error($sformatf("unknown test %s", test_name));
--    endcase
-+    foreach (test_names[t]) begin
-+      case (test_names[t])
-+        "workload": tasks.run_workload();
-+        "armstop": tasks.run_armstop();
-+        "overload": tasks.run_overload();
-+        "comparators": tasks.run_comparators();
-+        "counters": tasks.run_counters();
-+        "sequencer": tasks.run_sequencer();
-+        "config": tasks.run_config();
-+        "link": tasks.run_link();
-+        "core_reset": tasks.run_core_reset();
-+        "debug_reset": tasks.run_debug_reset();
-+        "both_resets": tasks.run_both_resets();
-+        "random": tasks.run_random();
-+        "lost_saturation": tasks.run_lost_saturation();
+     foreach (test_names[t]) begin
+       case (test_names[t])
+@@ -3133,6 +3453,7 @@
+         "lost_saturation": tasks.run_lost_saturation();
+         "sync_budget": tasks.run_sync_budget();
+         "rewrite": tasks.run_rewrite();
 +        "breakpoint_walk": tasks.run_breakpoint_walk();
-+        default: tasks.error($sformatf("unknown test %s", test_names[t]));
-+      endcase
-+    end
-     tasks.finish_run();
-   end
- 
+         default: tasks.error($sformatf("unknown test %s", test_names[t]));
+       endcase
+     end
+diff -ruN base/design.json eco1/design.json
 --- base/design.json
 +++ eco1/design.json
 @@ -10,6 +10,7 @@
@@ -623,7 +578,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
        "+test=counters +seed=5",
 -      "+test=sequencer +seed=6",
 +      "+test=sequencer+breakpoint_walk +seed=6",
-       "+test=config +seed=7",
+       "+test=config+rewrite +seed=7",
        "+test=link +seed=8",
        "+test=core_reset +seed=9",
 @@ -89,4 +90,4 @@

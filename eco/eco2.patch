@@ -150,7 +150,7 @@ diff -ruN eco1/rtl/tcu_counter.sv eco2/rtl/tcu_counter.sv
  );
  
      localparam logic [15:0] BASE = COUNTER_BASE + 16'(4 * INDEX);
-@@ -154,7 +156,6 @@
+@@ -160,7 +162,6 @@
      // The count flags that set the event after this walk, 0 for always and 7 for never. The sequencer
      // keeps its own copy of the event from the same need and flags.
      assign walk_need = wrap_hold ? 3'd0 : event_need;
@@ -158,7 +158,7 @@ diff -ruN eco1/rtl/tcu_counter.sv eco2/rtl/tcu_counter.sv
  
      // Host writes
      logic [32:0] count_written_distance;
-@@ -170,7 +171,6 @@
+@@ -176,7 +177,6 @@
          ^ {count_carry && &count_upper, 32'd0};
      assign written_distance = write_count ? count_written_distance : threshold_written_distance;
      assign written_event = write_count ? bus_wdata >= threshold : count_true >= bus_wdata || wrap_hold;
@@ -166,7 +166,7 @@ diff -ruN eco1/rtl/tcu_counter.sv eco2/rtl/tcu_counter.sv
  
      // Update for each increment
      // Every register that follows the walk gets its next value for an increment of 0 to 6 from the
-@@ -265,6 +265,25 @@
+@@ -271,6 +271,25 @@
  
      assign update_wrap = update.distance_wrap;
  
@@ -289,7 +289,7 @@ diff -ruN eco1/model/tcu_model.sv eco2/model/tcu_model.sv
 diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
 --- eco1/tb/tcu_tb.sv
 +++ eco2/tb/tcu_tb.sv
-@@ -115,6 +115,7 @@
+@@ -117,6 +117,7 @@
    real dbg_phase;
    real watchdog_ns;
    random_source random;
@@ -297,7 +297,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
    tcu_model model;
    tcu_model reset_model;
    trace_checker trace_check;
-@@ -1116,9 +1117,9 @@
+@@ -1154,9 +1155,9 @@
      endtask
  
      task automatic set_counter(int k, bit enable, bit sequencer, int comparator, bit [31:0] count,
@@ -309,7 +309,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
        words.push_back(count);
        words.push_back(threshold);
        write_block(COUNTER_BASE + 16'(4 * k), words);
-@@ -1195,7 +1196,8 @@
+@@ -1233,7 +1234,8 @@
            1: threshold = random.next32();
            default: threshold = count + 32'(random.below(30));
          endcase
@@ -319,7 +319,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
        end
      endtask
  
-@@ -2517,6 +2519,270 @@
+@@ -2594,6 +2596,270 @@
        breakpoint_losses();
      endtask
  
@@ -590,7 +590,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -3280,6 +3546,8 @@
+@@ -3420,6 +3686,8 @@
        end
      end
      random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
@@ -599,7 +599,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      trace_check = new();
      tasks = new();
  
-@@ -3288,6 +3556,7 @@
+@@ -3428,6 +3696,7 @@
        case (revision_name)
          "base": tcu_model::revision = REVISION_BASE;
          "eco1": tcu_model::revision = REVISION_ECO1;
@@ -607,14 +607,15 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
          default: begin
            tasks.error($sformatf("unknown revision %s", revision_name));
            tasks.finish_run();
-@@ -3312,6 +3581,7 @@
-         "random": tasks.run_random();
-         "lost_saturation": tasks.run_lost_saturation();
+@@ -3454,6 +3723,7 @@
+         "sync_budget": tasks.run_sync_budget();
+         "rewrite": tasks.run_rewrite();
          "breakpoint_walk": tasks.run_breakpoint_walk();
 +        "counter_hold": tasks.run_counter_hold();
          default: tasks.error($sformatf("unknown test %s", test_names[t]));
        endcase
      end
+diff -ruN eco1/design.json eco2/design.json
 --- eco1/design.json
 +++ eco2/design.json
 @@ -12,10 +12,12 @@
@@ -631,11 +632,11 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      "rtl/tcu_link.sv",
      "rtl/tcu.sv"
 @@ -59,7 +61,7 @@
-       "+test=armstop +seed=2",
+       "+test=sync_budget+armstop +seed=2",
        "+test=overload +seed=3",
        "+test=comparators +seed=4",
 -      "+test=counters +seed=5",
 +      "+test=counters+counter_hold +seed=5",
        "+test=sequencer+breakpoint_walk +seed=6",
-       "+test=config +seed=7",
+       "+test=config+rewrite +seed=7",
        "+test=link +seed=8",

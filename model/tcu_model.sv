@@ -9,7 +9,7 @@ package tcu_model_pkg;
   localparam int RANGE_COMPARATORS = 4;
   localparam int LINES = 2048;
   localparam int LINE_NIBBLES = 64;
-  localparam int SYNC_INTERVAL = 16;
+  localparam int SYNC_INTERVAL = 32;
 
   // Register addresses
   localparam bit [15:0] ID_ADDRESS = 16'h000;

@@ -63,6 +63,7 @@ module tcu_counter
     logic [31:0] threshold;
     logic [31:0] count_true;
     logic        counter_event;
+    logic [4:0]  comparator;
     logic [31:0] read_value;
 
     tcu_clock_gate u_config_gate (
@@ -76,13 +77,13 @@ module tcu_counter
         if (rst) begin
             counter_enable <= 1'b0;
             counter_source <= 1'b0;
-            counter_comparator <= '0;
+            comparator <= '0;
             threshold <= '0;
         end else begin
             if (write_control) begin
                 counter_enable <= bus_wdata[0];
                 counter_source <= bus_wdata[1];
-                counter_comparator <= bus_wdata[6:2];
+                comparator <= bus_wdata[6:2];
             end
             if (write_threshold) begin
                 threshold <= bus_wdata;
@@ -90,10 +91,15 @@ module tcu_counter
         end
     end
 
+    // The sequencer's decide stage takes the comparator index for the group that is walked after this
+    // edge, with the enable and source written at it, so a write of CTR_CONTROL passes its index on at
+    // once and the group counts by the new word as a whole.
+    assign counter_comparator = write_control ? bus_wdata[6:2] : comparator;
+
     // Register reads
     always_comb begin
         case (offset)
-            OFFSET_CONTROL:   read_value = {25'd0, counter_comparator, counter_source, counter_enable};
+            OFFSET_CONTROL:   read_value = {25'd0, comparator, counter_source, counter_enable};
             OFFSET_COUNT:     read_value = count_true;
             OFFSET_THRESHOLD: read_value = threshold;
             OFFSET_STATUS:    read_value = {31'd0, counter_event};

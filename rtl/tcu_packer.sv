@@ -43,6 +43,7 @@ module tcu_packer
     localparam int TAIL_BITS = TAIL_NIBBLES * 4;
     localparam int ASSEMBLY_BITS = ASSEMBLY_NIBBLES * 4;
     localparam int PLACED_BITS = PLACED_NIBBLES * 4;
+    localparam int SYNC_BITS = $clog2(SYNC_LINES);
 
     // Items arrive most significant nibble first. Inside the packer, nibble p of a vector is bits
     // 4p+3:4p as in a line, so a shift towards higher bits moves an item later in the stream.
@@ -221,10 +222,10 @@ module tcu_packer
     // Next sync line in the backlog after the write, at line 0, 1 or 2 of it
     always_comb begin
         sync_near = 1'b1;
-        case (line_after[3:0])
-            4'd0: sync_index = 2'd0;
-            4'd15: sync_index = 2'd1;
-            4'd14: sync_index = 2'd2;
+        case (line_after[SYNC_BITS-1:0])
+            SYNC_BITS'(0): sync_index = 2'd0;
+            SYNC_BITS'(SYNC_LINES - 1): sync_index = 2'd1;
+            SYNC_BITS'(SYNC_LINES - 2): sync_index = 2'd2;
             default: begin
                 sync_index = 2'd0;
                 sync_near = 1'b0;
@@ -280,7 +281,7 @@ module tcu_packer
     // The group that meets the start of a sync line from before it hands the full record to the next
     // accepted group.
     assign group_reaches = sync_ahead & (group_start < sync_start) & (placed_end >= sync_start);
-    assign force_next = accept ? group_reaches : (force_full | overflow | (flush & (line_after[3:0] == 4'd0)));
+    assign force_next = accept ? group_reaches : (force_full | overflow | (flush & (line_after[SYNC_BITS-1:0] == '0)));
 
     // Loss
     assign drop = sum_any & ~accept;
@@ -593,7 +594,7 @@ module tcu_packer
         for (int nibble = 0; nibble < LINE_NIBBLES; nibble++) begin
             framing[4*nibble +: 4] = (assemble_flush && nibble >= int'(assemble_pad_start)) ? CODE_PAD : 4'h0;
         end
-        if (assemble_line[3:0] == 4'd0) begin
+        if (assemble_line[SYNC_BITS-1:0] == '0) begin
             framing[7:0] = {2'b00, sync_pointer};
         end
     end

@@ -26,6 +26,11 @@ package tcu_pkg;
     localparam int LINE_NUMBER_BITS = 11;
     localparam int BACKLOG_NIBBLES = 192;
 
+    // Sync line interval
+    // A sync point costs up to 18 nibbles, its pointer and a full record where a one-nibble record
+    // would have been, so it needs the spare nibble of more than 16 lines at 63 nibbles a group.
+    localparam int SYNC_LINES = 32;
+
     // Link packets
     localparam logic [3:0] OPCODE_WRITE = 4'h1;
     localparam logic [3:0] OPCODE_READ = 4'h2;

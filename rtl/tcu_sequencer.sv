@@ -190,15 +190,13 @@ module tcu_sequencer
 
     // Event terms of the next walk
     // Each counter's event after this walk is worked out here as the counter does it. At most one counter
-    // is written in a cycle, so the written event is taken once for all counters. Each arc's term takes
-    // the fields and the enable that the next walk will see: those held, or the written ones for the arc
-    // that the bus writes now. An arc disabled since its group was matched thus cannot fire with the
-    // fields written since. The fields are chosen ahead of the events, which come from the walk last.
+    // is written in a cycle, so the written event is taken once for all counters. The group decided now
+    // is walked with the arcs as written at this edge, so every field of the arc that the bus writes now
+    // comes from the written word, and the group acts on the new arc as a whole. The fields are chosen
+    // ahead of the events, which come from the walk last.
     logic                 written_event;
     logic [COUNTERS-1:0]  event_next;
-    logic [ARC_COUNT-1:0] term_enable;
-    logic [ARC_COUNT-1:0] term_use_event;
-    logic [ARC_COUNT-1:0][2:0] term_counter;
+    arc_t [ARC_COUNT-1:0] decide_arcs;
     logic [ARC_COUNT-1:0] event_term;
 
     always_comb begin
@@ -208,18 +206,14 @@ module tcu_sequencer
                                      counter_write[k], written_event);
         end
 
-        // enable, use_event and event_counter at their places in arc_t
         for (int i = 0; i < ARC_COUNT; i++) begin
             if (selected && bus_write && bus_address[4:0] == 5'(i)) begin
-                term_enable[i] = bus_wdata[0];
-                term_use_event[i] = bus_wdata[7];
-                term_counter[i] = bus_wdata[10:8];
+                decide_arcs[i] = bus_wdata[ARC_BITS-1:0];
             end else begin
-                term_enable[i] = arcs[i].enable;
-                term_use_event[i] = arcs[i].use_event;
-                term_counter[i] = arcs[i].event_counter;
+                decide_arcs[i] = arcs[i];
             end
-            event_term[i] = seq_enable && term_enable[i] && (!term_use_event[i] || event_next[term_counter[i]]);
+            event_term[i] = seq_enable && decide_arcs[i].enable
+                && (!decide_arcs[i].use_event || event_next[decide_arcs[i].event_counter]);
         end
     end
 
@@ -248,8 +242,9 @@ module tcu_sequencer
         end else begin
             for (int s = 0; s < SLOTS; s++) begin
                 for (int i = 0; i < ARC_COUNT; i++) begin
-                    arc_condition[s][i] <= match_valid[s] && arcs[i].enable
-                        && (!arcs[i].use_comparator || slot_match[s][arcs[i].comparator]) && event_term[i];
+                    arc_condition[s][i] <= match_valid[s]
+                        && (!decide_arcs[i].use_comparator || slot_match[s][decide_arcs[i].comparator])
+                        && event_term[i];
                 end
                 for (int k = 0; k < COUNTERS; k++) begin
                     counter_match[k][s] <= slot_match[s][counter_comparator[k]];

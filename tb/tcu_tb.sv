@@ -64,6 +64,8 @@ module tcu_tb;
   localparam int SOURCE_MIXED_LOAD = 3;
   localparam int SOURCE_STOP_BURST = 4;
   localparam int SOURCE_LONG_PLACEMENT = 5;
+  localparam int SOURCE_SHORT_FIRST = 6;
+  localparam int SOURCE_LOW_PC = 7;
   localparam bit [15:0] STOP_PC = 16'hFACE;
 
   typedef struct {
@@ -97,6 +99,7 @@ module tcu_tb;
 
   // Run control
   string test_name;
+  string test_names [$];
   int seed;
   real core_period;
   real dbg_phase;
@@ -163,6 +166,7 @@ module tcu_tb;
   int placement_groups;
   int long_placements;
   int long_placements_wanted;
+  int short_first_left;
 
   // Expected breakpoints by the edge that sampled the group
   bit expected_known [64];
@@ -428,6 +432,39 @@ module tcu_tb;
       return group;
     endfunction
 
+    // Six records of 63 nibbles whose first one continues the record before it and codes to its code
+    // nibble alone, then 14, 14, 14, 10 and 10 nibbles in a shuffled order
+    function automatic group_t short_first_group();
+      group_t group;
+      int lengths [6];
+      int other;
+      int swap;
+      lengths = '{1, 14, 14, 14, 10, 10};
+      for (int i = SLOTS - 1; i > 1; i--) begin
+        other = 1 + random.below(i);
+        swap = lengths[i];
+        lengths[i] = lengths[other];
+        lengths[other] = swap;
+      end
+      group.valid = 6'h3F;
+      for (int i = 0; i < SLOTS; i++) begin
+        previous_record = shaped_record(previous_record, lengths[i]);
+        group.records[64*i +: 64] = previous_record;
+      end
+      short_first_left--;
+      if (short_first_left <= 0) source = SOURCE_EMPTY;
+      return group;
+    endfunction
+
+    // Six valid records with micro-PCs below 0x8000
+    function automatic group_t low_pc_group();
+      group_t group;
+      group.valid = 6'h3F;
+      for (int i = 0; i < 12; i++) group.records[32*i +: 32] = random.next32();
+      for (int i = 0; i < SLOTS; i++) group.records[64*i + 63] = 1'b0;
+      return group;
+    endfunction
+
     function automatic bit [63:0] target_record(int t);
       bit [63:0] record;
       record = {random.next32(), random.next32()};
@@ -471,6 +508,8 @@ module tcu_tb;
         SOURCE_MIXED_LOAD: group = mixed_load_group();
         SOURCE_STOP_BURST: group = stop_burst_group();
         SOURCE_LONG_PLACEMENT: group = long_placement_group();
+        SOURCE_SHORT_FIRST: group = short_first_group();
+        SOURCE_LOW_PC: group = low_pc_group();
         default: begin
           group.valid = 0;
           for (int i = 0; i < 12; i++) group.records[32*i +: 32] = random.next32();
@@ -1583,6 +1622,45 @@ module tcu_tb;
       check_trace("after a clear at the top", 1);
     endtask
 
+    // Groups at the loss-free bound of 252 bits, each led by a one-nibble record. A sync point stores that
+    // record full, 16 nibbles longer, and adds two pointer nibbles. The spare nibble of each line between
+    // sync points must make up both, so no record may be lost.
+    task automatic run_sync_budget();
+      bit [10:0] next_line;
+      bit wrapped;
+      bit [31:0] lost;
+      bit [31:0] stored;
+      bit [31:0] status;
+      int groups;
+
+      setup_link(10, 90);
+      command(COMMAND_ARM);
+      groups = 1950;
+      short_first_left = groups;
+      source = SOURCE_SHORT_FIRST;
+      while (source != SOURCE_EMPTY) @(negedge core_clk);
+      command(COMMAND_STOP);
+      idle_groups(24);
+
+      // Loss registers, then the whole trace from line 0
+      trace_registers(next_line, wrapped, lost, stored, status);
+      $display("sync_budget: %0d groups, LOST_RECORDS %0d, STORED_RECORDS %0d, STATUS.LOSS %0d, %0d lines", groups,
+               lost, stored, status[STATUS_LOSS], next_line);
+      if (lost != 0 || status[STATUS_LOSS])
+        error($sformatf("sync_budget: LOST_RECORDS %0d, STATUS.LOSS %0d at 252 bits a group", lost,
+                        status[STATUS_LOSS]));
+      if (stored != groups * SLOTS)
+        error($sformatf("sync_budget: STORED_RECORDS %0d, expected %0d", stored, groups * SLOTS));
+      if (wrapped) error("sync_budget: the trace wrapped");
+      check_trace("sync budget", 1);
+      if (trace_check.records != groups * SLOTS || trace_check.overflow_items != 0)
+        error($sformatf("sync_budget: %0d records and %0d overflow items decoded, expected %0d and none",
+                        trace_check.records, trace_check.overflow_items, groups * SLOTS));
+      if (trace_check.full_records > 0)
+        $display("sync_budget: %0d sync points stored a full record in place of a one-nibble one",
+                 trace_check.full_records - 1);
+    endtask
+
     // Whole-record compares of every bit of every slot, through every comparator and its quadrant copy.
     // Even comparators hold one value and odd ones its complement, so a bit stuck either way misses a
     // match, and records one bit away from either value must match nothing.
@@ -2254,6 +2332,69 @@ module tcu_tb;
       check_registers();
       command(SEQ_ENABLE | COMMAND_STOP);
       check_trace("configuration changed while capturing", 0);
+    endtask
+
+    // One register rewritten while every slot of every group is valid. Neither word alone can fire or count,
+    // so a breakpoint or a count can only come from a group that acted on parts of both words.
+    task automatic run_rewrite();
+      bit [31:0] arc_never_event;
+      bit [31:0] arc_never_match;
+      bit [31:0] control_enabled;
+      bit [31:0] control_disabled;
+      bit [31:0] count;
+      longint breakpoints_before;
+      int writes;
+
+      setup_link(0, 100);
+      writes = 24;
+
+      // State 0 with every arc off, whatever ran before
+      command(COMMAND_RESTART);
+      clear_arcs();
+
+      // Comparator 0 matches micro-PC 0xFFFF only. Counter 0's event is 1 and counter 1's is 0.
+      set_comparator(0, 1, 0, {16'hFFFF, 48'd0}, {16'hFFFF, 48'd0}, 16'd0, 16'd0);
+      set_counter(0, 0, 0, 0, 0, 0);
+      set_counter(1, 0, 0, 0, 0, 1);
+
+      // Arc 0 of state 0 between the event of counter 1 alone and comparator 0 with the event of counter 0
+      arc_never_event = arc_word(0, 0, 1, 1, 0, 0, 0, 0, 1, 0);
+      arc_never_match = arc_word(1, 0, 1, 0, 0, 0, 0, 0, 1, 0);
+      set_arc(0, 0, arc_never_event);
+      command(SEQ_ENABLE);
+      source = SOURCE_LOW_PC;
+      run_groups(20);
+      breakpoints_before = breakpoints_seen;
+      for (int i = 0; i < writes; i++) begin
+        set_arc(0, 0, i % 2 == 0 ? arc_never_match : arc_never_event);
+        run_groups(5 + (7 * i) % 11);
+      end
+      run_groups(12);
+      $display("rewrite: %0d bp_req pulses in %0d writes of arc 0 of state 0, alternately %h and %h",
+               breakpoints_seen - breakpoints_before, writes, arc_never_match, arc_never_event);
+      if (breakpoints_seen != breakpoints_before)
+        error($sformatf("rewrite: %0d breakpoints from an arc whose words never fire",
+                        breakpoints_seen - breakpoints_before));
+      idle_groups(8);
+
+      // Counter 2 between disabled on comparator 1, which matches every valid slot, and enabled on an
+      // index at or above the comparator count, which never matches
+      set_comparator(1, 1, 0, 64'd0, 64'd0, 16'd0, 16'd0);
+      set_counter(2, 0, 0, 1, 0, 32'hFFFF_FFFF);
+      control_enabled = {25'd0, 5'(num_comparators + 1), 1'b0, 1'b1};
+      control_disabled = {25'd0, 5'd1, 1'b0, 1'b0};
+      source = SOURCE_LOW_PC;
+      run_groups(20);
+      for (int i = 0; i < writes; i++) begin
+        write_register(COUNTER_BASE + 8, i % 2 == 0 ? control_enabled : control_disabled);
+        run_groups(5 + (7 * i) % 11);
+      end
+      idle_groups(12);
+      read_register(COUNTER_BASE + 9, count);
+      $display("rewrite: COUNT of counter 2 is %0d after %0d writes of its CTR_CONTROL, alternately %h and %h", count,
+               writes, control_enabled, control_disabled);
+      if (count != 0) error($sformatf("rewrite: counter 2 counted %0d slots under words that count none", count));
+      check_registers();
     endtask
 
     // Requests of every kind with back-pressure both ways
@@ -2958,26 +3099,43 @@ module tcu_tb;
     preload_done = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
+
+    // Tests joined by '+' run one after another. The first one's name seeds the run, so that it draws
+    // as it does alone.
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == "+") begin
+          test_names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+    random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
     trace_check = new();
     tasks = new();
     tasks.start_run();
-    case (test_name)
-      "workload": tasks.run_workload();
-      "armstop": tasks.run_armstop();
-      "overload": tasks.run_overload();
-      "comparators": tasks.run_comparators();
-      "counters": tasks.run_counters();
-      "sequencer": tasks.run_sequencer();
-      "config": tasks.run_config();
-      "link": tasks.run_link();
-      "core_reset": tasks.run_core_reset();
-      "debug_reset": tasks.run_debug_reset();
-      "both_resets": tasks.run_both_resets();
-      "random": tasks.run_random();
-      "lost_saturation": tasks.run_lost_saturation();
-      default: tasks.error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[t]) begin
+      case (test_names[t])
+        "workload": tasks.run_workload();
+        "armstop": tasks.run_armstop();
+        "overload": tasks.run_overload();
+        "comparators": tasks.run_comparators();
+        "counters": tasks.run_counters();
+        "sequencer": tasks.run_sequencer();
+        "config": tasks.run_config();
+        "link": tasks.run_link();
+        "core_reset": tasks.run_core_reset();
+        "debug_reset": tasks.run_debug_reset();
+        "both_resets": tasks.run_both_resets();
+        "random": tasks.run_random();
+        "lost_saturation": tasks.run_lost_saturation();
+        "sync_budget": tasks.run_sync_budget();
+        "rewrite": tasks.run_rewrite();
+        default: tasks.error($sformatf("unknown test %s", test_names[t]));
+      endcase
+    end
     tasks.finish_run();
   end
 

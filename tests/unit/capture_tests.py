@@ -23,7 +23,7 @@ SLOTS = 6
 LINE_NIBBLES = 64
 BACKLOG = 192
 LINES = 2048
-SYNC = 16
+SYNC = 32
 FULL = 0xE
 OVERFLOW = 0x3
 PAD = 0xF
@@ -176,6 +176,19 @@ def test_sustained_random(stimulus, groups=6000):
     stimulus.idle(40)
 
 
+def test_short_first(stimulus, groups=6000):
+    """Every slot captured, 63 nibbles a group, led by a record of one nibble and then 14, 14, 14, 10 and 10
+    nibbles in a random order. A sync point stores the one-nibble record full and adds its pointer, 18
+    nibbles that the spare nibble of each line must make up."""
+    stimulus.reset()
+    stimulus.idle(2)
+    for index in range(groups):
+        rest = [14, 14, 14, 10, 10]
+        stimulus.rng.shuffle(rest)
+        stimulus.row(capture=0x3F, capture_on=int(index < groups - 1), lengths=[1] + rest)
+    stimulus.idle(40)
+
+
 def test_arm_stop(stimulus, groups=3000):
     """Each group arms and stops again, all six slots captured, capture off after every group."""
     stimulus.reset()
@@ -266,14 +279,15 @@ def test_lost_saturation(stimulus, groups=400):
 
 # Tests that fail for a reason written down in the documents; each stays in and is run.
 LISTED_MISSES = {
-    "sustained_random": "a 42-bit mean with per-record variance loses about 0.05% of records; the loss-free "
-                        "bound is per group of 252 bits (interface, Acceptance, loss and flush)",
+    "sustained_random": "a 42-bit mean with per-record variance loses about 0.008% of records (run 020); the "
+                        "loss-free bound is per group of 252 bits (interface, Acceptance, loss and flush)",
 }
 
 TESTS = {
     "sustained": (test_sustained, {"lost": 0}),
     "long_group": (test_long_group, {"lost": 0}),
     "sustained_random": (test_sustained_random, {"lost": 0}),
+    "short_first": (test_short_first, {"lost": 0}),
     "arm_stop": (test_arm_stop, {"lost": 0, "pads": 1}),
     "overload": (test_overload, {"lossy": True}),
     "flush": (test_flush, {}),
@@ -777,28 +791,29 @@ def check(name, stimulus, table, expect):
               % (session, len(events) - position, position))
         check(loss == 0, "session %d: %d lost records never reported" % (session, loss))
 
-    # Test goals
+    # Test goals, listed ahead of the other errors
+    goal = Checker(name)
     final = table[-1]
     cycles = sum(1 for entry in table if not entry["rst"])
     if "lost" in expect:
-        check(final["lost"] == expect["lost"], "%d records lost" % final["lost"])
+        goal(final["lost"] == expect["lost"], "%d records lost" % final["lost"])
     if expect.get("lossy"):
-        check(max(entry.get("lost", 0) for entry in table) > 0, "the overload lost no record")
+        goal(max(entry.get("lost", 0) for entry in table) > 0, "the overload lost no record")
     if "pads" in expect:
-        check(pad_lines == expect["pads"], "%d padded lines, expected %d" % (pad_lines, expect["pads"]))
+        goal(pad_lines == expect["pads"], "%d padded lines, expected %d" % (pad_lines, expect["pads"]))
     if expect.get("clears"):
         missed = [row for row in stimulus.clears if row not in clear_rows]
-        check(stimulus.clears and not missed, "clears after a long wait ignored at rows %s" % missed[:5])
-    check(final["flush_waiting"] == 0, "flush still waiting at the end")
+        goal(stimulus.clears and not missed, "clears after a long wait ignored at rows %s" % missed[:5])
+    goal(final["flush_waiting"] == 0, "flush still waiting at the end")
     summary = ("%d cycles, %d lines, %d records stored, %d lost, %d padded lines, %d sessions"
                % (cycles, len(model.writes), stored_total, lost_total, pad_lines, len(sessions)))
     if clear_rows:
         summary += ", %d clears taken (%d required)" % (len(clear_rows), len(stimulus.clears))
-    if name.startswith("sustained") or name in ("arm_stop", "long_group"):
+    if name.startswith("sustained") or name in ("arm_stop", "long_group", "short_first"):
         window = [entry for entry in table if not entry["rst"] and entry["group"].any]
         nibbles = sum(sum(entry["group"].lengths) for entry in window)
         summary += ", %.1f coded bits a captured group" % (4.0 * nibbles / max(1, len(window)))
-    return check.errors, summary
+    return goal.errors + check.errors, summary
 
 
 def main():

@@ -826,6 +826,106 @@ module tb_trigger;
         clear_configuration();
     endtask
 
+    // Breakpoints of the groups sampled from edge first to edge last
+    function automatic int breakpoints_between(int first, int last);
+        int count;
+
+        count = 0;
+        for (int g = first; g <= last; g++) begin
+            count += int'(bp_seen[g]);
+        end
+        return count;
+    endfunction
+
+    // An arc rewritten while every slot of every group is valid, 5 to 15 cycles apart. Neither word can
+    // fire. One waits for the event of counter 1, which stays 0, and the other needs comparator 0, which
+    // matches micro-PC 0xFFFF only, with the event of counter 0, which stays 1. A group that took the
+    // comparator term of the first and the event term of the second would break.
+    task automatic test_arc_rewrite();
+        logic [GROUP_BITS-1:0] record;
+        logic [20:0] never_event;
+        logic [20:0] never_match;
+        int first_edge;
+        int pulses;
+
+        record = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            record[s*64 +: 64] = make_record(16'h1000 + 16'(s), 8'h55, 16'(s));
+        end
+        never_event = make_arc(1, 0, 0, 1, 1, 0, 0, 0, 0, 1, 0);
+        never_match = make_arc(1, 1, 0, 1, 0, 0, 0, 0, 0, 1, 0);
+        write_register(16'h0100 + 2, 32'hFFFF_0000);
+        write_register(16'h0100 + 4, 32'hFFFF_0000);
+        write_register(16'h0100 + 0, 32'd1);
+        write_register(16'h0304 + 2, 32'd1);
+        write_register(16'h0200, 32'(never_event));
+        seq_enable = 1'b1;
+        empty_groups(5);
+
+        ret_record = record;
+        ret_valid = '1;
+        first_edge = edge_number + 1;
+        repeat (8) step();
+        for (int i = 0; i < 24; i++) begin
+            write_register(16'h0200, 32'(i % 2 == 0 ? never_match : never_event));
+            repeat (5 + (7 * i) % 11) step();
+        end
+        ret_valid = '0;
+        empty_groups(6);
+        pulses = breakpoints_between(first_edge, edge_number - 4);
+        checks++;
+        if (pulses == 0) begin
+            $display("PASS arc rewrite: no breakpoint in 24 writes of arc 0 between %h and %h", 32'(never_match),
+                     32'(never_event));
+        end else begin
+            $display("FAIL arc rewrite: %0d breakpoints in 24 writes of arc 0 between %h and %h", pulses,
+                     32'(never_match), 32'(never_event));
+            fail($sformatf("arc rewrite: %0d breakpoints from words that never fire", pulses));
+        end
+        clear_configuration();
+    endtask
+
+    // A counter's CTR_CONTROL rewritten while every slot of every group is valid, 5 to 15 cycles apart,
+    // between disabled on comparator 1, which matches every valid slot, and enabled on an index at or
+    // above NUM_COMPARATORS, which never matches. Neither word counts, so a group that took the enable of
+    // one and the comparator of the other would add six.
+    task automatic test_counter_rewrite();
+        logic [GROUP_BITS-1:0] record;
+        logic [31:0] enabled;
+        logic [31:0] disabled;
+
+        record = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            record[s*64 +: 64] = make_record(16'h1100 + 16'(s), 8'h66, 16'(s));
+        end
+        enabled = {25'd0, 5'(NUM_COMPARATORS + 1), 1'b0, 1'b1};
+        disabled = {25'd0, 5'd1, 1'b0, 1'b0};
+        write_register(16'h0100 + 8 * 1 + 0, 32'd1);
+        write_register(16'h0308 + 2, 32'hFFFF_FFFF);
+        write_register(16'h0308 + 0, disabled);
+        empty_groups(5);
+
+        ret_record = record;
+        ret_valid = '1;
+        repeat (8) step();
+        for (int i = 0; i < 24; i++) begin
+            write_register(16'h0308 + 0, i % 2 == 0 ? enabled : disabled);
+            repeat (5 + (7 * i) % 11) step();
+        end
+        ret_valid = '0;
+        empty_groups(6);
+        checks++;
+        if (dut_count[2] == 32'd0) begin
+            $display("PASS counter rewrite: COUNT 0 after 24 writes of CTR_CONTROL between %h and %h", enabled,
+                     disabled);
+        end else begin
+            $display("FAIL counter rewrite: COUNT %0d after 24 writes of CTR_CONTROL between %h and %h", dut_count[2],
+                     enabled, disabled);
+            fail($sformatf("counter rewrite: counter 2 counted %0d slots under words that count none", dut_count[2]));
+        end
+        clear_configuration();
+    endtask
+
     // Random traffic, configuration and commands against the model
     function automatic logic [63:0] random_record();
         return make_record(16'h2000 + 16'($urandom_range(0, 15)), 8'h40 + 8'($urandom_range(0, 3)),
@@ -937,6 +1037,8 @@ module tb_trigger;
         test_event_timing();
         test_wrap();
         test_comparator();
+        test_arc_rewrite();
+        test_counter_rewrite();
         test_random(RANDOM_GROUPS);
 
         $display("FIGURE checks %0d", checks);
