@@ -180,7 +180,12 @@ standard cells, the spare cells' 0.03 mW among them.
 Clocks and resets
 -----------------
 
-core_clk and dbg_clk are asynchronous. The two resets may be asserted and released in any order and at
+core_clk and dbg_clk are asynchronous, at most 1.05 GHz and 350 MHz. The block is specified only with a
+core_clk period shorter than the dbg_clk period minus 476 ps, so core_clk above 420 MHz at dbg_clk 350 MHz:
+a debug reset resets the debug FIFO halves two dbg_clk cycles after asking the core side to stop, and the
+core side must first sample that request within two core_clk cycles (one of them metastability) plus the
+952 ps crossing budget, since its last request FIFO decision uses a pointer sampled at that edge.
+The two resets may be asserted and released in any order and at
 any time, each for at least its minimum length. At power-on both are asserted together. ``test_mode`` and
 ``scan_en`` are 0 in functional use and both 1 during scan shift. Each reset enters its domain through a
 two-flop synchronizer, which ``test_mode`` bypasses, so the tile drives the resets from its own reset

@@ -71,7 +71,13 @@ Ports
      - in
      - 1 each
      -
-     - Core clock (1.05 GHz) and debug clock (350 MHz), asynchronous to each other.
+     - Core clock (1.05 GHz) and debug clock (350 MHz), asynchronous to each other. The unit is specified
+       only for core_clk at most 1.05 GHz and dbg_clk at most 350 MHz with a core_clk period shorter than
+       the dbg_clk period minus 476 ps: core_clk above 420 MHz at dbg_clk 350 MHz. A debug reset resets
+       the debug FIFO halves two dbg_clk cycles after asking the core side to stop, and the core side's
+       last request FIFO decision uses a pointer sampled at the first core_clk edge that takes the request,
+       so two core_clk cycles (one of them metastability) and the 952 ps crossing budget must fit in those
+       two dbg_clk cycles.
    * - West
      - ``core_rst_n``, ``dbg_rst_n``
      - in
@@ -166,12 +172,13 @@ off afterwards. A valid slot is captured when capture is on before it, or when a
 it.
 
 While ``CONTROL.SEQ_ENABLE`` is 0, no arc is tested. The state and the capture state hold, no action
-fires, and every valid slot is captured while capture is on.
+fires, and every valid slot is captured while capture is on. Host commands act whatever ``SEQ_ENABLE`` is.
 
 Host commands in ``CONTROL`` (ARM, STOP, RESTART) take effect before slot 0 of the first group that is
 walked after the register write is executed. In that group they come before any arc that fires. RESTART
 sets the state to 0 and turns capture off. ARM and STOP act as the actions of the same names with no
-firing slot. Writing ARM and STOP together leaves capture off.
+firing slot. In one write RESTART acts first, then ARM, then STOP, so ARM and STOP together leave capture
+off.
 
 These are the rules of the base revision. Revisions eco1 and eco2 change the walk after a breakpoint, as
 the next section describes.
@@ -253,16 +260,17 @@ The event of counter k is a level, computed after each group's update:
 
 * it is 1 while ``COUNT >= THRESHOLD`` (unsigned),
 * it is also 1 after an update that wrapped the count (the sum reached 2\ :sup:`32`), and then stays 1
-  until a group with at least one valid slot has been walked with it, even when the new count lies
-  below the threshold.
+  until a group with at least one valid slot has been walked with it, even while ``SEQ_ENABLE`` is 0 and
+  even when the new count lies below the threshold.
 
 The event caused by group g, by its matches or by count actions fired during its own walk, is seen by the
 arcs of group g+1, and by later groups while it lasts. Because it is a level, an empty group g+1 does not
-lose it: the first valid slot after it sees the event. A disabled counter keeps its count and its event.
+lose it: the first valid slot after it sees the event. A disabled counter keeps its count and a wrap event;
+its event still follows ``COUNT >= THRESHOLD`` after a host write.
 
 A host write to ``COUNT`` or ``THRESHOLD`` in the same cycle as an increment wins, and that increment is
-lost. The event follows the written values from the next group on. A write to ``COUNT`` clears a pending
-wrap event.
+lost. The first group walked after the write sees the event of the written values. A write to ``COUNT``
+clears a pending wrap event.
 
 Counter hold
 ~~~~~~~~~~~~
@@ -324,7 +332,7 @@ first.
      - First nibble
      - Contents
    * - Record
-     - ``0uk d``
+     - {u, k, d1, d0}
      - Code nibble {u, k, d1, d0}, then micro-PC (4 nibbles) if u = 1, then the control word (8 nibbles)
        if k = 1, then data: nothing if d = 0, one nibble if d = 1, four nibbles if d = 2.
    * - Overflow
@@ -373,7 +381,8 @@ Acceptance, loss and flush
 
 The packer keeps a backlog of up to 192 nibbles (three lines) and writes at most one line per cycle. The
 backlog counts every nibble placed in a line that is not yet written, a sync line's two pointer nibbles
-included. In each cycle the line written in that cycle is freed first. Then a waiting loss count is placed
+included. The pointer nibbles are placed with the first item nibble of the sync line.
+In each cycle the line written in that cycle is freed first. Then a waiting loss count is placed
 as an overflow item if the backlog has room for it and two more nibbles. Then a group with captured records
 is accepted only if its records, the overflow item if it still waits, and two nibbles kept for a sync
 pointer fit in the rest (held + group + 5 if waiting + 2 <= 192). Otherwise the whole group is dropped and its
@@ -390,10 +399,12 @@ line, it points at the first pad nibble.
 
 A stop does not write the partial line at once. The partial line is padded and written (a flush) in a
 cycle in which the group reaching the packer captured nothing and left capture off, no overflow item
-waits and no full line waits. While groups with captured records keep arriving, for example when every
+waits and no full line waits. A flush happens only in a cycle that writes no other line.
+While groups with captured records keep arriving, for example when every
 group arms and stops again, their records continue the same line and nothing is padded. Flushes therefore
 never cost a line of throughput. An empty partial line is never written. ``STATUS`` bit 6 (flush waiting)
-is 1 while the backlog holds nibbles, a loss count waits, or a line is still on its way to the buffer.
+is 1 while the backlog holds nibbles, a loss count waits, or a line is still on its way to the buffer. A
+line is on its way for the three core_clk cycles after the cycle in which the packer decides to write it.
 
 ``LOST_RECORDS`` counts every lost record. A loss that would take it to 2\ :sup:`32` or beyond leaves it at
 0xFFFF_FFFF, where it stays, and a read returns 0xFFFF_FFFF until a reset or ``TRACE_CONTROL.CLEAR``
@@ -459,11 +470,11 @@ Requests
    * - 0x1
      - WRITE
      - count
-     - Writes word j to register address + j.
+     - Writes word j to register (address + j) modulo 2\ :sup:`16`.
    * - 0x2
      - READ
      - none
-     - Reads registers address to address + count - 1.
+     - Reads registers address to address + count - 1 (modulo 2\ :sup:`16`).
    * - 0x3
      - TRACE_READ
      - none
@@ -659,7 +670,8 @@ in the register map.
      - RO
      - [0] event.
 
-A register write takes effect from the first group whose stage that reads it follows the write. The host
+A register write takes effect from the first group whose stage that reads it follows the write. Each group
+acts on the whole of a register as written before it or after it. The host
 should disable a comparator or arc while it rewrites one that spans two registers, since a group may meet
 the first half written.
 
@@ -693,9 +705,13 @@ The trace buffer contents are never cleared.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While the core domain is in reset, ``bp_req`` is 0 and the retirement ports are ignored. The link is
-closed in order. The debug side stops taking words (``link_in_ready`` 0) and stops fetching response
-words, keeps the word that it offers on ``link_out`` until the host takes it, and acknowledges. Only then
+The core domain enters reset at the fourth core_clk edge after ``core_rst_n`` falls (the fifth where the
+synchronizer resolves late). Groups still in the pipeline then fire no breakpoint and count nothing, and
+lines not yet written to the buffer are lost. While the core domain is in reset, ``bp_req`` is 0 and the
+retirement ports are ignored. The link is closed in order. The debug side stops taking words
+(``link_in_ready`` 0 from the third dbg_clk edge after that fourth core_clk edge, one edge more in each
+clock where a synchronizer resolves late) and stops fetching response words, keeps the word that it
+offers on ``link_out`` until the host takes it, and acknowledges. Only then
 are the packet decoder, the read engine and both FIFOs reset. On release they leave reset first and the
 debug side then reopens the link.
 
@@ -715,15 +731,17 @@ completing the previous one gets a notice of its own (lost count 0 if nothing ne
 Debug reset alone
 ~~~~~~~~~~~~~~~~~
 
-``link_in_ready`` and ``link_out_valid`` fall within four dbg_clk edges of the pin falling, because the reset
-is synchronized, and stay 0 until the link opens again. A word taken in that window counts as received
+``link_in_ready`` and ``link_out_valid`` fall within four dbg_clk edges of the pin falling, or five where the
+synchronizer resolves late, because the reset is synchronized, and stay 0 until the link opens again. A
+word taken in that window counts as received
 before the reset. Every request received before the reset has been executed whole or not at all, and no
 response to it is sent. A WRITE that is being executed
 finishes before the core side clears its decoder. After release the link opens once the core side has
 cleared its part, within 16 dbg_clk cycles. No register changes, and capture and counters go on.
 
 A debug reset shorter than its minimum acts as a whole one once ``dbg_rst_n`` is low across a rising edge
-of dbg_clk, which a low time of one dbg_clk cycle always gives. The ports show what they show for a whole
+of dbg_clk. It must be low for more than one dbg_clk period plus the synchronizer flop's setup and hold
+time. The ports show what they show for a whole
 debug reset, counted from the pin's fall and release as above, even when the pin rises again before the
 link has closed. The link opens only after the core side has cleared its part, and no reset notice is
 sent.
@@ -733,7 +751,9 @@ Both resets
 
 Both domains reset, the link opens after both are released, and no reset notice is sent. Release may come in
 either order. A debug reset that starts while a core reset is in progress also cancels the notice. A core reset that
-begins while the link is still recovering from a debug reset sends either no notice or one with lost
-count 0.
+begins while the link is still recovering from a debug reset sends either no notice or one whose lost
+count is the number of requests taken after the link opened. At power-on ``link_in_ready`` and
+``link_out_valid`` are unknown until the fourth dbg_clk edge with ``dbg_rst_n`` low (the fifth where the
+synchronizer resolves late, as under `Debug reset alone`_), and 0 from then until the link opens.
 
 In ``test_mode`` the reset synchronizers are bypassed and the pins drive the reset trees directly.

@@ -218,10 +218,10 @@ module tcu_link
     end
 
     // Debug FIFO halves reset
-    // A debug reset reaches the FIFO pointers two cycles after clear_request rises. The core side then
-    // stops starting packets before it can see the request FIFO's write pointer jump, even when
-    // clear_request takes the whole crossing budget and a cycle of metastability. These two registers
-    // carry the reset and have none of their own.
+    // A debug reset reaches the FIFO pointers two dbg_clk cycles after clear_request rises. The core side's last
+    // packet decision reads the write pointer at the first core_clk edge that takes clear_request, so it misses
+    // the jump only while 2 core_clk periods (one of metastability) + 952 ps crossing budget < 2 dbg_clk periods:
+    // core_clk above 420 MHz at dbg_clk 350 MHz. These two registers carry the reset and have none of their own.
     always_ff @(posedge dbg_clk) begin
         debug_rst_delayed <= dbg_rst;
         debug_fifo_rst <= debug_rst_delayed || (!dbg_rst && link_state_next != LINK_OPEN);
