@@ -1,5 +1,5 @@
-# Hand-off views of a revision (make handoff REVISION=base, eco1, eco2, eco1_metal, wide, wide_eco1 or
-# wide_eco2) in build/handoff/REVISION.
+# Hand-off views of a revision (make handoff REVISION=base, eco1, eco2, wide, wide_eco1 or wide_eco2)
+# in build/handoff/REVISION.
 # laypnr writes the timing models, the abstract, the netlists and the constraints from the routed
 # database, on the parasitics that the sign-off command extracts from its final DEF; the layout, the
 # database and those parasitics are copied. make handoff-update puts the abstract, the models and the
@@ -26,11 +26,6 @@ HANDOFF_DATABASE_eco2 = build/eco2/eco2.odb
 HANDOFF_DEF_eco2 = build/eco2/final.def
 HANDOFF_GDS_eco2 = build/eco2/final.gds
 HANDOFF_NETLIST_eco2 = build/eco2/final.v
-
-HANDOFF_DATABASE_eco1_metal = build/eco1_metal/eco1_metal.odb
-HANDOFF_DEF_eco1_metal = build/eco1_metal/final.def
-HANDOFF_GDS_eco1_metal = build/eco1_metal/final.gds
-HANDOFF_NETLIST_eco1_metal = build/eco1_metal/final.v
 
 HANDOFF_DATABASE_wide = $(wide_RESULTS)/6_final.odb
 HANDOFF_DATABASE_SDC_wide = $(wide_RESULTS)/6_final.sdc
