@@ -275,7 +275,6 @@ include tests/check.mk
 include tests/scan/scan.mk
 include scripts/signoff.mk
 include eco/eco.mk
-include eco/eco1_metal.mk
 
 # Hand-off views
 include tools/handoff.mk

@@ -429,7 +429,9 @@ Metal-only revision eco1_metal
 ------------------------------
 
 ``eco/eco1_metal.mk`` makes ECO 1 again on the routed base with spares alone. It shares eco1's patched
-sources, synthesized netlist and bench, and needs the sign-off command's parasitics of the base.
+sources, synthesized netlist and bench, and needs the sign-off command's parasitics of the base. It is not
+part of the build: the top Makefile does not include it, and neither ``make signoff`` nor CI runs it. Its
+scripts run at commit f2f1537, on the base of release 1.2, where the revision misses setup (run 016).
 
 #. A session on the base (``flow/eco1_metal.tcl``, budget step) reads those parasitics and writes the
    time budget of ``tcu_breakpoint_stop``'s ports (``flow/eco_budget.tcl``): each input arrives when its

@@ -703,8 +703,8 @@ joins there.
 
 Revision eco1_metal makes ECO 1 in metal alone: ``flow/eco1_metal.tcl`` and ``eco/eco1_metal.mk`` take the
 base's spare cells (see `Spare cells`_) for the changed logic and route the nets that it touches again,
-with every cell, the clock tree and the layers above M7 as the base has them. It does not meet setup yet
-(run 016).
+with every cell, the clock tree and the layers above M7 as the base has them. It missed setup on the base
+of release 1.2 (run 016) and is no longer built (see *Implementation flow*, Metal-only revision eco1_metal).
 
 Spare cells
 -----------

@@ -2,7 +2,7 @@
 
 .PHONY: check-targets check-targets-selftest signoff signoff-run eco1-reserve eco1-reserve-selftest \
     macro-pins macro-pins-selftest hold-buffers design-table-folder design-table design-table-selftest \
-    handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal handoff-wide \
+    handoff-parasitics handoff-base handoff-eco1 handoff-eco2 handoff-wide \
     handoff-wide_eco1 handoff-wide_eco2 handoff-selftest
 
 # Threshold, clock gating and clock tree targets
@@ -128,7 +128,6 @@ signoff-run: $(BUILD)/final.def $(BUILD)/final.gds
 HANDOFF_CONFIG_base = signoff/tcu.toml
 HANDOFF_CONFIG_eco1 = signoff/tcu_eco1.toml
 HANDOFF_CONFIG_eco2 = signoff/tcu_eco2.toml
-HANDOFF_CONFIG_eco1_metal = signoff/tcu_eco1_metal.toml
 HANDOFF_CONFIG_wide = signoff/tcu_wide.toml
 HANDOFF_CONFIG_wide_eco1 = signoff/tcu_wide_eco1.toml
 HANDOFF_CONFIG_wide_eco2 = signoff/tcu_wide_eco2.toml
@@ -145,7 +144,7 @@ handoff-parasitics:
 	    grep -E '^(PASS|FAIL) ' build/signoff_views_$(REVISION).log; \
 	fi
 
-handoff-base handoff-eco1 handoff-eco2 handoff-eco1_metal handoff-wide handoff-wide_eco1 handoff-wide_eco2:
+handoff-base handoff-eco1 handoff-eco2 handoff-wide handoff-wide_eco1 handoff-wide_eco2:
 	$(MAKE) --no-print-directory handoff REVISION=$(patsubst handoff-%,%,$@)
 
 # The views' check must fail on an abstract whose pin bp_req has another name, and on a sign-off
@@ -178,16 +177,14 @@ handoff-selftest:
 # steps and the derivative's run as two lists at once, each logged under build/signoff_steps/DESIGN of
 # the checkout: the hand-off views, the sign-off command with the release bars, our own checks and their
 # self-tests, then ECO 1 and ECO 2 on the routed databases, each with its views, sign-off run and own
-# checks. The base's list ends with the metal-only ECO 1 on its spares, whose steps come after the other
-# revisions' so that a miss there leaves them judged. The sign-off runs themselves take turns.
+# checks. The sign-off runs themselves take turns.
 # The sign-off command compares the project with files at a path relative to its parent folder,
 # so the checkout stands beside this one.
 SIGNOFF_CHECKOUT ?= $(abspath ../$(notdir $(CURDIR))-signoff)
 SIGNOFF_CHECKS = signoff-run eco1-reserve eco1-reserve-selftest check-floorplan check-floorplan-selftest \
     check-targets check-targets-selftest equiv equiv-selftest scan-check scan-check-selftest
 SIGNOFF_STEPS_base = handoff-base handoff-selftest $(SIGNOFF_CHECKS) \
-    eco1 handoff-eco1 eco1-signoff-run eco1-checks eco2 handoff-eco2 eco2-signoff-run eco2-checks \
-    eco1-metal handoff-eco1_metal eco1-metal-signoff-run eco1-metal-checks
+    eco1 handoff-eco1 eco1-signoff-run eco1-checks eco2 handoff-eco2 eco2-signoff-run eco2-checks
 SIGNOFF_STEPS_wide = handoff-wide $(SIGNOFF_CHECKS) \
     wide_eco1 handoff-wide_eco1 wide_eco1-signoff-run wide_eco1-checks \
     wide_eco2 handoff-wide_eco2 wide_eco2-signoff-run wide_eco2-checks
