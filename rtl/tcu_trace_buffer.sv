@@ -146,25 +146,29 @@ module tcu_trace_buffer
         end
     end
 
-    logic read_clk;
-
-    tcu_clock_gate u_read_gate (
-        .clk         (clk),
-        .enable      (read_return),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-    );
-
+    // Each channel's read register has a gate of its own, so that its clock branch stays in the channel.
+    logic [CHANNELS-1:0] read_clk;
     logic [CHANNELS-1:0][LINE_BITS-1:0] channel_read;
 
-    always_ff @(posedge read_clk) begin
-        for (int channel = 0; channel < CHANNELS; channel++) begin
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_read
+        tcu_clock_gate u_read_gate (
+            .clk         (clk),
+            .enable      (read_return),
+            .test_enable (scan_en),
+            .gated_clk   (read_clk[channel])
+        );
+
+        logic [LINE_BITS-1:0] channel_word;
+
+        always_ff @(posedge read_clk[channel]) begin
             if (channel_select[channel][BANK_BITS-1:1] == (BANK_BITS-1)'(channel)) begin
-                channel_read[channel] <= channel_select[channel][0] ? bank_read[2 * channel + 1] : bank_read[2 * channel];
+                channel_word <= channel_select[channel][0] ? bank_read[2 * channel + 1] : bank_read[2 * channel];
             end else begin
-                channel_read[channel] <= '0;
+                channel_word <= '0;
             end
         end
+
+        assign channel_read[channel] = channel_word;
     end
 
     logic [LINE_BITS-1:0] merged_read;
