@@ -541,9 +541,11 @@ match, so a read accepted in cycle t returns in cycle t+4. The configuration uni
 ``read_valid``, so the response words and their order at the link do not change. No path from
 ``rd_out`` takes a multicycle exception.
 
-The channel registers are clocked through ``u_read_gate``, open in the cycle of a read's return from
-the macros, and ``read_data`` through ``u_merge_gate``, open in the cycle after. Each bank keeps its
-own gate, ``g_bank[*].u_clock_gate``.
+Each channel's registers are clocked through a gate of their own, ``g_read[*].u_read_gate``, open in
+the cycle of a read's return from the macros, so that each gated clock branch stays in its channel. One
+gate for all four channels made a branch that ran along the whole macro row, whose routed delay came out
+up to 40 ps later than the tree builder's estimate (run 020). ``read_data`` is clocked through
+``u_merge_gate``, open in the cycle after. Each bank keeps its own gate, ``g_bank[*].u_clock_gate``.
 
 With one merge stage, as in the base, the read paths of the far channels crossed the macro row into
 the strip and the strip's logic lost its timing at placement (run 018). The channel registers cost
