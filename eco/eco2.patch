@@ -319,7 +319,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
        end
      endtask
  
-@@ -2594,6 +2596,270 @@
+@@ -2612,6 +2614,270 @@
        breakpoint_losses();
      endtask
  
@@ -590,7 +590,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -3420,6 +3686,8 @@
+@@ -3438,6 +3704,8 @@
        end
      end
      random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
@@ -599,7 +599,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      trace_check = new();
      tasks = new();
  
-@@ -3428,6 +3696,7 @@
+@@ -3446,6 +3714,7 @@
        case (revision_name)
          "base": tcu_model::revision = REVISION_BASE;
          "eco1": tcu_model::revision = REVISION_ECO1;
@@ -607,7 +607,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
          default: begin
            tasks.error($sformatf("unknown revision %s", revision_name));
            tasks.finish_run();
-@@ -3454,6 +3723,7 @@
+@@ -3472,6 +3741,7 @@
          "sync_budget": tasks.run_sync_budget();
          "rewrite": tasks.run_rewrite();
          "breakpoint_walk": tasks.run_breakpoint_walk();

@@ -2093,6 +2093,7 @@ module tcu_tb;
 
       counter_rewrites();
       counter_slot_patterns();
+      count_action_targets();
 
       // Random counters, thresholds and programs that use events
       for (int round = 0; round < 4; round++) begin
@@ -2161,6 +2162,23 @@ module tcu_tb;
         command(SEQ_ENABLE | COMMAND_STOP);
         check_trace($sformatf("state chains %0d", variant), 0);
       end
+    endtask
+
+    // Each counter in turn takes the count action of an arc that fires on every valid slot, while all
+    // eight count actions, so that a count reaching any other counter shows in its register
+    task automatic count_action_targets();
+      for (int target = 0; target < COUNTERS; target++) begin
+        idle_groups(8);
+        clear_arcs();
+        for (int k = 0; k < COUNTERS; k++) set_counter(k, 1, 1, 0, 0, 32'hFFFF_FFFF);
+        set_arc(0, 0, arc_word(0, 0, 0, 0, 0, 0, 0, 1, 0, target));
+        command(SEQ_ENABLE | COMMAND_RESTART);
+        source = SOURCE_RANDOM;
+        run_groups(6);
+        idle_groups(12);
+        check_register_block(COUNTER_BASE, 4 * COUNTERS);
+      end
+      clear_arcs();
     endtask
 
     // Every action, breakpoints in each slot, host commands and random programs
