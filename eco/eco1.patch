@@ -231,7 +231,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
    int seed;
    real core_period;
    real dbg_phase;
-@@ -2305,6 +2317,301 @@
+@@ -2310,6 +2322,301 @@
        end
      endtask
  
@@ -533,7 +533,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -3133,6 +3440,19 @@
+@@ -3138,6 +3445,19 @@
      random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
      trace_check = new();
      tasks = new();
@@ -553,7 +553,7 @@ diff -ruN base/tb/tcu_tb.sv eco1/tb/tcu_tb.sv
      tasks.start_run();
      foreach (test_names[t]) begin
        case (test_names[t])
-@@ -3151,6 +3471,7 @@
+@@ -3156,6 +3476,7 @@
          "lost_saturation": tasks.run_lost_saturation();
          "sync_budget": tasks.run_sync_budget();
          "rewrite": tasks.run_rewrite();

@@ -319,7 +319,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
        end
      endtask
  
-@@ -2612,6 +2614,270 @@
+@@ -2617,6 +2619,270 @@
        breakpoint_losses();
      endtask
  
@@ -590,7 +590,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      // Configuration rewritten while capture stays on
      task automatic run_config();
        bit [31:0] word;
-@@ -3438,6 +3704,8 @@
+@@ -3443,6 +3709,8 @@
        end
      end
      random = new(64'(seed) * 64'd1000003 + 64'(test_names[0].len()) * 64'd7919 + 64'(test_names[0].getc(0)));
@@ -599,7 +599,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
      trace_check = new();
      tasks = new();
  
-@@ -3446,6 +3714,7 @@
+@@ -3451,6 +3719,7 @@
        case (revision_name)
          "base": tcu_model::revision = REVISION_BASE;
          "eco1": tcu_model::revision = REVISION_ECO1;
@@ -607,7 +607,7 @@ diff -ruN eco1/tb/tcu_tb.sv eco2/tb/tcu_tb.sv
          default: begin
            tasks.error($sformatf("unknown revision %s", revision_name));
            tasks.finish_run();
-@@ -3472,6 +3741,7 @@
+@@ -3477,6 +3746,7 @@
          "sync_budget": tasks.run_sync_budget();
          "rewrite": tasks.run_rewrite();
          "breakpoint_walk": tasks.run_breakpoint_walk();

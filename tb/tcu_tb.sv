@@ -2164,19 +2164,24 @@ module tcu_tb;
       end
     endtask
 
-    // Each counter in turn takes the count action of an arc that fires on every valid slot, while all
-    // eight count actions, so that a count reaching any other counter shows in its register
+    // Every arc counts in turn: one arc position in all eight states, each state's arc moving the walk on
+    // to the next state, in two passes that give each arc a different counter. All eight counters count
+    // actions, so that a count that reaches any other counter shows in its register.
     task automatic count_action_targets();
-      for (int target = 0; target < COUNTERS; target++) begin
-        idle_groups(8);
-        clear_arcs();
-        for (int k = 0; k < COUNTERS; k++) set_counter(k, 1, 1, 0, 0, 32'hFFFF_FFFF);
-        set_arc(0, 0, arc_word(0, 0, 0, 0, 0, 0, 0, 1, 0, target));
-        command(SEQ_ENABLE | COMMAND_RESTART);
-        source = SOURCE_RANDOM;
-        run_groups(6);
-        idle_groups(12);
-        check_register_block(COUNTER_BASE, 4 * COUNTERS);
+      for (int k = 0; k < COUNTERS; k++) set_counter(k, 1, 1, 0, 0, 32'hFFFF_FFFF);
+      for (int position = 0; position < ARCS; position++) begin
+        for (int shift = 0; shift < 2; shift++) begin
+          idle_groups(8);
+          clear_arcs();
+          for (int q = 0; q < STATES; q++) begin
+            set_arc(q, position, arc_word(0, 0, 0, 0, (q + 1) % STATES, 0, 0, 1, 0, (q + shift) % COUNTERS));
+          end
+          command(SEQ_ENABLE | COMMAND_RESTART);
+          source = SOURCE_RANDOM;
+          run_groups(6);
+          idle_groups(12);
+          check_register_block(COUNTER_BASE, 4 * COUNTERS);
+        end
       end
       clear_arcs();
     endtask
