@@ -193,7 +193,10 @@ cases each, so the runs hold fourteen cases. The monitors above run for the whol
        rounds each counter meets every pattern, starting as many increments short of the wrap or of the
        threshold as the pattern has set bits, or one more. In the last 16 every count starts at FFFF_FFFF. A
        group that may add matches and one that matches nothing, which releases a held wrap event, follow
-       each pattern group, and the counters are read back after each round. Four rounds of random counters
+       each pattern group, and the counters are read back after each round. Each counter in turn then takes
+       the count action of an arc that fires on every valid slot while all eight counters count actions, and all 32
+       counter registers are read back, so that a count action that reaches another counter shows. Four
+       rounds of random counters
        and programs that use events follow, and the trace is checked. Random counters start small, near the
        wrap, just below a carry into an upper bit or anywhere, with thresholds of FFFF_FFFF, random or a
        little above the count.
@@ -592,8 +595,8 @@ of 20 in control logic with the same mutants proved equivalent and set aside. No
 The bench was locked for release 1.1, whose clock gates change the RTL's text and so the draw. The
 whole sign-off runs of release 1.1 (run 013) caught 29 of 30 mutants over all modules and 18 of 20 in
 control logic, and the three survivors are the mutants above, at the lines where the RTL now has them:
-``rtl/tcu_counter.sv`` line 105 (drawn as 15), ``rtl/tcu_link.sv`` line 202 (102, control) and
-``rtl/tcu_packer.sv`` line 302 (103, control).
+``rtl/tcu_counter.sv`` line 111 (drawn as 15), ``rtl/tcu_link.sv`` line 202 (102, control) and
+``rtl/tcu_packer.sv`` line 303 (103, control).
 
 Run 014 opened the bench again and answers each of the three, with the RTL and the draw unchanged.
 
