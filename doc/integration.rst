@@ -133,12 +133,9 @@ Clock insertion delay
 
 The tile's clock plan must allow for the delay from each clock pin to the block's registers. The mean
 arrival at the registers below is what the port budgets count from. The tree is the same in every
-revision. Release 1.1 gates many more registers, and each gate's subtree adds levels, so the mean
-arrival was 35 ps later on ``core_clk`` and 109 ps later on ``dbg_clk`` at SS than in release 1.0.
-In release 1.2 the tree came out a level shallower on each clock, and the mean arrival is 27 ps
-earlier on ``core_clk`` and 31 ps earlier on ``dbg_clk`` at SS than in release 1.1.
+revision of a design, since the ECOs add no clock buffer.
 
-.. list-table:: Mean clock arrival at the registers (sign-off run of the base of release 1.2, run 017) and skew at SS (the flow's final clock report)
+.. list-table:: Mean clock arrival at the registers of the base (its sign-off run of run 020) and skew at SS (the flow's final clock report)
    :header-rows: 1
 
    * - Clock
@@ -147,22 +144,22 @@ earlier on ``core_clk`` and 31 ps earlier on ``dbg_clk`` at SS than in release 1
      - FF
      - Skew at SS
    * - core_clk
-     - 424.0 ps
-     - 318.4 ps
-     - 258.2 ps
-     - 39 ps
+     - 434.6 ps
+     - 327.5 ps
+     - 266.4 ps
+     - 33 ps
    * - dbg_clk
-     - 320.3 ps
-     - 241.2 ps
-     - 196.5 ps
-     - 11 ps
+     - 357.7 ps
+     - 267.9 ps
+     - 216.4 ps
+     - 8 ps
 
-In functional mode every register on a port path is within 7.6 ps of its clock's mean at every corner
-(sign-off's clocks check, run 017; 14.1 ps in release 1.1). In release 1.1 the SRAM clock pins were
-balanced with the registers that launch their inputs within 15 ps at SS and FF. In release 1.2 they
-stand from 7.8 ps before to 17.9 ps after those registers at SS and within 9.5 ps at FF in the flow's
-final clock report, and within 22.9 and 9.6 ps on OpenRCX parasitics; in the derivative within 12.1
-and 5.2 ps (run 019).
+The derivative's mean arrival is 441.4, 330.7 and 267.9 ps on ``core_clk`` and 340.3, 255.9 and 208.2
+ps on ``dbg_clk`` at SS, TT and FF, with 31 and 8 ps of skew at SS. In functional mode every register on
+a port path is within 13.8 ps of its clock's mean at every corner in the base and 13.2 ps in the
+derivative (sign-off's clocks check, run 020). The SRAM clock pins stand within 24.1 ps at SS and 16.3 ps
+at FF of the registers that launch their inputs in the base, and within 14.2 and 8.9 ps in the
+derivative, on OpenRCX parasitics in the flow's final clock report (run 020).
 
 Power
 -----
@@ -171,11 +168,12 @@ The block's supply pins are its M9 straps, 42 for ``VDD`` and 43 for ``VSS``, 10
 which end 1.071 um inside the north and south edges. The tile's grid joins them at both ends, on the
 north and south edges. The sign-off runs feed every strap of both nets at both ends (the 170 points of
 ``power.sources`` in the sign-off configurations, which ``make power-sources`` lists from the floorplan). Fed there, the block's own static drop on the
-workload is 1.52% of the supply (9.6 mV) on each rail in release 1.2 (run 017), inside the 2% that the
-specification gives it, with every SRAM macro taken at 1.5 mW. The tile's drop up to those points comes
-on top. Power on the workload is 62.7 mW at SS in release 1.2, of which 53.3 mW are the SRAM macros'
-figure (48.0 mW of it the 1.5 mW that the limits state for each of the 32 macros) and 9.4 mW the
-standard cells, the spare cells' 0.03 mW among them.
+workload is 1.55% of the supply (9.8 mV) on each rail in the base (run 020), inside the 2% that the
+specification gives it, with every SRAM macro taken at 1.5 mW, and 1.50% (9.5 mV) in the derivative with
+every macro at 6.0 mW. The tile's drop up to those points comes on top. Power on the workload is 63.3 mW
+at SS in the base, of which 53.3 mW are the SRAM macros' figure (48.0 mW of it the 1.5 mW that the
+limits state for each of the 32 macros) and 10.0 mW the standard cells, the spare cells among them, and
+59.4 mW in the derivative, of which 49.3 mW are the macros' and 10.1 mW the standard cells'.
 
 Clocks and resets
 -----------------
@@ -196,9 +194,9 @@ Scan
 
 Every flop is a scan flop on one of 24 chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 21 shift
 on core_clk and chains 22 and 23 on dbg_clk, at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. The
-chains hold 559 to 579 flops in base and eco1, stitched again after the clock tree leaf by leaf. Each of
-the 32 flops that eco2 adds joins a chain that passes its own clock leaf, 24 of them chain 2 and 8 chain 1,
-so its chains hold 559 to 603 flops (run 013). The chain
+chains hold 559 to 586 flops in base and eco1, stitched again after the clock tree leaf by leaf. Each of
+the 32 flops that eco2 adds joins a chain that passes its own clock leaf, so its chains hold 559 to 588
+flops. The derivative's chains hold 567 to 647 flops, and 567 to 648 in wide_eco2 (run 020). The chain
 list of each revision is written by the flow (``scan_chains.txt`` beside its database) and ``make
 scan-check`` shifts a pattern through every chain of the routed netlist.
 
@@ -219,10 +217,11 @@ oldest surviving sync line, which ``TRACE_STATUS`` locates.
 Results
 -------
 
-Each revision passed a whole run of the sign-off command with the release bars in release 1.2
-(run 017). The table is written from those runs' reports by ``scripts/results_table``. The frozen
-figures count the standard cells that each ECO changed against the revision that it starts from, fill
-and taps aside.
+Each revision of both designs passed a whole run of the sign-off command in run 020, on the layouts
+after the RTL repair. No release has been made of them yet, so none of these runs used the release
+bars. The table is written from those runs' reports by ``scripts/results_table``. The frozen figures
+count the standard cells that each ECO changed against the revision that it starts from, fill and taps
+aside.
 
 .. list-table::
    :header-rows: 1
@@ -231,55 +230,97 @@ and taps aside.
      - base
      - eco1
      - eco2
+     - wide
+     - wide_eco1
+     - wide_eco2
    * - Sign-off verdict
+     - PASS, 29 checks passed
      - PASS, 30 checks passed
-     - PASS, 31 checks passed
-     - PASS, 31 checks passed
+     - PASS, 30 checks passed
+     - PASS, 29 checks passed
+     - PASS, 30 checks passed
+     - PASS, 30 checks passed
    * - Setup at SS, func
-     - +25.7 ps
-     - +25.0 ps
-     - +24.6 ps
+     - +12.3 ps
+     - +12.0 ps
+     - +8.0 ps
+     - +5.0 ps
+     - +5.0 ps
+     - +5.0 ps
    * - Setup at SS, shift
-     - +436.5 ps
-     - +436.5 ps
-     - +436.5 ps
+     - +324.2 ps
+     - +324.2 ps
+     - +322.3 ps
+     - +199.5 ps
+     - +198.6 ps
+     - +197.9 ps
    * - Hold at FF, func
-     - +3.8 ps
-     - +3.8 ps
-     - +3.8 ps
+     - +4.5 ps
+     - +4.6 ps
+     - +4.6 ps
+     - +8.8 ps
+     - +8.8 ps
+     - +8.3 ps
    * - Hold at FF, shift
-     - +3.8 ps
-     - +3.8 ps
-     - +3.8 ps
+     - +4.5 ps
+     - +4.6 ps
+     - +4.6 ps
+     - +8.8 ps
+     - +8.8 ps
+     - +8.3 ps
    * - Static IR drop
-     - 1.52%
-     - 1.52%
-     - 1.52%
+     - 1.55%
+     - 1.55%
+     - 1.55%
+     - 1.50%
+     - 1.50%
+     - 1.50%
    * - Power on the workload
-     - 62.7 mW
-     - 62.7 mW
-     - 62.7 mW
+     - 63.3 mW
+     - 63.3 mW
+     - 63.4 mW
+     - 59.4 mW
+     - 59.4 mW
+     - 59.5 mW
    * - Equivalence, netlist to RTL
+     - proved
+     - proved
+     - proved
      - proved
      - proved
      - proved
    * - Cells added
      - n/a
-     - 86
+     - 105
      - 224
+     - n/a
+     - 105
+     - 232
    * - Cells moved
      - n/a
-     - 10
-     - 18
+     - 34
+     - 1
+     - n/a
+     - 22
+     - 0
    * - Added and moved (limit 300)
      - n/a
-     - 96
-     - 242
+     - 139
+     - 225
+     - n/a
+     - 127
+     - 232
    * - Cells resized
      - n/a
-     - 78
-     - 66
+     - 151
+     - 43
+     - n/a
+     - 107
+     - 9
    * - Cells removed
+     - n/a
+     - 0
+     - 0
      - n/a
      - 0
      - 0

@@ -201,3 +201,25 @@ beside this table.
      - 0 router violations
      - 86,787 logic cells and 1,146 spares
      - chosen: 36 um channels; ECO 1 grafted on the placement closes at +23.4 ps after repair
+   * - `019 <019_wide_closing.rst>`_
+     - 19c2d7c (derivative ``wide``, layout built at this commit)
+     - derivative to GDS, whole sign-off of wide, wide_eco1 and wide_eco2; the base's final report on
+       OpenRCX parasitics
+     - +14.4 / +14.4 / +14.8 (sign-off: wide, wide_eco1, wide_eco2)
+     - 0
+     - +8.3 / +8.3 / +8.0 (FF)
+     - 3 gcell edges in the flow's global route (wide)
+     - 0 judged
+     - 88,053 placed (wide)
+     - ECO 1 reserve +185.0 ps (140 asked); base against derivative in ``019_design_table.rst``
+   * - `020 <020_rtl_repair.rst>`_
+     - 9f03da6 (RTL repair) and 7cacaef (the derivative's read gates)
+     - every revision of both designs to GDS again and whole sign-off, hand-off views
+     - +12.3 / +12.0 / +8.0 (sign-off: base, eco1, eco2); +5.0 / +5.0 / +5.0 (wide, wide_eco1, wide_eco2)
+     - 0
+     - +4.5 / +4.6 / +4.6; +8.8 / +8.8 / +8.3 (FF)
+     - 0 (base), 2 gcell edges (wide) in the flow's global route
+     - 0 judged
+     - 83,924 placed (base), 90,670 (wide)
+     - ECO 1 reserve +146.0 ps (base, 95 asked) and +163.1 ps (wide, 140 asked); loss at a random 42-bit
+       mean 0.0078% in the packer's model, listed as a miss
